@@ -1,0 +1,160 @@
+Danville-SFE design review
+==========================
+
+The plan of Danville-SFE was reviewed before design work by working concrete
+cases through it. Rows R1 to R11 come from the review of the architecture, and
+rows S1 and S2 from a second pass over the reset. Every row was fixed in the
+plan, and the specification describes the fixed design. A covering item
+marked in place is part of the project, and one marked planned comes later.
+Bench runs are named by their test and seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - The sender holds the next event's words on the port while
+       ``lane_ready`` is low. The pipeline still advances to drain, so L0
+       loads those words in every cycle of the drain, the sweep and the
+       post-reset clear, and counts them many times.
+     - high
+     - L0 loads a valid word only on a transfer (``lane_valid`` and
+       ``lane_ready``). The advance enable moves only words already inside.
+     - ``test=contention``, ``test=random,seed=2``,
+       ``test=reset_traffic,seed=3``
+     - in place
+   * - R2
+     - Every bank reads one row at the same edge, but each reduction slice adds
+       one register. Slice k then adds rows k apart, which mixes rows and
+       clusters.
+     - high
+     - The sweep address and clear are skewed by bank pair, so pair k reads
+       and clears a row k cycles after pair 0, and the address travels east
+       with the partial sums.
+     - ``test=random,seed=2``, ``test=workload,seed=1``
+     - in place
+   * - R3
+     - Moment scaling fails at its limits. A single small cell gives a negative
+       variance that reads as a large sigma, nine full-scale cells on one entry
+       wrap the first moment and flip the mean without a sign, a core fraction
+       of 1.0 does not fit 7 bits, and two small cells read sigma 0 in place
+       of 1.
+     - high
+     - Products are rounded to nearest. Their scales keep every moment sum
+       from overflowing below energy saturation, which is the one overflow
+       sign and shows in the feature word. The variance is clamped at zero, a
+       fraction of 1.0 reads 127, and the specification states the resolution
+       for small clusters.
+     - ``test=limits``, ``test=forwarding``
+     - in place
+   * - R4
+     - The clear after reset reads the random power-up contents of the macros
+       into the readout, and 32 random feature words leave with
+       ``feature_valid`` high after every reset.
+     - high
+     - The initialization pass only writes zeros. ``feature_valid`` stays low
+       until the first event after the reset, and a reset discards every word
+       in flight, feature words included.
+     - ``test=reset_traffic,seed=3``, four-state reset simulation
+     - bench in place, simulation planned
+   * - R5
+     - ``rst_n`` falls just after an edge. The synchronized reset asserts at
+       once, but the ready flop clears only at the next edge, where the sender
+       retires up to four words into logic that is in reset.
+     - medium
+     - ``lane_ready`` is gated by the synchronized reset after its flop, so it
+       is low in every cycle of reset.
+     - ``test=reset_traffic,seed=3``
+     - in place
+   * - R6
+     - The configuration and readout registers sit behind clock gates that are
+       off in reset, so the synchronous reset never reaches them and the
+       thresholds or the sequencer keep random values.
+     - medium
+     - The enable of every clock gate is its functional enable or the internal
+       reset. The test enable stays on ``scan_en``.
+     - ``test=config``, four-state reset simulation,
+       ``signoff run signoff/sfe.toml --only gatesim``
+     - bench in place, simulation and gate-level run planned
+   * - R7
+     - The west region with 32 queues of depth 2 (6,720 flip-flops) and the
+       east end need about 83 um of width beside 131 um of macro rows, in a
+       core about 191 um wide. Squeezed into the rest, they sit at 72% before
+       scan and repair, and the crossbar sends 848 bits east.
+     - high
+     - The crossbar is split. Occupancy, arbiters, advance enable and
+       ``lane_ready`` stay in the west, and the queue storage moves to the
+       middle band under each bank pair, fed by one broadcast bus with push
+       and pop commands delayed alike.
+     - floorplan check (``scripts/check_floorplan.tcl``), update latency per
+       bank (``scripts/update_latency.sh``), first placement run record in
+       ``runs/``
+     - scripts in place, run record planned
+   * - R8
+     - M6 and M8 both run horizontal and the grid has no M7 straps, so the M8
+       supply pins never reach the M5 and M6 straps. The grid check fails and
+       the feed points have no path.
+     - high
+     - Vertical M7 straps join M6 to M8, and their tracks are counted in the
+       M7 signal budget.
+     - ``signoff run signoff/sfe.toml --only grid,ir`` on the first routed
+       layout, with feed points at the assumed M9 pitch
+     - planned
+   * - R9
+     - A trunk and branches of about 220 um on M5, cluster and leaf buffers
+       and an ``ICGx1`` driving 10 to 15 fF give 305 to 345 ps of insertion in
+       LVT and about 400 ps in RVT at the slow corner, against 350 ps.
+     - medium
+     - Clock buffers and gates are LVT or SLVT, the gate cell is sized for its
+       fanout behind its wrapper, and clock wires are estimated on M5.
+     - clock insertion and skew script, at every corner
+     - planned
+   * - R10
+     - A tree with about 140 gated branches uses most of the 80 ps of skew,
+       and the planned 30 ps macro lead comes on top. Port registers must also
+       lie within 30 ps of the mean arrival.
+     - medium
+     - Clock gates are few and coarse, every gated net is given to the tree
+       builder, and the skew is shared out as registers within 50 ps and macro
+       clock pins 20 to 30 ps early.
+     - clock insertion and skew script,
+       ``signoff run signoff/sfe.toml --only timing``
+     - planned
+   * - R11
+     - A macro lead of 30 ps at the slow corner shrinks to about 17 ps at the
+       fast one, so the 50 ps of hold at each of the 1,280 macro inputs misses
+       by 1 to 15 ps.
+     - medium
+     - The lead holds at every corner, fast included. The hold left at the
+       macro inputs is fixed by delay cells, about one per input, and the bank
+       channels keep room for them.
+     - ``signoff run signoff/sfe.toml --only timing`` (hold at the fast
+       corner), first placement run record (bank channel density)
+     - planned
+   * - S1
+     - The synchronizer asserts the internal reset asynchronously, so
+       ``lane_ready`` and the ``feature_valid`` flop change at any time in the
+       cycle, inside the setup window of the neighbours' synchronous inputs.
+     - medium
+     - Two plain flip-flops synchronize both edges of ``rst_n``, and their
+       output drives the ``lane_ready`` gate and every register, as the
+       Reset section of the specification states.
+     - ``test=reset_traffic,seed=3``,
+       ``signoff run signoff/sfe.toml --only crossings,timing``
+     - bench in place, sign-off run planned
+   * - S2
+     - After a reset in mid-event the clustering block sends the rest of the
+       event, which the block takes as a new event and reports as a complete
+       one.
+     - high
+     - After a reset of this block alone, the clustering block drops the rest
+       of the interrupted event and resumes with the first word of a new one,
+       as the Reset section of the Danville-SFE integration notes requires.
+     - ``test=reset_event,seed=4``, with a reset in mid-event
+     - in place

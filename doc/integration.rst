@@ -1,0 +1,156 @@
+Danville-SFE integration notes
+==============================
+
+Danville-SFE is one flat ASAP7 block (top module ``sfe``) between the
+clustering block and the sorter of one endcap sector, and the ASIC carries six
+instances of it. It contains about 50,000 standard cells and sixteen
+``fakeregfile_128x64`` register-file macros, and it runs on one clock at
+1.06 GHz. The port behaviour and the port budgets are given in the Danville-SFE
+interface. These notes cover what you need to place, clock, reset, test and
+power the block in the chip.
+
+Clock
+-----
+
+The block has one clock, ``clk``, with a period of 0.943 ns in the ``func``
+mode and 10 ns in the ``shift`` mode. The block's own tree starts at the
+``clk`` pin on the south edge and runs north from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - target
+   * - insertion from the ``clk`` pin to every flip-flop and macro clock pin
+     - at most 350 ps, at every corner
+   * - skew
+     - within 80 ps, at every corner
+   * - clock arrival at the port registers, from their mean
+     - within 30 ps
+
+The clustering block and the sorter balance their port registers to the same
+insertion, so the lanes and the feature outputs are timed as paths between
+registers on one balanced tree, with the budgets of the interface.
+
+The block is timed at the slow corner (SS, 0.63 V, 100 °C) with OCV, and hold
+is also checked at the fast corner, with 30 ps of setup and 8 ps of hold
+uncertainty. ``clk`` is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` of the
+chip's tree, and every other port by a ``BUFx2_ASAP7_75t_R``, with a load of
+4 fF on every output.
+
+Reset
+-----
+
+``rst_n`` is asynchronous and needs no timing from you in the ``func`` mode.
+Two plain flip-flops in the south-west corner synchronize both its edges, and
+every other register takes the synchronized reset. ``lane_ready`` and
+``feature_valid`` therefore change only after rising edges of ``clk``, also
+when a reset starts, and their budgets hold through a reset. Hold ``rst_n``
+low for at least 4 rising edges of ``clk``.
+
+A reset returns the configuration registers to their defaults. Send the
+configuration again before the first event that needs other values.
+
+After a reset of this block alone, the clustering block must drop the rest of
+an interrupted event and resume with the first word of a new event. The block
+cannot tell the remainder of an old event from a new one, so it would report
+that remainder as a complete event. The clustering block cannot see the reset
+in ``lane_ready``, which is also low under back-pressure and during readout,
+so the chip's reset control must tell it.
+
+A reset during a readout discards the feature words not yet sent. The sorter
+then holds fewer than 32 words of that event, and the next word that it
+receives is cluster 0 of the first event after the reset.
+
+Scan
+----
+
+The flip-flops are replaced by ``SDFH`` scan flip-flops and stitched by
+location into 16 chains after global placement, from ``scan_in[i]`` to
+``scan_out[i]``. ``SDFH`` has only an inverted output, so every stage of a
+chain inverts. The length of each chain and its polarity from end to end
+follow from the stitched netlist.
+
+The ``shift`` mode runs ``clk`` at 100 MHz with ``scan_en`` high. Every clock
+gate takes ``scan_en`` as its test enable, so every gated clock runs during
+shift. Hold ``scan_en`` low in the ``func`` mode. The two reset synchronizer
+flip-flops stay off the chains, so the internal reset follows ``rst_n``
+through them in test as well. Until stitching, ``scan_out`` is tied low.
+
+Power
+-----
+
+The supply pins of the block are its horizontal ``VDD`` and ``VSS`` straps on
+M8. Below them the grid has M1 and M2 rails and straps on M5 (vertical, also
+over the macros' M4 supply pins), M6 (horizontal) and M7 (vertical), where the
+M7 straps join M6 to M8. The chip's M9 straps cross the M8 straps, and every
+crossing is a feed point.
+
+The static IR drop of the block is limited to 3% per rail, measured from the
+feed points, with 2 mW for each macro (an estimate) and the cell power of the
+testbench's workload run. The drop in the chip's grid above the feed points
+adds to this, so the chip's own share must be budgeted separately.
+
+Supply feed points
+^^^^^^^^^^^^^^^^^^
+
+The IR analysis places feed points where M9 straps at an assumed pitch cross
+the block's M8 straps. That pitch is not fixed yet. It is derived when the
+power grid of the block is built, and is entered here from that run. Your M9
+straps must lie at that pitch or closer for the block's IR drop to hold.
+
+Pins and layers
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - order
+   * - west
+     - ``lane_valid``, ``lane_data``, ``lane_ready``
+     - lanes in lane order, with ``lane_ready`` in the middle
+   * - east
+     - ``feature_valid``, ``feature_data``
+     - bit order
+   * - south
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``clk`` at the mouth of a middle bank channel, and ``rst_n`` and the
+       scan ports in the west and east parts of the edge
+
+The LEF view gives the exact place of every pin. The west edge faces the
+clustering block and the east edge faces the sorter.
+
+Signals are routed on M2 to M7. The routing limit of the block allows M1 to
+M7, but M1 carries only cell pins and rails. Wires cross the macros on M5 to
+M7, and M8 carries only the supply straps.
+
+Hand-off views
+--------------
+
+The views are built by ``make`` targets from a clean checkout, and none of
+them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - layout of the block, with the register files as black boxes
+   * - LEF
+     - outline, pins and obstructions of the block
+   * - Liberty
+     - timing model of the block's ports
+   * - netlist
+     - Verilog netlist of the routed block, with the scan chains stitched
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - constraints of the ``func`` and ``shift`` modes
+
+The ``fakeregfile_128x64`` macros have no GDS. They stay black boxes in the
+block's GDS and in DRC and LVS, and your chip flow must treat them the same
+way. Their Liberty is a typical view only, so every timing figure through a
+macro is an estimate.

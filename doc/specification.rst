@@ -1,0 +1,619 @@
+Danville-SFE specification
+==========================
+
+Danville-SFE is the longitudinal shower-feature extractor of one endcap sector.
+It takes the trigger cells of an event from the clustering block on four lanes,
+accumulates per cluster and per layer the energy, the core energy and four
+energy-weighted moments of the cell offsets, and, after the end of the event,
+sends one 72-bit feature word per cluster to the sorter. The ASIC carries six
+instances, one per 60-degree sector, and each instance receives one event every
+477 cycles (18 bunch crossings).
+
+The block is one flat ASAP7 design clocked at 1.06 GHz (0.943 ns), with sixteen
+``fakeregfile_128x64`` register-file macros and about 50,000 standard cells.
+The top module is ``sfe``. This document is the plan that the RTL, the reference
+model, the testbench and the physical flow are built from. The port-level
+behaviour is repeated in the interface description, which is the reference for
+verification.
+
+Normal operation
+----------------
+
+An event is a stream of 41-bit lane words on four lanes. Each lane has its own
+valid bit, and one ``lane_ready`` is shared by the four. A word is transferred
+at a rising edge of ``clk`` when its ``lane_valid`` bit and ``lane_ready`` are
+both high at that edge. Every lane can transfer in every cycle.
+
+A cell word adds its energy to the entry of its cluster and layer, and adds its
+four moments. An end-of-event word on any lane closes the event. Cells on the
+other lanes in the same transfer cycle belong to the closing event. Several
+end-of-event words in one transfer cycle close one event.
+``lane_ready`` falls in the cycle after that transfer and stays low while the
+words in flight drain into the banks, while the banks are read out and cleared,
+and until the threshold stage has seen the last row of the event. It then rises
+for the next event.
+
+The readout forms one feature word for every one of the 32 clusters, in
+cluster order 0 to 31, one word every 4 cycles, whether the cluster received
+cells or not. ``feature_valid`` is high for exactly one cycle with each word.
+The sorter has no back-pressure.
+
+Configuration words carry a register address and a value. They are accepted
+like any other word while ``lane_ready`` is high, which is only while an event
+is open, so a configuration value never changes during a readout.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - die edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - core clock, 0.943 ns in the ``func`` mode, 10 ns in the ``shift`` mode
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset, active low, asynchronous
+   * - ``lane_valid``
+     - in
+     - 4
+     - west
+     - one valid bit per lane
+   * - ``lane_data``
+     - in
+     - 164
+     - west
+     - lane i in bits [41i+40:41i]
+   * - ``lane_ready``
+     - out
+     - 1
+     - west
+     - shared ready of the four lanes
+   * - ``feature_valid``
+     - out
+     - 1
+     - east
+     - a feature word is on ``feature_data``
+   * - ``feature_data``
+     - out
+     - 72
+     - east
+     - feature word
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, held low in the ``func`` mode
+   * - ``scan_in``
+     - in
+     - 16
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - south
+     - scan chain outputs
+
+Every lane and feature port is registered at its edge of the die. The port
+budgets, drivers and loads are given in the interface description.
+
+Lane word
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [40:38]
+     - type
+     - 1 cell, 2 end of event, 3 configuration; 0 and 4 to 7 are accepted and dropped
+   * - [37:33]
+     - cluster
+     - cluster index, 0 to 31
+   * - [32:28]
+     - layer
+     - layer index, 0 to 31
+   * - [27:13]
+     - energy
+     - unsigned, 0 to 32767
+   * - [12]
+     - core
+     - the cell belongs to the cluster core
+   * - [11:6]
+     - dr
+     - signed r/z offset from the seed, -32 to 31
+   * - [5:0]
+     - dphi
+     - signed phi offset from the seed, -32 to 31
+
+A configuration word uses bits [37:28] as the register address and bits [27:13]
+as the value. Its other bits are ignored. Words of the reserved types are
+counted nowhere and change no state.
+
+Configuration registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - reset value
+     - use
+   * - 0 to 31
+     - ``THRESHOLD[l]``
+     - 15
+     - 0
+     - layer ``l`` counts towards the first layer when its energy is above this value
+   * - 32
+     - ``LENGTH_THRESHOLD``
+     - 15
+     - 0
+     - a layer counts towards the shower length when its energy is above this value
+   * - 33
+     - ``CORE_LAST_LAYER``
+     - 5
+     - 31
+     - the last layer whose core energy enters the core fraction; value bits [4:0]
+
+A write to any other address is dropped. Two configuration words to one register
+in one transfer cycle write the value of the higher-numbered lane. Words to
+different registers in one cycle all take effect. A configuration word applies
+to every event whose end-of-event word is transferred in the same cycle or
+later.
+
+Per-cell products
+-----------------
+
+The lane pipeline forms four products of each cell, rounded to nearest with
+ties rounded up (towards plus infinity):
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - formula
+     - range
+   * - ``p_dr``
+     - floor((E * dr + 1) / 2)
+     - signed, 21 bits
+   * - ``p_dphi``
+     - floor((E * dphi + 1) / 2)
+     - signed, 21 bits
+   * - ``p_dr2``
+     - floor((E * dr * dr + 16) / 32)
+     - unsigned, 21 bits
+   * - ``p_dphi2``
+     - floor((E * dphi * dphi + 16) / 32)
+     - unsigned, 21 bits
+
+Bank entry
+----------
+
+Layer ``l`` is held in bank ``l mod NUM_BANKS`` at row ``l div NUM_BANKS``. The
+entry address within a bank is ``cluster * 4 + row`` (7 bits). ``NUM_BANKS``
+may be 8 or 10. The readout pairs bank k with bank k + NUM_BANKS/2, so an odd
+count is not supported, and 9 banks would be built as 10. Each entry is 128 bits over the two macros of the
+bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - bits
+     - field
+     - accumulation
+   * - A
+     - [17:0]
+     - energy
+     - + E, saturating at 262143
+   * - A
+     - [40:18]
+     - sum of ``p_dr``
+     - two's complement, wrapping at 23 bits
+   * - A
+     - [63:41]
+     - sum of ``p_dphi``
+     - two's complement, wrapping at 23 bits
+   * - B
+     - [17:0]
+     - core energy
+     - + E for a core cell, saturating at 262143
+   * - B
+     - [40:18]
+     - sum of ``p_dr2``
+     - saturating at 8388607
+   * - B
+     - [63:41]
+     - sum of ``p_dphi2``
+     - saturating at 8388607
+
+Saturating sums of non-negative values and wrapping sums do not depend on the
+order of the additions, so the order in which the crossbar serves the lanes
+never changes a result.
+
+An entry whose energy equals 262143 is saturated. This is the only overflow
+sign. The moment scales guarantee that no moment sum overflows while the energy
+is below saturation: with total energy ``S_E`` at most 262142,
+
+- ``|sum p_dr|`` is at most 16 * S_E, below 2^22, so the 23-bit signed sum
+  never wraps;
+- ``sum p_dr2`` is at most 32 * S_E, below 2^23, so the saturating sum never
+  saturates;
+- the core energy never exceeds the energy of its entry.
+
+Resolution for small clusters
+-----------------------------
+
+``p_dr`` carries half a unit of energy times offset, and ``p_dr2`` carries 32
+units of energy times squared offset. Each cell's ``p_dr2`` is off by at most
+16/32 of its LSB, so the variance of a cluster of total energy E is known to
+within about 16 * n / E squared-offset units for n cells. For example, one
+cell with E = 100 and dr = 3 gives ``p_dr2`` = 28 (896 in place of 900), and a
+variance of -0.04 before the clamp, and two cells of E = 20 at dr = +1 and -1
+read a sigma of 1.25 in place of 1. Clusters above about 2,000 energy units
+have sigma resolved to better than the 0.25 LSB of the feature word.
+
+Readout
+-------
+
+After the end of event, the words in flight drain into the banks. Once every
+lane stage, every crossbar queue and every bank pipeline is empty, the sweep
+reads the 128 entry addresses in order, cluster 0 row 0 first. For each address
+it reads that row in every bank (8 layers for 8 banks) and writes zero to it
+in the following cycle. Bank pair k (banks k and k + NUM_BANKS/2) reads a
+given address k cycles after pair 0.
+
+For each row, the readout sums the six fields over the banks and keeps the
+per-layer energies. Over the four rows of a cluster it forms:
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - definition
+   * - ``E``
+     - sum of the 32 layer energies (23 bits)
+   * - ``C``
+     - sum of the core energies of layers 0 to ``CORE_LAST_LAYER`` (23 bits)
+   * - ``S1r``, ``S1p``
+     - sums of the 32 first-moment fields, each sign-extended (28 bits signed)
+   * - ``S2r``, ``S2p``
+     - sums of the 32 second-moment fields (28 bits)
+   * - ``sat``
+     - some layer energy of the cluster equals 262143
+   * - first layer
+     - lowest layer l whose energy is above ``THRESHOLD[l]``; 0 if none
+   * - shower maximum
+     - layer with the largest energy, the lowest such layer on a tie; 0 for an empty cluster
+   * - shower length
+     - last minus first layer whose energy is above ``LENGTH_THRESHOLD``, plus 1; 0 if none
+
+Feature arithmetic
+------------------
+
+The feature pipeline computes the word from the quantities above by the
+following integer steps. The reference model follows them exactly, so the
+feature word is defined to the bit.
+
+1. If E = 0 the cluster is empty: every field but the cluster index is 0.
+2. ``sh`` is the number of leading zeros of E in 23 bits, and
+   ``En = E << sh``, so that 2^22 <= En < 2^23.
+3. The reciprocal is ``R = floor(2^39 / En)``, with 2^16 < R <= 2^17.
+4. The sums are normalized by the same shift: ``S1rn = S1r << sh``,
+   ``S1pn = S1p << sh``, ``S2rn = S2r << sh``, ``S2pn = S2p << sh``,
+   ``Cn = C << sh``. The bounds above keep S1rn and S1pn within 28 bits
+   signed, S2rn and S2pn within 28 bits and Cn within 23 bits.
+5. Products: ``Br = S1rn * R``, ``Bp = S1pn * R``, ``Ar = S2rn * R``,
+   ``Ap = S2pn * R``, ``F = Cn * R``.
+6. Mean: ``mean_rz = clamp((Br + 2^36) >>> 37, -64, 63)`` and likewise
+   ``mean_phi`` from Bp.
+7. Core fraction: ``core_fraction = min((F + 2^31) >> 32, 127)``.
+8. Variance: ``m8 = (Br + 2^27) >>> 28`` (8 * S1r / E with 8 fraction bits),
+   ``a = Ar >> 14`` (512 * S2r / E with 16 fraction bits),
+   ``v = max(a - m8 * m8, 0)``.
+9. Sigma: ``sigma_rz = min((isqrt(v) + 128) >> 8, 127)``, where ``isqrt`` is
+   the floor of the square root; likewise ``sigma_phi`` from Bp and Ap.
+10. Energy: ``min((E + 15) >> 4, 65534)``.
+11. If ``sat`` is set, the energy field reads 65535 and the core fraction, the
+    means and the sigmas read 0. First layer, shower maximum and shower length
+    are given as usual.
+
+``>>>`` is an arithmetic shift (floor division by a power of two).
+
+Feature word
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - scale
+   * - [71:67]
+     - cluster
+     - 0 to 31
+   * - [66:62]
+     - first layer
+     - layer index
+   * - [61:57]
+     - shower maximum
+     - layer index
+   * - [56:51]
+     - shower length
+     - layers, 0 to 32
+   * - [50:35]
+     - energy
+     - 16 energy units, rounded up; 65535 marks a saturated cluster
+   * - [34:28]
+     - core fraction
+     - 1/128; a fraction of 1.0 reads 127
+   * - [27:21]
+     - mean r/z
+     - signed, 1/2 offset unit
+   * - [20:14]
+     - mean phi
+     - signed, 1/2 offset unit
+   * - [13:7]
+     - sigma r/z
+     - 1/4 offset unit, at most 127
+   * - [6:0]
+     - sigma phi
+     - 1/4 offset unit, at most 127
+
+The mean fields hold 4 * S1 / E, and S1 carries half of E * dr, so one LSB is
+half an offset unit.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It enters
+``sfe_reset_sync``, two flip-flops in series that synchronize both its
+assertion and its release. The internal reset ``reset`` is the inverted output
+of the second flip-flop, and every other register takes it synchronously. The
+block is therefore in reset from the second rising edge after ``rst_n`` falls
+until the second rising edge after it rises. Outputs change only after clock
+edges, including when a reset starts, so the neighbours never see a port change
+inside their setup window.
+
+``lane_ready`` is the ready register and-ed with the inverted ``reset``. Both
+are register outputs, so ``lane_ready`` is low in every cycle in which the
+block is in reset, and no transfer is accepted at an edge at which the logic
+behind the port is in reset. A word transferred at the edge at which the reset
+starts is discarded with the other words in flight.
+
+A reset discards every word in flight, the partial sums of the open event and
+every feature word not yet sent. ``feature_valid`` is the feature valid
+register and-ed with the inverted ``reset``, like ``lane_ready``, so it is low
+in every cycle in which the block is in reset. A readout cut by a reset
+therefore sends fewer than 32 words. The configuration registers return to
+their reset values.
+
+After the reset ends, the initialization pass writes zero to every row of
+every macro (128 addresses, skewed by bank pair as in the sweep), because the
+macros power up with random contents. It reads nothing into the readout and
+sends no feature word. ``lane_ready`` rises when it ends, at most 150 cycles
+after the internal reset ends. ``feature_valid`` stays low until the first
+feature word of the first event transferred after the reset.
+
+The minimum reset is ``rst_n`` held low for 4 rising edges of ``clk``. That
+gives the internal reset at least 3 edges, which clears every pipeline valid
+bit, every queue pointer and the sequencer.
+
+After a reset of this block alone, the clustering block must drop the rest of
+an interrupted event and resume with the first word of a new event, because
+this block cannot tell the remainder of an old event from a new one. The
+integration notes state this rule, and the testbench follows it.
+
+Latency and throughput
+----------------------
+
+Latencies count cycles from the cycle in which a word is on the port, so that
+the edge that samples it is cycle 1. The end-of-event latency ends with the
+cycle in which the last feature word of the event is on the feature port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - stages
+     - cycles
+     - target
+   * - port to bank write, no contention
+     - L0, L1, L2, queue, B0, B1 (read), B2 (sum), B3 (write)
+     - 8
+     - at most 10
+   * - end of event to last feature word
+     - lanes 3, worst drain and last write 22, drain detection 2, sweep 128 and pair skew 3, read register and slices 4, threshold and totals 2, feature pipeline at most 24, output 1
+     - at most 189
+     - at most 192
+   * - slot for 900 random cells
+     - about 231 at 3.9 cells a cycle, drain about 12, sweep 131, tail 6
+     - about 380
+     - 477
+
+The crossbar accepts four cells a cycle while its queues have room, and
+sustains more than three cells a cycle on random layers.
+
+Units
+-----
+
+The RTL is in ``rtl/``, one module per file. Every module name starts with
+``sfe_``. The instance names below are used by the floorplan scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - place
+     - contents
+   * - ``u_reset_sync``
+     - ``sfe_reset_sync``
+     - south-west
+     - two-stage reset synchronizer
+   * - ``gen_lane[i].u_lane``
+     - ``sfe_lane``
+     - west
+     - stages L0, L1, L2 of lane i
+   * - ``u_crossbar``
+     - ``sfe_crossbar``
+     - west
+     - queue occupancy, arbiters, advance enable, ready register
+   * - ``u_sweep``
+     - ``sfe_sweep``
+     - west
+     - drain detection, initialization pass, sweep sequencer
+   * - ``gen_bank[b].u_queue``
+     - ``sfe_queue_group``
+     - middle band, under bank b
+     - the four depth-2 queues of bank b and the pop multiplexer
+   * - ``gen_bank[b].u_bank``
+     - ``sfe_bank``
+     - bank channel b
+     - B0 to B3, forwarding, read register, both macros
+   * - ``gen_pair[k].u_slice``
+     - ``sfe_slice``
+     - middle band, under pair k
+     - sweep address skew register and reduction of banks k and k + NUM_BANKS/2
+   * - ``u_readout``
+     - ``sfe_readout``
+     - east
+     - threshold stage and cluster totals
+   * - ``u_config``
+     - ``sfe_config``
+     - east
+     - configuration registers
+   * - ``u_feature``
+     - ``sfe_feature``
+     - east
+     - reciprocal, multipliers, square roots, feature output register
+
+Macros are ``gen_bank[b].u_bank.u_regfile_a.u_macro`` and
+``gen_bank[b].u_bank.u_regfile_b.u_macro``. Register files are used only
+through ``sfe_regfile``, clock gates only through ``sfe_clock_gate`` and the
+reset synchronizer only through ``sfe_reset_sync``.
+
+Update word
+^^^^^^^^^^^
+
+The update word (107 bits) leaves L2 and is held in the queues and in B0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [106:102]
+     - cluster
+   * - [101:100]
+     - row
+   * - [99:85]
+     - energy
+   * - [84]
+     - core
+   * - [83:63]
+     - ``p_dr``
+   * - [62:42]
+     - ``p_dphi``
+   * - [41:21]
+     - ``p_dr2``
+   * - [20:0]
+     - ``p_dphi2``
+
+Lane pipeline
+^^^^^^^^^^^^^
+
+L0 is the port register. Its valid bit loads ``lane_valid & lane_ready`` when
+the pipeline advances, so a word held on the port while ``lane_ready`` is low
+never enters. L1 forms the squared offsets and partial products of cell words,
+L2 the four rounded products, and only cell words are valid in L1 and L2.
+Configuration words leave L0 as a write request to ``sfe_config``. Every stage
+moves on the registered ``advance`` enable from the crossbar.
+
+Crossbar
+^^^^^^^^
+
+Each lane has one queue of depth 2 for each bank. The west control keeps the
+occupancy of every queue, a round-robin arbiter for every bank (the lane after
+the last one served has priority), and the ``advance`` register:
+
+- a word in L2 is pushed into queue (lane, bank of its layer) when the pipeline
+  advances;
+- the arbiter of bank b pops one non-empty queue each cycle into B0;
+- ``advance`` for the next cycle is set when, for every lane, the word that
+  L2 will hold has room in its queue after this cycle's pushes and pops.
+
+The ready register loads ``advance`` and-ed with "event open" for the next
+cycle, where "event open" falls with a transferred end-of-event word, decoded
+straight from the port. The queue storage lies in the middle band and follows
+the push and pop commands of the control.
+
+Bank pipeline
+^^^^^^^^^^^^^
+
+B0 is the bank input register and drives the read address. At B1 the macro
+samples it, and the update moves to the B1 register. At B2 the sum register S
+loads the read data, or a forwarded sum, plus the update. At B3 the macro
+writes S, and S2 takes a copy of S. The forwarding multiplexer chooses S when
+the update before this one had the same address, else S2 when the update two
+before had the same address, else the read data. The two address matches are
+computed while the update is in B0 and registered with it. Bubbles never match.
+So one entry can be updated in every cycle. A read of the entry that is written
+at the same edge returns unknown data from the macro, and the forward from S2
+replaces it.
+
+Sweep and slices
+^^^^^^^^^^^^^^^^
+
+``sfe_sweep`` holds the sequencer: initialization, open, drain, sweep and tail.
+In the sweep and in the initialization pass it issues one address a cycle to
+slice 0. Each slice registers the address and passes it east one cycle later,
+so that pair k reads or clears k cycles after pair 0. Each bank registers its
+128 read bits. Each slice adds the six fields of its two banks to the partial
+sums from its west neighbour, inserts its two layer energies and passes the
+result east through one register. The east end forms the totals of each
+cluster over its four rows and compares each layer with its thresholds.
+
+Feature pipeline
+^^^^^^^^^^^^^^^^
+
+The feature pipeline takes one cluster every 4 cycles and runs the arithmetic
+above in at most 24 stages: normalization, the reciprocal (2 quotient bits a
+stage), the products, the rounding, the squares and the square roots (2 root
+bits a stage). Its stage registers load only with a valid cluster and sit
+behind clock gates. Its last register drives ``feature_valid`` and
+``feature_data``.
+
+Clocks and clock gates
+----------------------
+
+There is one clock, ``clk``. The ``func`` mode runs it at 0.943 ns with
+``scan_en`` held low, and the ``shift`` mode at 10 ns with ``scan_en`` held
+high. Clock gates are coarse: one for each queue, for each bank stage, for each
+feature stage, for the read registers and for the configuration registers. Each
+gate's enable is its functional enable or the internal reset, so that the
+synchronous reset reaches every register behind it, and its test enable is
+``scan_en``.
+
+Scan
+----
+
+Flip-flops are replaced by scan flip-flops (``SDFH``) after the floorplan and
+stitched by location into 16 chains after global placement. ``SDFH`` has only an
+inverted output, so each chain inverts at every stage. The reset synchronizer
+stays off the chains. ``scan_in`` and ``scan_out`` stand in the RTL, with
+``scan_out`` tied low until stitching.

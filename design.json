@@ -12,15 +12,33 @@
     "rtl/sfe_slice.sv",
     "rtl/sfe_readout.sv",
     "rtl/sfe_config.sv",
+    "rtl/sfe_compressor.sv",
+    "rtl/sfe_multiplier.sv",
+    "rtl/sfe_square.sv",
+    "rtl/sfe_reciprocal.sv",
+    "rtl/sfe_square_root.sv",
     "rtl/sfe_feature.sv",
     "rtl/sfe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "sfe_tb",
-    "files": ["model/sfe_model.sv", "tb/sfe_tb.sv"],
+    "files": [
+      "model/sfe_model.sv",
+      "tb/sfe_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -38,9 +56,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sfe_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sfe_func.sdc", "flow/sfe_shift.sdc"]},
-  "goal": {"figure": "bench_cells_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sfe_func.sdc",
+      "flow/sfe_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cells_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

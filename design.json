@@ -51,7 +51,9 @@
       "+test=limits",
       "+test=reset_traffic +seed=3",
       "+test=reset_event +seed=4",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=workload +seed=5",
+      "+test=random +seed=6"
     ]
   },
   "spec": "doc/specification.rst",

@@ -35,9 +35,9 @@ module latency_tb;
   );
 
   real period_ns;
+  int period_ps;
   int max_latency;
   int edge_count;
-  realtime first_edge_time;
   int write_edge [NUM_BANKS];
   int write_address [NUM_BANKS];
   int write_count [NUM_BANKS];
@@ -48,13 +48,12 @@ module latency_tb;
     edge_count = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
+    period_ps = int'(period_ns * 1000.0);
     forever begin
-      #(period_ns / 2);
+      #((period_ps - period_ps / 2) / 1000.0);
       clk = 1;
       edge_count++;
-      if (edge_count == 1)
-        first_edge_time = $realtime;
-      #(period_ns / 2);
+      #((period_ps / 2) / 1000.0);
       clk = 0;
     end
   end
@@ -74,7 +73,7 @@ module latency_tb;
     always @(posedge dut.gen_bank[b].u_bank.u_regfile_a.u_macro.wclk) begin
       if (sampled_enable === 1'b1 && write_edge[b] == 0) begin
         write_count[b]++;
-        write_edge[b] = int'(($realtime - first_edge_time) / period_ns + 0.5) + 1;
+        write_edge[b] = edge_count;
         write_address[b] = int'(sampled_address);
       end
     end

@@ -53,6 +53,7 @@ module sfe_tb;
   // Time base
   int edge_count;
   realtime last_edge_time;
+  logic [73:0] early_outputs;
   int errors;
   bit finishing;
 
@@ -225,8 +226,13 @@ module sfe_tb;
         finish_bench();
       end
       #(period_ps * 0.2 / 1000.0);
+      early_outputs = {lane_ready, feature_valid, feature_data};
       drive_lanes();
       #(period_ps * 0.55 / 1000.0);
+
+      // Outputs change only after a rising edge, whatever the inputs and rst_n do
+      if (armed && {lane_ready, feature_valid, feature_data} !== early_outputs)
+        fail("an output changed inside the cycle, after the lanes or rst_n changed");
       sample_ports();
     end
   endtask

@@ -7,6 +7,7 @@
     "rtl/sfe_lane.sv",
     "rtl/sfe_crossbar.sv",
     "rtl/sfe_queue_group.sv",
+    "rtl/sfe_prefix_adder.sv",
     "rtl/sfe_bank.sv",
     "rtl/sfe_sweep.sv",
     "rtl/sfe_slice.sv",

@@ -147,12 +147,44 @@ module sfe_bank (
     assign base = ({128{b1_select_previous}} & s_sum) | ({128{b1_select_second}} & s2_sum) | ({128{b1_select_read}} & macro_data);
 
     // add the update to every field
-    assign energy_total = {1'b0, base[17:0]} + {4'd0, b1_energy};
-    assign dr_total = base[40:18] + {{2{b1_p_dr[20]}}, b1_p_dr};
-    assign dphi_total = base[63:41] + {{2{b1_p_dphi[20]}}, b1_p_dphi};
-    assign core_total = {1'b0, base[81:64]} + {4'd0, b1_core_energy};
-    assign dr2_total = {1'b0, base[104:82]} + {3'd0, b1_p_dr2};
-    assign dphi2_total = {1'b0, base[127:105]} + {3'd0, b1_p_dphi2};
+    // The adders are written as prefix trees because synthesis sees the macro's
+    // read data as arriving at the clock edge and would otherwise map ripple
+    // carries into this one-cycle loop.
+    sfe_prefix_adder #(.WIDTH(19)) u_add_energy (
+        .first({1'b0, base[17:0]}),
+        .second({4'd0, b1_energy}),
+        .sum(energy_total)
+    );
+
+    sfe_prefix_adder #(.WIDTH(23)) u_add_dr (
+        .first(base[40:18]),
+        .second({{2{b1_p_dr[20]}}, b1_p_dr}),
+        .sum(dr_total)
+    );
+
+    sfe_prefix_adder #(.WIDTH(23)) u_add_dphi (
+        .first(base[63:41]),
+        .second({{2{b1_p_dphi[20]}}, b1_p_dphi}),
+        .sum(dphi_total)
+    );
+
+    sfe_prefix_adder #(.WIDTH(19)) u_add_core (
+        .first({1'b0, base[81:64]}),
+        .second({4'd0, b1_core_energy}),
+        .sum(core_total)
+    );
+
+    sfe_prefix_adder #(.WIDTH(24)) u_add_dr2 (
+        .first({1'b0, base[104:82]}),
+        .second({3'd0, b1_p_dr2}),
+        .sum(dr2_total)
+    );
+
+    sfe_prefix_adder #(.WIDTH(24)) u_add_dphi2 (
+        .first({1'b0, base[127:105]}),
+        .second({3'd0, b1_p_dphi2}),
+        .sum(dphi2_total)
+    );
 
     // saturate energies and second moments
     assign sum[17:0] = energy_total[18] ? ENERGY_LIMIT : energy_total[17:0];

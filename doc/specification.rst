@@ -277,6 +277,11 @@ it reads that row in every bank (8 layers for 8 banks) and writes zero to it
 in the following cycle. Bank pair k (banks k and k + NUM_BANKS/2) reads a
 given address k cycles after pair 0.
 
+``lane_ready`` rises once the threshold stage has taken the last row. Counted
+from the edge that puts the first feature word of the event on
+``feature_data``, it is high from the 103rd rising edge on (with 8 banks), so
+the next event may start while the last feature words are still leaving.
+
 For each row, the readout sums the six fields over the banks and keeps the
 per-layer energies. Over the four rows of a cluster it forms:
 
@@ -405,8 +410,8 @@ their reset values.
 After the reset ends, the initialization pass writes zero to every row of
 every macro (128 addresses, skewed by bank pair as in the sweep), because the
 macros power up with random contents. It reads nothing into the readout and
-sends no feature word. ``lane_ready`` rises when it ends, at most 150 cycles
-after the internal reset ends. ``feature_valid`` stays low until the first
+sends no feature word. ``lane_ready`` rises when it ends: it is high from the
+136th rising edge after the first edge that samples ``rst_n`` high. ``feature_valid`` stays low until the first
 feature word of the first event transferred after the reset.
 
 The minimum reset is ``rst_n`` held low for 4 rising edges of ``clk``. That

@@ -99,6 +99,21 @@ package sfe_model_pkg;
     return root;
   endfunction
 
+  // Variance term v = a - m8 * m8 of one moment direction, before the clamp
+  function automatic longint moment_variance(longint energy_total, longint first, longint second);
+    int shift;
+    longint reciprocal;
+    longint product;
+    longint scaled_mean;
+    shift = 0;
+    while (((energy_total << shift) >> 22) == 0)
+      shift++;
+    reciprocal = (64'sd1 << 39) / (energy_total << shift);
+    product = (first * (64'sd1 << shift)) * reciprocal;
+    scaled_mean = (product + (64'sd1 << 27)) >>> 28;
+    return (((second << shift) * reciprocal) >> 14) - scaled_mean * scaled_mean;
+  endfunction
+
   // Feature arithmetic of one cluster from its totals
   function automatic logic [71:0] feature_arithmetic(
       int cluster, longint energy_total, longint core_total,
@@ -108,8 +123,8 @@ package sfe_model_pkg;
     int shift;
     longint normalized;
     longint reciprocal;
-    longint br, bp, ar, ap, fraction_product;
-    longint mean_rz, mean_phi, m8r, m8p, var_rz, var_phi;
+    longint br, bp, fraction_product;
+    longint mean_rz, mean_phi, var_rz, var_phi;
     longint sigma_rz, sigma_phi, core_fraction, energy_field;
 
     f = '0;
@@ -127,8 +142,6 @@ package sfe_model_pkg;
     // Products of the normalized sums
     br = (s1r * (64'sd1 << shift)) * reciprocal;
     bp = (s1p * (64'sd1 << shift)) * reciprocal;
-    ar = (s2r << shift) * reciprocal;
-    ap = (s2p << shift) * reciprocal;
     fraction_product = (core_total << shift) * reciprocal;
 
     // Means
@@ -142,10 +155,8 @@ package sfe_model_pkg;
     core_fraction = saturate((fraction_product + (64'sd1 << 31)) >> 32, 127);
 
     // Variances clamped at zero, then sigmas
-    m8r = (br + (64'sd1 << 27)) >>> 28;
-    m8p = (bp + (64'sd1 << 27)) >>> 28;
-    var_rz = (ar >> 14) - m8r * m8r;
-    var_phi = (ap >> 14) - m8p * m8p;
+    var_rz = moment_variance(energy_total, s1r, s2r);
+    var_phi = moment_variance(energy_total, s1p, s2p);
     if (var_rz < 0) var_rz = 0;
     if (var_phi < 0) var_phi = 0;
     sigma_rz = saturate((isqrt(var_rz) + 128) >> 8, 127);

@@ -20,6 +20,7 @@ module sfe_config (
     logic [2:0]  core_writer;
     logic [14:0] length_next;
     logic [4:0]  core_next;
+    logic [3:0][4:0] write_low;
 
     // find the highest lane that writes an address
     function automatic logic [2:0] last_writer(
@@ -66,10 +67,14 @@ module sfe_config (
     end
 
     // length threshold and last core layer
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_low
+        assign write_low[lane] = write_value[lane][4:0];
+    end
+
     assign length_writer = last_writer(LENGTH_ADDRESS, write_valid, write_address);
     assign core_writer = last_writer(CORE_ADDRESS, write_valid, write_address);
     assign length_next = length_writer[2] ? write_value[length_writer[1:0]] : length_threshold;
-    assign core_next = core_writer[2] ? write_value[core_writer[1:0]][4:0] : core_last_layer;
+    assign core_next = core_writer[2] ? write_low[core_writer[1:0]] : core_last_layer;
 
     always_ff @(posedge config_clk) begin
         if (reset) begin

@@ -134,7 +134,8 @@ module sfe_feature (
         end
     end
 
-    assign feature_valid = stage_valid[DEPTH];
+    // drop the port valid in reset, like lane_ready
+    assign feature_valid = stage_valid[DEPTH] & ~reset;
 
     // Every stage loads only with a cluster. The product stage loads in three
     // consecutive cycles, one pair of products each.
@@ -190,8 +191,8 @@ module sfe_feature (
         sums_early <= scaled_sums;
     end
 
-    // A register is rewritten at most every 4 cycles, so the sums and the
-    // sideband are copied every fourth stage instead of every stage.
+    // Clusters arrive at least 4 cycles apart, so the sums and the sideband
+    // are copied every fourth stage instead of every stage.
     always_ff @(posedge stage_clock[STAGE_SCALE + 4]) begin
         sums_middle <= sums_early;
     end

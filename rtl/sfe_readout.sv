@@ -40,13 +40,14 @@ module sfe_readout #(
     output logic [27:0]                    sum_dphi2
 );
 
-    localparam int TREE_LEVELS = $clog2(NUM_BANKS);
-    localparam int TREE_WIDTH = 1 << TREE_LEVELS;
-
     logic [1:0]             row;
     logic [NUM_BANKS-1:0]   present;
     logic [NUM_BANKS-1:0]   above_threshold;
     logic [NUM_BANKS-1:0]   above_length;
+    logic [NUM_BANKS-1:0][17:0] masked_energy;
+    logic [NUM_BANKS-1:0]   is_maximum;
+    logic [17:0]            row_max_energy;
+    logic [3:0]             row_max_bank;
 
     logic                           threshold_clk;
     logic                           threshold_valid;
@@ -101,31 +102,46 @@ module sfe_readout #(
         assign above_length[bank] = present[bank] & (row_layer_energy[bank] > {3'd0, length_threshold});
     end
 
-    // Find the row maximum by a tree. The lower index wins a tie, and the
-    // padding and absent layers read zero above every present layer.
-    for (genvar level = 0; level <= TREE_LEVELS; level++) begin : gen_tree
-        localparam int COUNT = TREE_WIDTH >> level;
+    // Find the row maximum with one comparison for every pair of layers, so
+    // that the stage costs one comparator. The lower layer wins a tie. An
+    // absent layer reads zero and lies above every present layer of the row,
+    // so it never wins.
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_mask
+        assign masked_energy[bank] = present[bank] ? row_layer_energy[bank] : 18'd0;
+    end
 
-        logic [COUNT-1:0][17:0] value;
-        logic [COUNT-1:0][3:0]  index;
+    for (genvar lower = 0; lower < NUM_BANKS; lower++) begin : gen_rank
+        for (genvar upper = lower + 1; upper < NUM_BANKS; upper++) begin : gen_against
+            logic wins;
 
-        for (genvar node = 0; node < COUNT; node++) begin : gen_node
-            if (level == 0) begin : gen_leaf
-                if (node < NUM_BANKS) begin : gen_bank
-                    assign value[node] = present[node] ? row_layer_energy[node] : 18'd0;
-                end
-                else begin : gen_padding
-                    assign value[node] = '0;
-                end
-                assign index[node] = 4'(node);
+            assign wins = masked_energy[lower] >= masked_energy[upper];
+        end
+    end
+
+    for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : gen_maximum
+        logic [NUM_BANKS-1:0] beats;
+
+        for (genvar other = 0; other < NUM_BANKS; other++) begin : gen_other
+            if (other < bank) begin : gen_lower
+                assign beats[other] = ~gen_rank[other].gen_against[bank].wins;
             end
-            else begin : gen_pick
-                logic right;
-
-                assign right = gen_tree[level - 1].value[2 * node + 1] > gen_tree[level - 1].value[2 * node];
-                assign value[node] = right ? gen_tree[level - 1].value[2 * node + 1] : gen_tree[level - 1].value[2 * node];
-                assign index[node] = right ? gen_tree[level - 1].index[2 * node + 1] : gen_tree[level - 1].index[2 * node];
+            else if (other > bank) begin : gen_upper
+                assign beats[other] = gen_rank[bank].gen_against[other].wins;
             end
+            else begin : gen_self
+                assign beats[other] = 1'b1;
+            end
+        end
+
+        assign is_maximum[bank] = &beats;
+    end
+
+    always_comb begin
+        row_max_energy = '0;
+        row_max_bank = '0;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+            row_max_energy = row_max_energy | (masked_energy[bank] & {18{is_maximum[bank]}});
+            row_max_bank = row_max_bank | (4'(bank) & {4{is_maximum[bank]}});
         end
     end
 
@@ -150,8 +166,8 @@ module sfe_readout #(
         threshold_address <= row_address;
         threshold_first <= above_threshold;
         threshold_long <= above_length;
-        threshold_max_energy <= gen_tree[TREE_LEVELS].value[0];
-        threshold_max_bank <= gen_tree[TREE_LEVELS].index[0];
+        threshold_max_energy <= row_max_energy;
+        threshold_max_bank <= row_max_bank;
         threshold_energy <= row_energy;
         threshold_core <= row_core;
         threshold_sum_dr <= row_sum_dr;

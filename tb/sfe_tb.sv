@@ -14,6 +14,17 @@ module sfe_tb;
   localparam int MAX_ERRORS = 5;
   localparam int STALL_LIMIT = 1500;
 
+  // Rise of lane_ready from the Readout and Reset sections of the Danville-SFE
+  // specification: edges after the one that puts the first feature word of an
+  // event on the port, and after the first edge that samples rst_n high
+  localparam int READY_AFTER_FIRST_WORD = 103;
+  localparam int READY_AFTER_RESET = 136;
+
+  // Sigma rounding steps lie at v = (2k + 1)^2 * 2^14 for the sigma field k to k + 1
+  localparam int STEP_ENERGY = 131072;
+  localparam int STEP_SEARCH = 131071;
+  localparam int STEP_WINDOW = 8;
+
   localparam int PACK_FULL = 0;
   localparam int PACK_RANDOM = 1;
   localparam int PACK_LANE = 2;
@@ -65,6 +76,7 @@ module sfe_tb;
   int first_reset_edge;
   int reset_start_edge;
   int reset_end_edge;
+  int reset_seen_high_edge;
   int resets_started;
 
   // Sender
@@ -77,6 +89,8 @@ module sfe_tb;
   beat_t port_beat;
   bit beat_on_port;
   bit junk_when_stalled;
+  bit hold_when_stalled;
+  logic [40:0] held_word;
   real hook_fall_fraction;
   logic [40:0] stage[$];
 
@@ -94,6 +108,8 @@ module sfe_tb;
   bit word_held;
   logic [71:0] last_word;
   int ready_low_until;
+  int ready_due_edge;
+  int first_word_edge;
   int last_progress_edge;
   int last_feature_edge;
   int words_seen;
@@ -240,12 +256,19 @@ module sfe_tb;
   // Follow the two synchronizer stages at every rising edge
   task automatic track_reset();
     bit was_in_reset;
+    bit was_low;
     was_in_reset = block_in_reset;
+    was_low = !sync_first;
     sync_second = sync_first;
     sync_first = rst_n;
     block_in_reset = !sync_second;
+    if (was_low && sync_first) begin
+      reset_seen_high_edge = edge_count;
+      ready_due_edge = edge_count + READY_AFTER_RESET;
+    end
     if (block_in_reset && !was_in_reset) begin
       reset_start_edge = edge_count;
+      ready_due_edge = -1;
       resets_started++;
       if (first_reset_edge < 0)
         first_reset_edge = edge_count;
@@ -253,9 +276,6 @@ module sfe_tb;
     end
     if (!block_in_reset && was_in_reset) begin
       reset_end_edge = edge_count;
-      // Keep lane_ready low through the initialization pass, with a margin of four
-      if (ready_low_until < edge_count + SWEEP_ADDRESSES - 4)
-        ready_low_until = edge_count + SWEEP_ADDRESSES - 4;
       $display("[edge %0d] reset released inside the block", edge_count);
     end
   endtask
@@ -268,7 +288,10 @@ module sfe_tb;
     end
     beat_on_port = 0;
 
-    if (beat_queue.size() == 0) begin
+    if (hold_when_stalled && !lane_ready) begin
+      lane_valid = 4'b0001;
+      lane_data = {random_bits41(), random_bits41(), random_bits41(), held_word};
+    end else if (beat_queue.size() == 0) begin
       lane_valid = 4'b0000;
       lane_data = {random_bits41(), random_bits41(), random_bits41(), random_bits41()};
     end else if (junk_when_stalled && !lane_ready) begin
@@ -333,13 +356,19 @@ module sfe_tb;
       assert (!(block_in_reset && lane_ready))
       else fail("lane_ready high while the block is in reset");
       assert (!(edge_count <= ready_low_until && lane_ready))
-      else fail($sformatf("lane_ready high before edge %0d (end of event, sweep or initialization)",
+      else fail($sformatf("lane_ready high before edge %0d (end of event and sweep)",
                           ready_low_until + 1));
+      check_ready_rise();
       if (lane_ready && !ready_previous && reset_end_edge > reset_start_edge && !ready_seen_after_reset) begin
         ready_seen_after_reset = 1;
-        $display("[edge %0d] lane_ready rises %0d cycles after the reset ends", edge_count,
-                 edge_count - reset_end_edge);
+        $display("[edge %0d] lane_ready rises %0d cycles after rst_n is sampled high", edge_count,
+                 edge_count - reset_seen_high_edge);
+      end else if (lane_ready && !ready_previous && first_word_edge >= 0) begin
+        $display("[edge %0d] lane_ready rises %0d cycles after the first feature word", edge_count,
+                 edge_count - first_word_edge);
       end
+      if (lane_ready)
+        first_word_edge = -1;
       if (lane_ready && !ready_previous && slot_pending) begin
         int slot;
         slot = edge_count - slot_first_edge + 1;
@@ -351,6 +380,19 @@ module sfe_tb;
         record_transfer();
     end
     ready_previous = lane_ready;
+  endtask
+
+  // lane_ready stays low up to its due cycle and is high in it
+  task automatic check_ready_rise();
+    if (ready_due_edge < 0)
+      return;
+    if (edge_count < ready_due_edge && lane_ready)
+      fail($sformatf("lane_ready high %0d cycles before it is due", ready_due_edge - edge_count));
+    if (edge_count == ready_due_edge) begin
+      if (!lane_ready)
+        fail("lane_ready still low in the cycle it is due to rise");
+      ready_due_edge = -1;
+    end
   endtask
 
   task automatic check_features();
@@ -379,6 +421,11 @@ module sfe_tb;
 
     head = expected.pop_front();
     words_seen++;
+    if (head.index == 0) begin
+      first_word_edge = edge_count;
+      if (!block_in_reset)
+        ready_due_edge = edge_count + READY_AFTER_FIRST_WORD;
+    end
     word_held = 1;
     last_word = feature_data;
     if (feature_data !== head.word)
@@ -830,7 +877,165 @@ module sfe_tb;
     stage.push_back(cell_word(15, 31, 32767, 1, 31, 31));
     stage.push_back(end_word());
     queue_stage(PACK_FULL);
+
+    // Events 2 to 5: sigma steps in r/z, then in phi, narrow clusters, carry chains
+    queue_beat(4'b0011, config_word(ADDRESS_CORE_LAST_LAYER, 31), config_word(ADDRESS_LENGTH_THRESHOLD, 0),
+               '0, '0);
+    queue_sigma_steps(0);
+    queue_sigma_steps(1);
+    queue_narrow_clusters();
+    queue_carry_chains();
     wait_quiet();
+  endtask
+
+  // Cells at offset -32 in both directions, then one at offset 1, whose
+  // second-moment products add up to value
+  task automatic stage_second_moment(int cluster, int layer, int value);
+    int units;
+    units = value / 32;
+    while (units > 0) begin
+      int energy;
+      energy = (units > 32767) ? 32767 : units;
+      stage.push_back(cell_word(cluster, layer, energy, next_random() % 2 == 1, -32, -32));
+      units -= energy;
+    end
+    if (value % 32 != 0)
+      stage.push_back(cell_word(cluster, layer, 32 * (value % 32), next_random() % 2 == 1, 1, 1));
+  endtask
+
+  // Second-moment sums of one entry brought to ones from bit start to bit 21,
+  // then one update of 2^start that carries through to bit 22. Each entry's
+  // words stay on one lane, so they reach the bank in order.
+  task automatic queue_carry_chains();
+    logic [40:0] words [4][$];
+    int longest;
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      int start;
+      int layer;
+      start = 5 * (c / 8);
+      layer = c % 8 + 8 * ((c / 8 + c) % 4);
+      stage_second_moment(c, layer, (1 << 22) - (1 << start));
+      stage_second_moment(c, layer, 1 << start);
+      foreach (stage[i])
+        words[c % 4].push_back(stage[i]);
+      stage.delete();
+    end
+
+    // Pack the four lanes side by side
+    longest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      if (words[lane].size() > longest)
+        longest = words[lane].size();
+    for (int i = 0; i < longest; i++) begin
+      logic [3:0] valid;
+      logic [40:0] word [4];
+      for (int lane = 0; lane < 4; lane++) begin
+        valid[lane] = i < words[lane].size();
+        word[lane] = valid[lane] ? words[lane][i] : random_bits41();
+      end
+      queue_beat(valid, word[0], word[1], word[2], word[3]);
+    end
+    queue_beat(4'b0001, end_word(), '0, '0, '0);
+  endtask
+
+  // Moment sums of an energy split into cells of at most 32767 at one offset
+  function automatic int split_cells(int energy);
+    return (energy + 32766) / 32767;
+  endfunction
+
+  function automatic int split_energy(int energy, int index);
+    return energy / split_cells(energy) + ((index < energy % split_cells(energy)) ? 1 : 0);
+  endfunction
+
+  function automatic longint split_first(int energy, int offset);
+    longint sum;
+    sum = 0;
+    for (int i = 0; i < split_cells(energy); i++)
+      sum += product_first(split_energy(energy, i), offset);
+    return sum;
+  endfunction
+
+  function automatic longint split_second(int energy, int offset);
+    longint sum;
+    sum = 0;
+    for (int i = 0; i < split_cells(energy); i++)
+      sum += product_second(split_energy(energy, i), offset);
+    return sum;
+  endfunction
+
+  // Energy at offset + 1 that puts the variance of a two-offset cluster on a
+  // sigma step, on the asked side if it can, else on the other side; -1 when
+  // none is found. Means within about 10 of zero have no split below a step.
+  function automatic int step_split(int offset, bit above);
+    int start;
+    int other_side;
+    start = random_range(1, STEP_ENERGY - 1);
+    other_side = -1;
+    for (int i = 0; i < STEP_SEARCH; i++) begin
+      int high;
+      longint variance;
+      high = 1 + (start + i * 7919) % (STEP_ENERGY - 1);
+      variance = moment_variance(STEP_ENERGY, split_first(STEP_ENERGY - high, offset) + split_first(high, offset + 1),
+                                 split_second(STEP_ENERGY - high, offset) + split_second(high, offset + 1));
+      for (int k = 0; k < 2; k++) begin
+        longint step;
+        step = longint'((2 * k + 1) * (2 * k + 1)) << 14;
+        if (variance >= step - STEP_WINDOW && variance < step + STEP_WINDOW) begin
+          if ((variance >= step) == above)
+            return high;
+          if (other_side < 0)
+            other_side = high;
+        end
+      end
+    end
+    return other_side;
+  endfunction
+
+  // Stage the cells of one energy split, moving offset along r/z or phi
+  task automatic stage_split(int cluster, int energy, int offset, int other, bit phi);
+    for (int i = 0; i < split_cells(energy); i++)
+      stage.push_back(cell_word(cluster, random_range(0, 31), split_energy(energy, i), next_random() % 2 == 1,
+                                phi ? other : offset, phi ? offset : other));
+  endtask
+
+  // One event of clusters on sigma steps, means across the offset range.
+  // An error of a few units in the low bits of the mean square moves such a
+  // sigma by one LSB, while a cluster away from a step hides it.
+  task automatic queue_sigma_steps(bit phi);
+    int placed;
+    placed = 0;
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      int offset;
+      int other;
+      int high;
+      offset = phi ? ((c == NUM_CLUSTERS - 1) ? 0 : 2 * c - 31) : 2 * c - 32;
+      other = 2 * random_range(-16, 15) + c % 2;
+      high = step_split(offset, c % 2 == 0);
+      if (high < 0)
+        continue;
+      placed++;
+      stage_split(c, STEP_ENERGY - high, offset, other, phi);
+      stage_split(c, high, offset + 1, other, phi);
+    end
+    $display("[edge %0d] %s sigma steps: %0d of %0d clusters placed", edge_count, phi ? "phi" : "r/z", placed,
+             NUM_CLUSTERS);
+    stage.push_back(end_word());
+    queue_stage(PACK_RANDOM);
+  endtask
+
+  // Narrow clusters around random centres
+  task automatic queue_narrow_clusters();
+    for (int c = 0; c < NUM_CLUSTERS; c++) begin
+      int centre_rz;
+      int centre_phi;
+      centre_rz = random_range(-31, 30);
+      centre_phi = random_range(-31, 30);
+      repeat (random_range(1, 6))
+        stage.push_back(cell_word(c, random_range(0, 31), random_range(1, 32767), next_random() % 2 == 1,
+                                  centre_rz + random_range(-1, 1), centre_phi + random_range(-1, 1)));
+    end
+    stage.push_back(end_word());
+    queue_stage(PACK_RANDOM);
   endtask
 
   // Event whose first layer, length and core fraction depend on the configuration
@@ -866,6 +1071,25 @@ module sfe_tb;
     reset_and_flush(0.45);
     queue_sensitive_event(100);
     wait_quiet();
+
+    // Lanes stalled on one bank when the reset starts, at four phases of the
+    // stall. A configuration word waits on lane 0 whenever lane_ready is low,
+    // so a word left valid in L0 through the reset would write it after the
+    // reset. A cell left there instead would be lost, because the
+    // initialization clear takes the macro write port.
+    held_word = config_word(ADDRESS_LENGTH_THRESHOLD, 32767);
+    for (int phase = 0; phase < 4; phase++) begin
+      hold_when_stalled = 1;
+      queue_one_bank(0, 30, 5000);
+      wait_cells(48);
+      wait_cycles(phase);
+      reset_and_flush(0.5);
+      queue_beat(4'b1111, cell_word(0, 0, 1111 * (phase + 1), 1, 3, -3), cell_word(0, 8, 2000, 0, -2, 2),
+                 cell_word(1, 0, 3000, 1, 1, 1), cell_word(0, 16, 400, 1, 5, 5));
+      queue_random_event(60);
+      wait_quiet();
+      hold_when_stalled = 0;
+    end
 
     // Sweep
     queue_random_config();
@@ -977,16 +1201,21 @@ module sfe_tb;
     first_reset_edge = -1;
     reset_start_edge = -1;
     reset_end_edge = -1;
+    reset_seen_high_edge = -1;
     resets_started = 0;
     beat_on_port = 0;
     port_beat = '0;
     junk_when_stalled = 0;
+    hold_when_stalled = 0;
+    held_word = '0;
     hook_fall_fraction = 0.5;
     ready_previous = 0;
     ready_seen_after_reset = 0;
     word_held = 0;
     last_word = '0;
     ready_low_until = 0;
+    ready_due_edge = -1;
+    first_word_edge = -1;
     last_progress_edge = 0;
     last_feature_edge = 0;
     words_seen = 0;

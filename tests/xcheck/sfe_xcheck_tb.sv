@@ -95,7 +95,10 @@ module sfe_xcheck_tb;
             @(negedge clk);
             cycle = cycle + 1;
         end
-        $display("xcheck: lane_ready rose at cycle %0d after reset", cycle);
+        if (lane_ready === 1'b1)
+            $display("xcheck: lane_ready rose at cycle %0d after reset", cycle);
+        else
+            $display("xcheck: lane_ready still not high %0d cycles after reset", cycle);
 
         // Send a short event and let it read out
         lane_valid = 4'b1111;

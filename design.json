@@ -66,8 +66,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/sfe_func.sdc",
-      "flow/sfe_shift.sdc"
+      "flow/sfe_func.sdc"
     ]
   },
   "goal": {

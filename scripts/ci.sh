@@ -4,45 +4,68 @@ set -u
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+logs=build/ci
+mkdir -p "$logs"
 passed=0
 failed=0
 failures=""
 
-# Run one step and count it
-step() {
-    local name="$1"
-    shift
-    echo "ci: === $name: $*"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "ci: --- $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures="$failures $name"
-        echo "ci: --- $name FAILED in $((SECONDS - start)) s"
-    fi
-}
-
 # Judge a signoff verdict from its last line
-signoff_step() {
-    local log="build/ci/$1.log"
+signoff_verdict() {
+    local log="$1"
     shift
-    mkdir -p build/ci
-    signoff "$@" 2>&1 | tee "$log"
-    local verdict
-    verdict="$(tail -n 1 "$log")"
-    case "$verdict" in
+    signoff "$@" > "$log" 2>&1
+    cat "$log"
+    case "$(tail -n 1 "$log")" in
         "SIGNOFF PASS"*|"SIGNOFF OPEN"*|"SIGNOFF PARTIAL"*) return 0 ;;
         *) return 1 ;;
     esac
 }
 
-step function signoff_step function run signoff/sfe.toml --only lock,design,bench,mutants
-step latency scripts/update_latency.sh
-step flow make THREADS="$threads" chains
-step floorplan openroad -threads "$threads" -exit scripts/check_floorplan.tcl
-step early signoff_step early run signoff/sfe.toml --early build/sfe/3_2_chains.odb
+# Run one step in the background, its output to a log
+start_step() {
+    local name="$1"
+    shift
+    echo "ci: starting $name: $*"
+    ( "$@" > "$logs/$name.out" 2>&1; echo $? > "$logs/$name.rc" ) &
+}
+
+# Count a finished step
+count_step() {
+    local name="$1"
+    echo "ci: === $name"
+    tail -n 25 "$logs/$name.out"
+    if [ -f "$logs/$name.rc" ] && [ "$(cat "$logs/$name.rc")" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: --- $name passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "ci: --- $name FAILED"
+    fi
+}
+
+rm -f "$logs"/*.rc
+
+# Sources and flow side by side
+start_step function signoff_verdict "$logs/function.log" run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_function
+start_step flow make THREADS="$threads" place
+wait
+
+# Own checks of the sources
+start_step latency scripts/update_latency.sh
+start_step xcheck scripts/reset_xcheck.sh
+
+# Checks of the placed design
+if [ -f build/sfe/3_3_place.odb ]; then
+    start_step floorplan env SFE_DB=build/sfe/3_3_place.odb openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl
+    start_step early signoff_verdict "$logs/early.log" run signoff/sfe.toml --early build/sfe/3_3_place.odb -j 4 --out build/signoff/ci_early
+fi
+wait
+
+for name in function flow latency xcheck floorplan early; do
+    count_step "$name"
+done
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

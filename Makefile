@@ -1,0 +1,100 @@
+# Danville-SFE build
+
+THREADS ?= 8
+BUILD ?= build/sfe
+RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_HOME ?= /opt/orfs/flow
+
+export SFE_BUILD := $(BUILD)
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+STAGE := flow/run_stage.sh
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SETTINGS := flow/settings.tcl
+CONSTRAINTS := flow/sfe_common.sdc flow/sfe_func.sdc flow/sfe_shift.sdc /opt/signoff/sdc.tcl
+REPORTS := flow/report.tcl flow/picture.tcl
+
+# The picture needs the GUI, drawn off screen
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui -no_splash -exit flow/picture.tcl
+
+.PHONY: all synth floorplan pdn taps scan gpl chains place
+
+all: place
+
+# ---- physical flow --------------------------------------------------------
+
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/sfe/base
+
+synth:
+	@STAGE_INPUTS="$(RTL) flow/config.mk" STAGE_KEY="$(DONT_USE_CELLS)" \
+	$(STAGE) synth $(BUILD)/1_synth.v sh -c '\
+	    rm -rf $(BUILD)/orfs && \
+	    $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	        WORK_HOME=$(abspath $(BUILD))/orfs VERILOG_FILES="$(abspath $(RTL))" \
+	        DONT_USE_CELLS="$(DONT_USE_CELLS)" NUM_CORES=$(THREADS) \
+	        $(abspath $(ORFS_RESULTS))/1_2_yosys.v && \
+	    cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v'
+
+floorplan: synth
+	@STAGE_INPUTS="$(BUILD)/1_synth.v flow/floorplan.tcl $(SETTINGS)" \
+	$(STAGE) floorplan $(BUILD)/2_1_floorplan.odb $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@STAGE_INPUTS="$(BUILD)/2_1_floorplan.odb flow/pdn.tcl $(SETTINGS)" \
+	$(STAGE) pdn $(BUILD)/2_2_pdn.odb $(OPENROAD) flow/pdn.tcl
+
+taps: pdn
+	@STAGE_INPUTS="$(BUILD)/2_2_pdn.odb flow/taps.tcl $(SETTINGS)" \
+	$(STAGE) taps $(BUILD)/2_3_taps.odb $(OPENROAD) flow/taps.tcl
+
+scan: taps
+	@STAGE_INPUTS="$(BUILD)/2_3_taps.odb flow/scan.tcl $(SETTINGS)" \
+	$(STAGE) scan $(BUILD)/2_4_scan.odb $(OPENROAD) flow/scan.tcl
+
+gpl: scan
+	@STAGE_INPUTS="$(BUILD)/2_4_scan.odb flow/gpl.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) gpl $(BUILD)/3_1_gpl.odb sh -c '\
+	    $(OPENROAD) flow/gpl.tcl && PICTURE_STAGE=3_1_gpl $(PICTURE)'
+
+chains: gpl
+	@STAGE_INPUTS="$(BUILD)/3_1_gpl.odb flow/chains.tcl $(SETTINGS)" \
+	$(STAGE) chains $(BUILD)/3_2_chains.odb $(OPENROAD) flow/chains.tcl
+
+place: chains
+	@STAGE_INPUTS="$(BUILD)/3_2_chains.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
+	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
+
+# ---- simulation -------------------------------------------------------------
+
+.PHONY: bench latency xcheck function
+
+bench:
+	signoff run signoff/sfe.toml --only lock,design,bench -j $(THREADS) --out build/signoff/bench
+
+function:
+	signoff run signoff/sfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/function
+
+latency:
+	scripts/update_latency.sh
+
+xcheck:
+	scripts/reset_xcheck.sh
+
+# ---- sign-off (added by the integrator) -----------------------------------
+
+# ---- continuous integration -------------------------------------------------
+
+.PHONY: ci check-floorplan early
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+early: place
+	signoff run signoff/sfe.toml --early $(BUILD)/3_3_place.odb -j $(THREADS) --out build/signoff/early

@@ -27,7 +27,7 @@ export ADDER_MAP_FILE :=
 # The platform's area script is the one that maps for delay. With the speed
 # script, ABC chained the bank accumulators as ripple carry and missed the
 # clock by about 120 ps before placement.
-export ABC_AREA ?= 1
+export ABC_AREA = 1
 
 # Flatten, keeping instance paths in the cell names
 export SYNTH_HIERARCHICAL = 0

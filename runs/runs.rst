@@ -1,0 +1,55 @@
+Runs
+====
+
+One row per run of the flow that decided something. Timing is at the slow
+corner with 5% derates (10% on the register files) and 30 ps of setup
+uncertainty; before the clock tree the clocks are ideal and hold is not
+repaired. Each run has its record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+     - record
+   * - first placement, speed script
+     - before b610d22
+     - ``3_3_place``
+     - -97.1
+     - -26,706.5
+     - not judged
+     - 0
+     - not routed
+     - 82,544 synthesized
+     - 59%
+     - First placement: ripple carries in the accumulate loop
+   * - prefix adders, area script
+     - 9a735a2
+     - ``3_3_place``
+     - +75.8
+     - 0
+     - -4.3 (ideal clocks)
+     - 0
+     - not routed
+     - 99,168 placed
+     - 57%
+     - Placement with the prefix adders: choice of the ABC script
+   * - prefix adders, speed script
+     - 9a735a2
+     - ``3_1_gpl`` (stopped)
+     - -169.5
+     - -56,077.9
+     - not judged
+     - 0
+     - not routed
+     - 86,679 placed
+     - 59%
+     - Placement with the prefix adders: choice of the ABC script

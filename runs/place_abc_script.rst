@@ -83,11 +83,55 @@ Layout
 
 .. image:: sfe_place.png
 
-Colours mark the units: lanes at the west edge, the queue storage as the two
-large bands of the middle band, the bank logic in the channels between the
-macros, the reduction slices along the centre line and the feature pipeline
-at the east end. The placer put the queue storage towards the west half of
-the middle band, nearer the lanes that feed it, instead of under each bank
-pair as planned. Timing and congestion do not call for a fence yet. Global
+The picture highlights each unit in its own colour. The centres of the
+named registers of each unit, read from ``3_3_place.odb``, place them as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - centre (um)
+     - x range (um)
+   * - lanes
+     - 1,076
+     - (33, 74)
+     - 5 to 91
+   * - configuration
+     - 501
+     - (25, 74)
+     - 5 to 44
+   * - crossbar control
+     - 84
+     - (98, 76)
+     - 78 to 124
+   * - queue storage
+     - 6,816
+     - (102, 75)
+     - 41 to 177
+   * - banks
+     - 6,072
+     - (137, 75)
+     - 51 to 204
+   * - reduction slices
+     - 997
+     - (133, 73)
+     - 56 to 214
+   * - east end
+     - 400
+     - (181, 65)
+     - 43 to 234
+   * - feature pipeline
+     - 1,908
+     - (219, 83)
+     - 175 to 234
+
+The macro rows run from x 78.6 to 210.3 um. Three units sit away from their
+planned regions: the queue storage leans to the west half of the middle band,
+nearer the lanes that feed it, the crossbar control sits at the mouth of the
+macro rows rather than beside the lanes, and the configuration registers sit
+in the west beside the lanes that write them instead of in the east. Timing
+and congestion do not call for fences yet, and the ready loop closes. Global
 routing uses 21.6% of the resources (M2 37.8%, M3 36.9%, M4 22.5%, M5 9.8%,
 M6 8.3%, M7 0.8%) with no overflow.

@@ -62,7 +62,8 @@ Bench runs are named by their test and seed.
        until the first event after the reset, and a reset discards every word
        in flight, feature words included.
      - ``test=reset_traffic,seed=3``, four-state reset simulation
-     - bench in place, simulation planned
+       (``scripts/reset_xcheck.sh``)
+     - in place
    * - R5
      - ``rst_n`` falls just after an edge. The synchronized reset asserts at
        once, but the ready flop clears only at the next edge, where the sender
@@ -79,9 +80,10 @@ Bench runs are named by their test and seed.
      - medium
      - The enable of every clock gate is its functional enable or the internal
        reset. The test enable stays on ``scan_en``.
-     - ``test=config``, four-state reset simulation,
+     - ``test=config``, four-state reset simulation
+       (``scripts/reset_xcheck.sh``),
        ``signoff run signoff/sfe.toml --only gatesim``
-     - bench in place, simulation and gate-level run planned
+     - bench and simulation in place, gate-level run planned
    * - R7
      - The west region with 32 queues of depth 2 (6,720 flip-flops) and the
        east end need about 83 um of width beside 131 um of macro rows, in a
@@ -95,7 +97,7 @@ Bench runs are named by their test and seed.
      - floorplan check (``scripts/check_floorplan.tcl``), update latency per
        bank (``scripts/update_latency.sh``), first placement run record in
        ``runs/``
-     - scripts in place, run record planned
+     - in place
    * - R8
      - M6 and M8 both run horizontal and the grid has no M7 straps, so the M8
        supply pins never reach the M5 and M6 straps. The grid check fails and

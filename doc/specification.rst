@@ -622,3 +622,83 @@ stitched by location into 16 chains after global placement. ``SDFH`` has only an
 inverted output, so each chain inverts at every stage. The reset synchronizer
 stays off the chains. ``scan_in`` and ``scan_out`` stand in the RTL, with
 ``scan_out`` tied low until stitching.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wide along the data flow, sized so that the
+synthesized cells and the macros fill 52% of the core. The figures below come
+from the synthesized netlist of commit 9a735a2 and are recomputed by the
+floorplan stage from every new netlist until the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard-cell area
+     - synthesized netlist
+     - 12,619 um2
+   * - macro area
+     - 16 x 8.36 um x 33.6 um
+     - 4,494 um2
+   * - core area
+     - (12,619 + 4,494) / 0.52
+     - 32,910 um2
+   * - core
+     - width = 1.6 x height, on the row and track grid
+     - 230.3 um x 143.6 um
+   * - die
+     - core plus margins of 4.9 um east and west and 3.2 um north and south
+     - 240.2 um x 150.1 um
+   * - bank width
+     - two macros and a 16.2 um bank channel
+     - 32.9 um
+   * - macro rows
+     - four banks back to back
+     - 131.7 um, x from 78.6 to 210.3 um
+   * - middle band
+     - core height less two macro rows
+     - 76.4 um high
+   * - east end
+     - fixed
+     - 25.0 um
+   * - west region
+     - the rest of the core width
+     - 73.6 um
+
+Banks 0 to 3 form the north macro row and banks 4 to 7 the south row, each
+row flush with its core edge, so that bank b lies above bank b + 4. Each
+bank's two macros are mirrored so that their pin edges face the bank's own
+channel, which holds the bank pipeline and its accumulate loop. Neighbouring
+banks abut back to back. North-row macros keep their read data next to the
+middle band, and south-row macros are flipped to match. The macros carry a
+2 um halo.
+
+The lanes and the crossbar control are placed in the west region, the queue
+storage and the reduction slices in the middle band, and the east end, the
+configuration and the feature pipeline in the east. Lane pins are on the west
+edge in lane order with ``lane_ready`` in the centre, feature pins on the east
+edge in bit order, and ``clk`` on the south edge at the mouth of the bank
+channel nearest the centre of the die. ``rst_n`` and the scan inputs are on the
+west part of the south edge and the scan outputs on its east part.
+
+Signals route on M2 to M7, and over the macros on M5 to M7. The power grid
+has M1 and M2 rails, straps on M5 (vertical, 5.4 um pitch, also over the
+macros' M4 supply pins), M6 (horizontal, 5.4 um), M7 (vertical, 10.8 um) and
+M8 (horizontal, 21.6 um). The M7 straps join M6 to M8, because both run
+horizontally. The M8 straps are the block's supply pins.
+
+Clocking
+--------
+
+The clock tree starts at the ``clk`` pin on the south edge, runs north through
+the bank channel to the centre of the middle band and branches from there.
+Clock buffers and gates are LVT or SLVT, and clock wires are estimated on M5.
+Insertion is at most 350 ps to every flip-flop and macro clock pin, with skew
+within 80 ps, at every corner. The skew budget is shared out as registers
+within 50 ps of each other and macro clock pins 20 to 30 ps ahead of the bank
+registers that drive them, at every corner. That lead buys part of the 50 ps
+hold that the macro inputs need, and the rest is fixed by delay cells in the
+bank channels. Registers on port paths lie within 30 ps of the mean arrival.

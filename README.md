@@ -3,31 +3,71 @@
 Danville-SFE is the longitudinal shower-feature extractor of one endcap sector
 of a calorimeter trigger ASIC. It takes trigger cells on four 41-bit lanes,
 accumulates energy, core energy and four energy-weighted moments per cluster
-and layer in sixteen register-file macros, and sends one 72-bit feature word
-per cluster to the sorter after each event. It is one flat ASAP7 block clocked
-at 1.06 GHz (0.943 ns).
+and layer in sixteen 128x64 register-file macros, and sends one 72-bit feature
+word per cluster to the sorter after each event. It is one flat ASAP7 block
+clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
-Status: trial netlist. The design is not signed off.
+![Placed layout, units highlighted](runs/sfe_place.png)
+
+Status: trial netlist, placed at the real clock. The clock tree, routing and
+the full sign-off have not been run yet, so the design is **not signed off**.
 
 ## Targets and measured results
 
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained cells per cycle, random layers | at least 3.0 | pending | |
-| slot for a 900-cell event | at most 477 cycles | pending | |
-| end of event to last feature word | at most 192 cycles | pending | |
-| update latency, port to farthest bank write | at most 10 cycles | pending | |
+| sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, sign-off source checks at commit 9a735a2 |
+| slot for a 900-cell event | at most 477 cycles | 381 | same run |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | same sign-off run, all ten bench runs |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank | `scripts/update_latency.sh`, runs/update_latency.txt |
+| same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
+| setup at the slow corner, placed, ideal clocks | WNS no worse than -47 ps (trial bar) | +75.8 ps, TNS 0 | runs/place_abc_script.rst, commit 9a735a2 |
+| starting utilization | 52% | 52.0% | floorplan stage, same run |
+| outline | 1.6:1 | 240.2 x 150.1 um die, 230.3 x 143.6 um core | same run |
+| SLVT share | at most 35% of cells | 15.6% (placed, before the tree) | same run |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off source checks at commit 9a735a2 |
+| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run |
+| no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
+| clock insertion, every flop and macro clock pin | at most 350 ps | not built yet | |
+| clock skew | within 80 ps | not built yet | |
+| hold uncertainty 8 ps, setup 30 ps, port budgets | in the SDC | in place; early sign-off passes | `signoff run --early` on the placed database |
+| static IR drop per rail | within 3% | not run yet | |
+| DRC, LVS, routing | clean | not routed yet | |
+
+The design has 98,289 synthesized cells against an estimate of about 50,000.
+The bank count is at its smallest accepted value, and runs/cell_count.rst
+gives the breakdown.
 
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator and Icarus Verilog.
+OpenROAD-flow-scripts with the ASAP7 platform (used through synthesis),
+OpenROAD, Yosys with `read_slang`, Verilator and Icarus Verilog. Only
+`signoff` judges sign-off. The project's own scripts cover what it does not
+measure: the update latency per bank, the four-state reset simulation and the
+floorplan and scan targets.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them (the project's test command) |
+| `make ci` | the landing checks, as `.ci/run` calls them: the project's test command |
+| `make function` | sign-off of the sources: lock, design, bench, coverage, mutants |
+| `make latency` | update latency per bank from an RTL simulation |
+| `make xcheck` | four-state reset simulation in Icarus |
+| `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
+| `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make early` | `signoff run --early` on the placed database |
 
-Before a long run, link `build/` to a folder under `/var/cache`.
+Each flow stage keeps its database in `build/sfe/` and is rerun only when the
+contents of its inputs change. Before a long run, link `build/` to a folder
+under `/var/cache`.
+
+## Documents
+
+- doc/specification.rst: the specification, with the floorplan and clocking
+- doc/interface.rst: ports, registers and their behaviour
+- doc/integration.rst: notes for the chip team
+- doc/design_review.rst: the design review and what covers each finding
+- tb/README.rst: the bench runs
+- runs/runs.rst: the run table and the run records beside it

@@ -135,3 +135,10 @@ in the west beside the lanes that write them instead of in the east. Timing
 and congestion do not call for fences yet, and the ready loop closes. Global
 routing uses 21.6% of the resources (M2 37.8%, M3 36.9%, M4 22.5%, M5 9.8%,
 M6 8.3%, M7 0.8%) with no overflow.
+
+.. image:: sfe_place_congestion.png
+
+The global-route congestion map of the same database (macros in red as
+blocked) shows the densest routing over the queue storage in the west half of
+the middle band, where the broadcast bus from the lanes meets the queues, and
+no tile over capacity.

@@ -1,0 +1,39 @@
+The project's own checks
+========================
+
+Sign-off is the installed ``signoff`` command. The scripts below cover only
+targets that it does not measure. Each was run once on a bad input to see it
+fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it holds
+     - good input
+     - bad input and result
+   * - ``scripts/update_latency.sh``
+     - port to bank write latency of every bank, no contention, at most
+       10 cycles (RTL simulation)
+     - 8 cycles in every bank, ``LATENCY PASS``
+     - ``+max_latency=7``: every bank marked FAIL, ``LATENCY FAIL: 8 of 8
+       banks``, exit status 1
+   * - ``scripts/reset_xcheck.sh``
+     - no unknown ``lane_ready``, ``feature_valid`` or ``scan_out`` once the
+       minimum reset has acted, and 32 known feature words for a short
+       event (Icarus, four-state)
+     - 539 cycles checked, 32 words, no unknown value, ``XCHECK PASS``
+     - ``+no_reset``: 802 unknown values, ``lane_ready`` never rises,
+       ``XCHECK FAIL``, exit status 1
+   * - ``scripts/check_floorplan.tcl``
+     - aspect ratio, starting utilization, macro rows, orientations, pin
+       edges, back-to-back banks, halos free of cells, pin sides and orders,
+       16 scan chains without synchronizer flops, routing layers
+     - 13 of 13 checks pass on ``3_3_place.odb``
+     - a copy of the placed database with macro b of bank 2 turned to R180:
+       five checks fail (rows, orientation, pin edges, back to back, halos),
+       exit status 1; a missing database also fails
+
+The floorplan check needs the legalized database: on ``3_2_chains.odb``, which
+global placement leaves unlegalized, 116 cells overlap the macro halos and the
+halo check fails. CI therefore runs it after ``make place``.

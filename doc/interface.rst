@@ -5,8 +5,9 @@ Danville-SFE receives the trigger cells of an event from the clustering block
 on four lanes and, once the event has ended, sends one 72-bit feature word per
 cluster to the sorter. Every port is synchronous to ``clk`` except ``rst_n``.
 The lane and feature ports are registered at the edge of the die, and
-``lane_ready`` comes from a register through one gate that holds it low in
-reset, so no output depends combinationally on an input.
+``lane_ready`` and ``feature_valid`` each come from a register through one
+gate that holds them low in reset, so no output depends combinationally on an
+input.
 
 Ports
 -----
@@ -172,7 +173,9 @@ word belong to the closing event.
 ``lane_ready`` falls in the cycle after the end-of-event word is transferred,
 so no later word enters. It stays low while the words in flight drain into the
 banks, while the banks are read out and cleared, and until the threshold stage
-has seen the last row of the event. It then rises for the next event.
+has seen the last row of the event. It then rises for the next event, and is
+high from the 103rd rising edge after the edge that puts the event's first
+feature word on ``feature_data``.
 
 Configuration words are accepted only while ``lane_ready`` is high, which is
 only while an event is open. A configuration word applies to every event whose
@@ -264,17 +267,16 @@ starts.
    * - time
      - behaviour at the ports
    * - edge at which the reset starts
-     - a lane word transferred at this edge is discarded, and a feature word
-       loaded at this edge is still sent in the first cycle of reset
+     - a lane word transferred at this edge is discarded, and so is a feature
+       word loaded at this edge
    * - every cycle in reset
-     - ``lane_ready`` is low
-   * - from the next edge until the end of reset
-     - ``feature_valid`` is low
+     - ``lane_ready`` and ``feature_valid`` are low
    * - after the reset ends
      - the initialization pass writes zero to every row of every macro, with
        ``lane_ready`` and ``feature_valid`` low
    * - end of the initialization pass
-     - ``lane_ready`` rises and the next edge can transfer the first word
+     - ``lane_ready`` is high from the 136th rising edge after the first edge
+       that samples ``rst_n`` high, and that edge can transfer the first word
 
 A reset discards every word in flight, the partial sums of the open event and
 every feature word not yet sent. The configuration registers return to their

@@ -3,7 +3,7 @@ Danville-SFE integration notes
 
 Danville-SFE is one flat ASAP7 block (top module ``sfe``) between the
 clustering block and the sorter of one endcap sector, and the ASIC carries six
-instances of it. It contains about 50,000 standard cells and sixteen
+instances of it. It contains about 99,000 standard cells after placement and sixteen
 ``fakeregfile_128x64`` register-file macros, and it runs on one clock at
 1.06 GHz. The port behaviour and the port budgets are given in the Danville-SFE
 interface. These notes cover what you need to place, clock, reset, test and
@@ -81,7 +81,7 @@ Power
 -----
 
 The supply pins of the block are its horizontal ``VDD`` and ``VSS`` straps on
-M8. Below them the grid has M1 and M2 rails and straps on M5 (vertical, also
+M8, 1.6 um wide at a 21.6 um pitch. Below them the grid has M1 and M2 rails and straps on M5 (vertical, also
 over the macros' M4 supply pins), M6 (horizontal) and M7 (vertical), where the
 M7 straps join M6 to M8. The chip's M9 straps cross the M8 straps, and every
 crossing is a feed point.

@@ -33,6 +33,12 @@ fail.
      - a copy of the placed database with macro b of bank 2 turned to R180:
        five checks fail (rows, orientation, pin edges, back to back, halos),
        exit status 1; a missing database also fails
+   * - ``scripts/vt_share.tcl``
+     - SLVT cells at most 35% of the logic cells (taps, fill and decap left
+       out), read from a database
+     - 15.6% on ``3_3_place.odb`` (15,461 of 99,168)
+     - ``SLVT_LIMIT_PCT=10``: ``FAIL SLVT share 15.6% is above 10.0%``, exit
+       status 1; a missing database also fails
 
 The floorplan check needs the legalized database: on ``3_2_chains.odb``, which
 global placement leaves unlegalized, 116 cells overlap the macro halos and the

@@ -68,6 +68,41 @@ place: chains
 	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
 	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
 
+.PHONY: cts cts_repair grt drt route final clock-report
+
+cts: place
+	@STAGE_INPUTS="$(BUILD)/3_3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) cts $(BUILD)/4_1_cts.odb $(OPENROAD) flow/cts.tcl
+
+cts_repair: cts
+	@STAGE_INPUTS="$(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) cts_repair $(BUILD)/4_2_repair.odb $(OPENROAD) flow/cts_repair.tcl
+
+# Global and detailed routing share one script, stopped after the first part
+# by ROUTE_STEP
+grt: cts_repair
+	@STAGE_INPUTS="$(BUILD)/4_2_repair.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) grt $(BUILD)/5_1_grt.odb env ROUTE_STEP=global $(OPENROAD) flow/route.tcl
+
+drt: grt
+	@STAGE_INPUTS="$(BUILD)/5_1_grt.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) drt $(BUILD)/5_2_route.odb env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
+
+route: drt
+
+final: route
+	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) final $(BUILD)/6_final.gds $(OPENROAD) flow/final.tcl
+
+# Judge the tree on the final layout when there is one, else after the tree
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_2_repair.odb $(BUILD)/4_1_cts.odb))
+INSERTION_LIMIT ?= 350
+SKEW_LIMIT ?= 80
+
+clock-report:
+	CLOCK_LAYOUT=$(CLOCK_LAYOUT) INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
+	$(OPENROAD) scripts/clock_report.tcl
+
 # ---- simulation -------------------------------------------------------------
 
 .PHONY: bench latency xcheck function

@@ -36,6 +36,31 @@ proc output_net {block iterm} {
     return $net
 }
 
+# Remove a net that nothing reads, with the cells that drive only it, and so on
+# back through their inputs. The old tie and port buffer of scan_out[i] would
+# otherwise keep driving a net of the port's name, which a written netlist
+# joins to the port.
+proc remove_dead_cone {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    foreach inst $drivers {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        puts "chains: removing [$inst getName], which drove only the old scan output"
+        odb::dbInst_destroy $inst
+        foreach input $inputs { remove_dead_cone $input }
+    }
+}
+
 # Cut the flops into bands of equal count from south to north, and run each
 # chain from west to east through its band, so that chain i starts near the
 # scan inputs and ends near the scan outputs
@@ -58,22 +83,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tie_net [$out_term getNet]
     if {$tie_net ne "NULL"} { $out_term disconnect }
     $out_term connect $previous_net
+    if {$tie_net ne "NULL"} { remove_dead_cone $tie_net }
     lappend lengths [llength $band]
-}
-
-# Remove tie cells left without a load
-foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
-        if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-            puts "chains: removing unused [$inst getName]"
-            odb::dbInst_destroy $inst
-            odb::dbNet_destroy $net
-            break
-        }
-    }
 }
 puts "chains: $scan_chains chains over $count flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] long"
 

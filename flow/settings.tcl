@@ -18,16 +18,22 @@ set macro_master fakeregfile_128x64
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 
-# Slow corner
-set slow_libs {}
-foreach flavour {LVT RVT SLVT} {
-    foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                   OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                   SEQ_%s_SS_nldm_220123.lib} {
-        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+# Corners, slow first. The register file has only its typical view, which
+# every corner reads.
+set corner_libs {}
+foreach {corner tag} {slow SS typical TT fast FF} {
+    set libs {}
+    foreach flavour {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                       OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                       SEQ_%s_%s_nldm_220123.lib} {
+            lappend libs $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $flavour $tag]
+        }
     }
+    lappend libs $macro_lib
+    dict set corner_libs $corner $libs
 }
-lappend slow_libs $macro_lib
+set slow_libs [dict get $corner_libs slow]
 
 # Floorplan
 set aspect_ratio 1.6
@@ -52,10 +58,16 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set scan_chains 16
 set place_density 0.65
 
-# Read the database of a stage, with timing views and wire models where asked
-proc open_stage {odb {timing 0}} {
-    global slow_libs platform_dir clock_wire_layer min_routing_layer max_routing_layer
-    if {$timing} {
+# Read the database of a stage, with timing views and wire models where asked,
+# at the slow corner alone or at the corners named
+proc open_stage {odb {timing 0} {corners {}}} {
+    global slow_libs corner_libs platform_dir clock_wire_layer min_routing_layer max_routing_layer
+    if {$timing && [llength $corners]} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [dict get $corner_libs $corner] { read_liberty -corner $corner $lib }
+        }
+    } elseif {$timing} {
         foreach lib $slow_libs { read_liberty $lib }
     }
     read_db $odb

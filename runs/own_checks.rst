@@ -39,6 +39,23 @@ fail.
      - 15.6% on ``3_3_place.odb`` (15,461 of 99,168)
      - ``SLVT_LIMIT_PCT=10``: ``FAIL SLVT share 15.6% is above 10.0%``, exit
        status 1; a missing database also fails
+   * - ``scripts/scan_shift.sh``
+     - every scan flop on one of 16 chains traced from ``scan_in[i]`` to
+       ``scan_out[i]``, and a shift in Icarus that shows each chain's pattern
+       at its traced length and polarity
+     - on ``3_3_place.odb`` of the placement run: FAIL, every ``scan_out``
+       port has two drivers in the written netlist (see below); with the
+       chain stage fixed, all 16 chains pass (1,044 or 1,045 stages,
+       16,714 of 16,714 flops)
+     - a netlist with one ``SI`` cut, one with the ``SI`` nets of two chains
+       exchanged and one with a stage's ``SE`` tied low: each fails, exit
+       status 1
+
+The scan check found a fault of the chain stage. It moved each ``scan_out``
+port from its tie-driven output buffer to the chain's last flop, but left the
+buffer driving a net of the port's name, which ``write_verilog`` joins to the
+port. The chain stage now removes a net that nothing reads together with the
+cells that drive only it.
 
 The floorplan check needs the legalized database: on ``3_2_chains.odb``, which
 global placement leaves unlegalized, 116 cells overlap the macro halos and the

@@ -1,0 +1,37 @@
+# Timing repair after the tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/report.tcl
+open_stage $build_dir/4_1_cts.odb 1 {slow fast}
+
+# Read the constraints again, so that the port delays count from the mean
+# arrival of the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# Repair setup at the slow corner
+repair_timing -setup -repair_tns 100 -setup_margin 0
+
+# Repair hold at both corners. The register files want about 50 ps of hold at
+# every input, so the delay cells that the cell list bars are freed for it.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement
+
+# Report hold at each corner
+estimate_parasitics -placement
+file delete $report_dir/4_2_repair.hold.rpt
+foreach corner {slow fast} {
+    tee -file $report_dir/4_2_repair.hold.rpt -append -quiet [list \
+        report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1]
+}
+
+write_db $build_dir/4_2_repair.odb
+puts "cts_repair: wrote $build_dir/4_2_repair.odb"
+write_stage_reports 4_2_repair

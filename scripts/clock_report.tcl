@@ -1,0 +1,164 @@
+# Clock insertion and skew
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$build_dir/4_1_cts.odb"}]
+set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
+set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+set corners {slow typical fast}
+
+# Stop with a failure on any error, so that a check that can't run never passes
+proc fail {message} {
+    puts "clock_report: FAILED: $message"
+    exit 1
+}
+
+if {![file exists $layout]} { fail "no layout $layout" }
+puts "clock_report: $layout, insertion at most $insertion_limit ps, skew within $skew_limit ps"
+if {[catch {
+    open_stage $layout 1 $corners
+    set ::clock_tree_built 1
+    read_flow_constraints
+} message]} { fail "cannot read the layout: $message" }
+
+# Use the extracted parasitics of a routed layout, else estimates from placement
+set spef [file rootname $layout].spef
+if {[file exists $spef]} {
+    foreach corner $corners { read_spef -corner $corner $spef }
+    puts "clock_report: parasitics from $spef"
+} else {
+    estimate_parasitics -placement
+    puts "clock_report: parasitics estimated from placement"
+}
+
+# Late rising arrival at a pin, in ps, for each corner
+proc arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {![dict exists $found $corner] || $time > [dict get $found $corner]} { dict set found $corner $time }
+    }
+    $paths finish
+    return $found
+}
+
+# Collect the sinks: every flop's clock pin and both clock pins of each register file
+set block [ord::get_db_block]
+set flop_pins {}
+set macro_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        foreach name {rclk wclk} { dict set macro_pins [$inst getName] $name [get_pins [$inst getName]/$name] }
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend flop_pins [get_pins [$inst getName]/CLK]
+    }
+}
+puts "clock_report: [llength $flop_pins] flops, [dict size $macro_pins] register files"
+if {![llength $flop_pins] || ![dict size $macro_pins]} { fail "no sinks found" }
+
+# Measure every sink at every corner
+set misses {}
+set lowest {}
+set highest {}
+set flop_lowest {}
+set flop_highest {}
+proc record {name times kind} {
+    global corners misses insertion_limit lowest highest flop_lowest flop_highest
+    foreach corner $corners {
+        if {![dict exists $times $corner]} {
+            lappend misses "$name has no propagated clock at $corner"
+            continue
+        }
+        set time [dict get $times $corner]
+        if {$time > $insertion_limit} { lappend misses [format "%s: insertion %.1f ps at %s" $name $time $corner] }
+        foreach {low high} [expr {$kind eq "flop" ? {flop_lowest flop_highest} : {lowest highest}}] {
+            if {![dict exists [set $low] $corner] || $time < [lindex [dict get [set $low] $corner] 0]} { dict set $low $corner [list $time $name] }
+            if {![dict exists [set $high] $corner] || $time > [lindex [dict get [set $high] $corner] 0]} { dict set $high $corner [list $time $name] }
+        }
+    }
+}
+
+sta::worst_slack_cmd max
+foreach pin $flop_pins { record [get_full_name $pin] [arrivals $pin] flop }
+set macro_times {}
+dict for {macro pins} $macro_pins {
+    dict for {name pin} $pins {
+        set times [arrivals $pin]
+        dict set macro_times $macro $name $times
+        record [get_full_name $pin] $times macro
+    }
+}
+
+# Mean arrival at the registers that feed each register file, for its lead
+set register_times {}
+dict for {macro pins} $macro_pins {
+    set inputs {}
+    foreach pin [get_pins $macro/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin name] ni {rclk wclk}} { lappend inputs $pin }
+    }
+    set sums {}
+    set count 0
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {![get_property $start is_register_clock]} continue
+        dict for {corner time} [arrivals $start] {
+            set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
+            dict set sums $corner [expr {$sum + $time}]
+        }
+        incr count
+    }
+    if {!$count} { lappend misses "no register feeds $macro" ; continue }
+    dict for {corner sum} $sums { dict set register_times $macro $corner [expr {$sum / $count}] }
+}
+
+# Print the register files
+puts ""
+puts "Insertion of each clock pin, and the lead of its mean over the registers that feed it (ps)"
+set header [format "%-40s" "register file"]
+foreach corner $corners { append header [format " %13s %13s" "rclk $corner" "wclk $corner"] }
+foreach corner $corners { append header [format " %13s" "lead $corner"] }
+puts $header
+dict for {macro times} $macro_times {
+    set line [format "%-40s" [string map {\\ ""} $macro]]
+    foreach corner $corners {
+        foreach name {rclk wclk} {
+            set value [expr {[dict exists $times $name $corner] ? [format %.1f [dict get $times $name $corner]] : "-"}]
+            append line [format " %13s" $value]
+        }
+    }
+    foreach corner $corners {
+        set value "-"
+        if {[dict exists $register_times $macro $corner] && [dict exists $times rclk $corner]} {
+            set pins [expr {([dict get $times rclk $corner] + [dict get $times wclk $corner]) / 2}]
+            set value [format %.1f [expr {[dict get $register_times $macro $corner] - $pins}]]
+        }
+        append line [format " %13s" $value]
+    }
+    puts $line
+}
+
+# Print each corner and judge the skew over every sink
+puts ""
+puts [format "%-8s %10s %10s %10s %10s %10s %10s" corner "flop min" "flop max" "flop skew" "all min" "all max" "all skew"]
+foreach corner $corners {
+    if {![dict exists $flop_lowest $corner]} continue
+    set flop_low [lindex [dict get $flop_lowest $corner] 0]
+    set flop_high [lindex [dict get $flop_highest $corner] 0]
+    set low [expr {min($flop_low, [lindex [dict get $lowest $corner] 0])}]
+    set high [expr {max($flop_high, [lindex [dict get $highest $corner] 0])}]
+    puts [format "%-8s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f" $corner $flop_low $flop_high \
+        [expr {$flop_high - $flop_low}] $low $high [expr {$high - $low}]]
+    if {$high - $low > $skew_limit} { lappend misses [format "skew %.1f ps at %s" [expr {$high - $low}] $corner] }
+}
+puts ""
+
+if {[llength $misses]} {
+    foreach miss [lrange $misses 0 19] { puts "clock_report: $miss" }
+    if {[llength $misses] > 20} { puts "clock_report: and [expr {[llength $misses] - 20}] more" }
+    fail "[llength $misses] misses"
+}
+puts "clock_report: passed"
+exit 0

@@ -115,8 +115,9 @@ Bench runs are named by their test and seed.
      - medium
      - Clock buffers and gates are LVT or SLVT, the gate cell is sized for its
        fanout behind its wrapper, and clock wires are estimated on M5.
-     - clock insertion and skew script, at every corner
-     - planned
+     - clock insertion and skew script (``scripts/clock_report.tcl``), at
+       every corner, first clock tree run record in ``runs/``
+     - in place, on placement estimates
    * - R10
      - A tree with about 140 gated branches uses most of the 80 ps of skew,
        and the planned 30 ps macro lead comes on top. Port registers must also

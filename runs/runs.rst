@@ -53,3 +53,14 @@ repaired. Each run has its record beside this table.
      - 86,679 placed
      - 59%
      - Placement with the prefix adders: choice of the ABC script
+   * - clock tree and routing
+     - 9a735a2
+     - ``5_2_route`` (stopped at fill)
+     - +10.7 at global route
+     - 0
+     - -31.4 at global route, fast corner
+     - 0
+     - 0 router violations
+     - 107,817 placed
+     - about 61%
+     - First clock tree and routing

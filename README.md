@@ -9,8 +9,9 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
 ![Placed layout, units highlighted](runs/sfe_place.png)
 
-Status: trial netlist, placed at the real clock. The clock tree, routing and
-the full sign-off have not been run yet, so the design is **not signed off**.
+Status: trial netlist, placed at the real clock, with a first clock tree and
+routing. The final views, the GDS and the full sign-off have not been run
+yet, so the design is **not signed off**.
 
 ## Targets and measured results
 
@@ -28,11 +29,12 @@ the full sign-off have not been run yet, so the design is **not signed off**.
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off source checks at commit 9a735a2 |
 | coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run |
 | no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
-| clock insertion, every flop and macro clock pin | at most 350 ps | not built yet | |
-| clock skew | within 80 ps | not built yet | |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 323.2 ps at the slow corner, after repair, placement estimates | runs/cts_route_first.rst, `scripts/clock_report.tcl` |
+| clock skew | within 80 ps | 59.2 ps slow, 47.1 typical, 45.7 fast (same estimates); 7 of 16 macros miss the planned 20 to 30 ps lead | same run |
+| hold at the fast corner | no negative slack | -31.4 ps at global route; no post-route hold step yet | same run |
 | hold uncertainty 8 ps, setup 30 ps, port budgets | in the SDC | in place; early sign-off passes | `signoff run --early` on the placed database |
 | static IR drop per rail | within 3% | not run yet | |
-| DRC, LVS, routing | clean | not routed yet | |
+| DRC, LVS, routing | clean | first detailed route reached 0 router violations, then stopped at filler placement; no GDS yet | same run |
 
 The design has 98,289 synthesized cells against an estimate of about 50,000.
 The bank count is at its smallest accepted value, and runs/cell_count.rst
@@ -44,8 +46,9 @@ The project needs the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform (used through synthesis),
 OpenROAD, Yosys with `read_slang`, Verilator and Icarus Verilog. Only
 `signoff` judges sign-off. The project's own scripts cover what it does not
-measure: the update latency per bank, the four-state reset simulation and the
-floorplan and scan targets.
+measure: the update latency per bank, the four-state reset simulation, the
+floorplan and scan targets, the scan shift through every chain, the clock
+insertion and skew, and the SLVT share (runs/own_checks.rst).
 
 ## Use
 
@@ -56,6 +59,8 @@ floorplan and scan targets.
 | `make latency` | update latency per bank from an RTL simulation |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
+| `make cts`, `cts_repair`, `grt`, `drt`, `final` | clock tree, repair after the tree, global and detailed routing, final views and GDS |
+| `make clock-report` | clock insertion and skew per corner and per macro |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 

@@ -152,8 +152,9 @@ Diagnosis
 - The first detailed route reached zero violations, then filler placement
   stopped because only RVT fillers were listed (``DPL-0050 No fillers found
   for LVTN``). The route stage now lists fillers of all three flavours and
-  writes the routed database before filling. Its rerun was still in the
-  router when this record was written, so the final stage, the GDS, the
+  writes the routed database before filling. Its rerun was stopped in the
+  router's third iteration (2,940 violations, falling as in the first
+  attempt) before it wrote a database, so the final stage, the GDS, the
   extracted timing and the sign-off run are not reached yet.
 - The scan check found two drivers on every ``scan_out`` port of this run's
   netlist (see the record of the project's own checks); the fix is in the

@@ -119,7 +119,23 @@ latency:
 xcheck:
 	scripts/reset_xcheck.sh
 
-# ---- sign-off (added by the integrator) -----------------------------------
+# ---- sign-off ---------------------------------------------------------------
+
+.PHONY: signoff feed-points
+
+M9_PITCH ?= 21.6
+
+# The whole flow to GDS, then the full sign-off and the project's own checks
+signoff: final
+	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
+	    $(OPENROAD) scripts/feed_points.tcl
+	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh
+
+# Feed points of the IR analysis at the chip's M9 pitch, written into the
+# committed signoff/sfe.feeds.toml
+
+feed-points: pdn
+	SFE_DB=$(BUILD)/2_2_pdn.odb M9_PITCH=$(M9_PITCH) $(OPENROAD) scripts/feed_points.tcl
 
 # ---- continuous integration -------------------------------------------------
 

@@ -50,6 +50,7 @@ proc free_tree_nets {block} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
+            if {[string match macro_driver_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             set feeds_macro 0
@@ -95,20 +96,55 @@ proc bank_register_arrival {macro} {
     return [expr {$sum / $count}]
 }
 
-# Pick the tap on the free tree whose late arrival, plus the delay of the
-# macro's own buffer, lands nearest the target. Taps within 40 um of the
-# pins are preferred, since a longer wire adds its own delay.
-proc best_tap {taps target buffer_delay x y dbu} {
+# Driver choices for the register files' clock pins, from the fastest: one
+# large buffer beside the pins, a smaller one, or a small buffer ahead of
+# either, with a first guess of each delay including the wire to the pins
+set driver_options {
+    {BUFx16f_ASAP7_75t_SL}
+    {BUFx12f_ASAP7_75t_SL}
+    {BUFx10_ASAP7_75t_SL}
+    {BUFx8_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
+    {BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
+set option_delays {42.0 45.0 49.0 54.0 62.0 65.0 69.0 74.0}
+set wire_delay 0.15
+
+# Predicted arrival at a register file's pins through a driver hung on a tap
+proc predicted_arrival {tap option x y} {
+    global option_delays wire_delay dbu
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    return [expr {$arrival + $wire_delay * $distance + [lindex $option_delays $option]}]
+}
+
+# Pick the tap within 40 um of the pins, else 80, and the driver whose
+# predicted arrival lands nearest the target. Near taps are preferred, since
+# a long wire slows the tap's own registers, and the present tap is kept
+# unless another gains over 2 ps.
+proc best_tap {taps target x y current_net {current_arrival 0.0}} {
+    global dbu driver_options
     set best {}
-    foreach reach {40 80 400} {
+
+    # The present tap's arrival is the one measured at the driver's input
+    if {$current_net ne ""} {
+        set taps [linsert [lsearch -all -inline -not -index 0 -exact $taps $current_net] 0 \
+            [list $current_net $current_arrival $x $y]]
+    }
+    foreach reach {40 80} {
         set best_error 1e9
         foreach tap $taps {
             lassign $tap net arrival tap_x tap_y
             if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $dbu} continue
-            set error [expr {abs($arrival + $buffer_delay - $target)}]
-            if {$error < $best_error} {
-                set best_error $error
-                set best $tap
+            set penalty [expr {$net eq $current_net ? 0.0 : 3.0}]
+            for {set option 0} {$option < [llength $driver_options]} {incr option} {
+                set error [expr {abs([predicted_arrival $tap $option $x $y] - $target) + $penalty}]
+                if {$error < $best_error} {
+                    set best_error $error
+                    set best [list $tap $option]
+                }
             }
         }
         if {[llength $best] && $best_error < 4.0} break
@@ -135,84 +171,141 @@ proc macro_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
-# Join a macro buffer's input to a tap
-proc join_tap {buffer tap} {
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} { $input disconnect }
-    $input connect [lindex $tap 0]
+# Build a register file's clock driver in the channel beside its pins, clear
+# of the halo. The pins' 50 fF at the end of a long wire would add tens of
+# picoseconds, so the wire runs from the tap to the driver's small input.
+proc build_driver {macro iterms tap option} {
+    global block db dbu macro_halo driver_options
+    set name [string map {\\ "" [ "" ] "" . _} $macro]
+    foreach inst [$block getInsts] {
+        if {[string match macro_driver_${name}_* [$inst getName]]} { odb::dbInst_destroy $inst }
+    }
+    foreach net [$block getNets] {
+        if {[string match macro_clock_${name}_* [$net getName]]} { odb::dbNet_destroy $net }
+    }
+
+    lassign [iterm_location [lindex $iterms 0]] x y
+    set box [[$block findInst $macro] getBBox]
+    set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
+    set west [expr {abs($x - [$box xMin]) < abs($x - [$box xMax])}]
+    set position [expr {$west ? [$box xMin] - $offset : [$box xMax] + $offset}]
+    set stage 0
+    set previous {}
+    foreach master_name [lreverse [lindex $driver_options $option]] {
+        incr stage
+        set master [$db findMaster $master_name]
+        set buffer [odb::dbInst_create $block $master macro_driver_${name}_$stage]
+        set net [odb::dbNet_create $block macro_clock_${name}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+        if {$stage == 1} {
+            foreach iterm $iterms { $iterm connect $net }
+        } else {
+            [$previous findITerm A] connect $net
+        }
+        if {$west} {
+            set position [expr {$position - [$master getWidth]}]
+            $buffer setLocation $position $y
+        } else {
+            $buffer setLocation $position $y
+            set position [expr {$position + [$master getWidth]}]
+        }
+        $buffer setPlacementStatus PLACED
+        set previous $buffer
+    }
+    [$previous findITerm A] connect [lindex $tap 0]
+    return $previous
 }
 
-# Hang each register file on the register tree through a buffer of its own
-# beside its clock pins, so that its pins arrive about 25 ps ahead of the
-# registers that feed it
-set macro_lead 25.0
-set buffer_delay 18.0
-set macro_buffer BUFx6f_ASAP7_75t_SL
+# Hang each register file on the register tree through a driver of its own,
+# so that its pins arrive 27 ps ahead of the registers that feed it at the
+# slow corner. The lead shrinks by about 5 ps at the fast corner, and the plan
+# asks for 20 to 30 ps at every corner.
+set macro_lead 27.0
 set taps [free_tree_taps $block]
 set hung {}
 dict for {macro iterms} $macro_clock_pins {
     set target [expr {[bank_register_arrival $macro] - $macro_lead}]
     lassign [iterm_location [lindex $iterms 0]] x y
-    set name [string map {\\ "" [ "" ] "" . _} $macro]
-    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_${name}]
-    set net [odb::dbNet_create $block clk_${name}]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms { $iterm connect $net }
-    join_tap $buffer [best_tap $taps $target $buffer_delay $x $y $dbu]
-    dict set hung $macro [list $buffer $target $x $y]
-
-    # Stand the buffer in the channel beside the pins, clear of the halo, since
-    # the pins' 50 fF on a long wire would add tens of picoseconds
-    set box [[$block findInst $macro] getBBox]
-    set offset [expr {round(($macro_halo + 1.0) * $dbu)}]
-    if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-        set buffer_x [expr {[$box xMin] - $offset - [[$buffer getMaster] getWidth]}]
-    } else {
-        set buffer_x [expr {[$box xMax] + $offset}]
-    }
-    $buffer setLocation $buffer_x $y
-    $buffer setPlacementStatus PLACED
+    lassign [best_tap $taps $target $x $y {}] tap option
+    set input_buffer [build_driver $macro $iterms $tap $option]
+    dict set hung $macro [list $input_buffer $tap $option $target $x $y]
 }
 global_connect
 estimate_parasitics -placement
 
-# Move each buffer whose register file misses its target by more than 3 ps
-# to a better tap, with the buffer delay that was measured
-for {set pass 1} {$pass <= 2} {incr pass} {
+# Learn each driver's delay from the ones built, then rebuild every driver
+# whose register file misses its target by more than 3 ps
+proc correct_drivers {pass} {
+    global block hung macro_clock_pins option_delays
+    set sums {}
+    dict for {macro entry} $hung {
+        lassign $entry input_buffer tap option
+        set delay [expr {[macro_arrival [dict get $macro_clock_pins $macro]] - [late_arrival [$input_buffer findITerm A]]}]
+        dict lappend sums $option $delay
+    }
+    dict for {option delays} $sums {
+        lset option_delays $option [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+    }
+
     set changed 0
     set taps [free_tree_taps $block]
     dict for {macro entry} $hung {
-        lassign $entry buffer target x y
-        set input [$buffer findITerm A]
-        set error [expr {[macro_arrival [dict get $macro_clock_pins $macro]] - $target}]
-        if {abs($error) <= 3.0} continue
-        set delay [expr {$target + $error - [late_arrival $input]}]
-        set output_net [[$buffer findITerm Y] getNet]
-        set own_taps {}
-        foreach tap $taps { if {[lindex $tap 0] ne $output_net} { lappend own_taps $tap } }
-        set tap [best_tap $own_taps $target $delay $x $y $dbu]
-        if {[lindex $tap 0] eq [$input getNet]} continue
-        join_tap $buffer $tap
+        lassign $entry input_buffer tap option target x y
+        set iterms [dict get $macro_clock_pins $macro]
+        set arrival [macro_arrival $iterms]
+        puts [format "cts: pass %s %s target %.1f arrival %.1f, driver %d" $pass $macro $target $arrival $option]
+        if {abs($arrival - $target) <= 3.0} continue
+
+        # Take the tap's present arrival, which the other drivers have moved
+        set current_net [[$input_buffer findITerm A] getNet]
+        set current_arrival [late_arrival [$input_buffer findITerm A]]
+        lassign [best_tap $taps $target $x $y $current_net $current_arrival] tap option
+        set input_buffer [build_driver $macro $iterms $tap $option]
+        dict set hung $macro [list $input_buffer $tap $option $target $x $y]
         incr changed
     }
-    puts "cts: pass $pass moved $changed macro buffers"
-    if {!$changed} break
-    estimate_parasitics -placement
+    puts "cts: pass $pass rebuilt $changed macro drivers, driver delays [lmap delay $option_delays {format %.1f $delay}]"
+    if {$changed} {
+        global_connect
+        estimate_parasitics -placement
+    }
+    return $changed
 }
 
-# Legalize the tree and the macro buffers
+for {set pass 1} {$pass <= 4} {incr pass} {
+    if {![correct_drivers $pass]} break
+}
+
+# Legalize the tree and the macro buffers, then correct the drivers once
+# more against the registers' arrivals after legalization
+for {set pass 1} {$pass <= 3} {incr pass} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach macro [dict keys $hung] {
+        set entry [dict get $hung $macro]
+        dict set hung $macro [lreplace $entry 3 3 [expr {[bank_register_arrival $macro] - $macro_lead}]]
+    }
+    if {![correct_drivers legalized_$pass]} break
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
 
+# Read the constraints again, so that the reports count port delays from
+# the mean arrival of the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
 # Report the lead of each register file
 set channel [open $report_dir/4_1_cts.macros.rpt w]
-puts $channel [format "%-45s %10s %10s %8s" macro registers pins lead]
+puts $channel [format "%-45s %10s %10s %8s %7s" macro registers pins lead stages]
 dict for {macro entry} $hung {
     set registers [bank_register_arrival $macro]
     set arrival [macro_arrival [dict get $macro_clock_pins $macro]]
-    puts $channel [format "%-45s %10.1f %10.1f %8.1f" $macro $registers $arrival [expr {$registers - $arrival}]]
+    puts $channel [format "%-45s %10.1f %10.1f %8.1f %7d" $macro $registers $arrival \
+        [expr {$registers - $arrival}] [llength [lindex $driver_options [lindex $entry 2]]]]
 }
 close $channel
 puts [exec cat $report_dir/4_1_cts.macros.rpt]

@@ -15,9 +15,15 @@ repair_timing -setup -repair_tns 100 -setup_margin 0
 
 # Repair hold at both corners. The register files want about 50 ps of hold at
 # every input, so the delay cells that the cell list bars are freed for it.
+# Their clock pins get 10 ps more hold uncertainty for the repair alone,
+# since routed wires took 30 ps of hold from their inputs in the first run.
+set macro_clock_pins [get_pins {*u_macro/rclk *u_macro/wclk}]
+if {[llength $macro_clock_pins] != 32} { error "cts_repair: found [llength $macro_clock_pins] register-file clock pins" }
+set_clock_uncertainty -hold 18 $macro_clock_pins
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_clock_uncertainty -hold $macro_clock_pins
 
 # Legalize
 detailed_placement

@@ -30,16 +30,27 @@ if {$step eq "global"} {
     set ::clock_tree_built 1
     read_flow_constraints
 
+    # Keep the clock nets on M4 and above, near the M5 wire model that the
+    # tree was built and balanced with
+    set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+
     # Route globally
     global_route -congestion_report_file $report_dir/5_1_grt.congestion_map.rpt -verbose
     estimate_parasitics -global_routing
     puts "5_1_grt before repair: [write_route_timing 5_1_grt_before_repair]"
 
-    # Repair setup against the routed wires, then route the moved nets again.
-    # Hold is not repaired here, because its repair with routed parasitics ran
-    # for over ten minutes without finishing a pass.
+    # Repair setup against the routed wires, then hold where few endpoints
+    # miss, and route the moved nets again. A hold repair over thousands of
+    # endpoints with routed parasitics ran for over ten minutes a pass.
     global_route -start_incremental
     repair_timing -setup -repair_tns 100 -setup_margin 0
+    set hold_misses [sta::endpoint_violation_count min]
+    puts "route: $hold_misses hold misses after global route"
+    if {$hold_misses > 0 && $hold_misses <= 400} {
+        unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+        repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+        set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    }
     detailed_placement
     check_placement
     global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.congestion_repair.rpt

@@ -1,6 +1,6 @@
 # Danville-SFE sign-off configuration
 
-include = "signoff/sfe.limits.toml"
+include = ["signoff/sfe.limits.toml", "signoff/sfe.feeds.toml"]
 design = "design.json"
 patience = 4
 
@@ -40,3 +40,8 @@ scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "the synchronizer stays off the scan chains, so shift mode sees the same two-stage chain"
+
+# Feed points of the IR analysis, generated from the final layout's grid
+[[rebuilt]]
+committed = "signoff/sfe.feeds.toml"
+built = "build/sfe/sfe.feeds.toml"

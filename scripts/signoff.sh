@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Full sign-off of the final layout and the project's own checks
+set -u
+cd "$(dirname "$0")/.."
+
+threads="${THREADS:-8}"
+build="${SFE_BUILD:-build/sfe}"
+final="$build/6_final.odb"
+logs=build/signoff_logs
+mkdir -p "$logs"
+passed=0
+failed=0
+failures=""
+
+# Run one check and count it; its output goes to a log and its tail to the screen
+check() {
+    local name="$1"
+    shift
+    echo "signoff: running $name: $*"
+    if "$@" > "$logs/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "signoff: --- $name passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "signoff: --- $name FAILED"
+    fi
+    tail -n 20 "$logs/$name.log"
+}
+
+[ -f "$final" ] || { echo "signoff: missing $final"; echo "0 passed, 1 failed"; exit 1; }
+
+check signoff signoff run signoff/sfe.toml --record -j "$threads" --out build/signoff/sfe
+check clock env CLOCK_LAYOUT="$final" INSERTION_LIMIT=350 SKEW_LIMIT=80 \
+    openroad -threads "$threads" -no_init -exit scripts/clock_report.tcl
+check slvt env SFE_DB="$final" SLVT_LIMIT_PCT=35 openroad -threads "$threads" -no_init -exit scripts/vt_share.tcl
+check floorplan env SFE_DB="$final" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl
+check scan env SCAN_WORK=build/scan_final scripts/scan_shift.sh "$final"
+check xcheck scripts/reset_xcheck.sh
+check latency scripts/update_latency.sh
+
+echo "signoff: failed checks:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -68,7 +68,7 @@ place: chains
 	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
 	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
 
-.PHONY: cts cts_repair grt drt route final clock-report
+.PHONY: cts cts_repair grt drt route eco final clock-report
 
 cts: place
 	@STAGE_INPUTS="$(BUILD)/3_3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
@@ -90,9 +90,14 @@ drt: grt
 
 route: drt
 
-final: route
-	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \
-	$(STAGE) final $(BUILD)/6_final.gds $(OPENROAD) flow/final.tcl
+# Hold repair on the extracted, routed layout
+eco: route
+	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) eco $(BUILD)/5_3_eco.odb $(OPENROAD) flow/eco.tcl
+
+final: eco
+	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) final $(BUILD)/6_final.gds env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl
 
 # Judge the tree on the final layout when there is one, else after the tree
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_2_repair.odb $(BUILD)/4_1_cts.odb))

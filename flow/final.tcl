@@ -1,7 +1,8 @@
 # Final views
 
 source [file join [file dirname [info script]] settings.tcl]
-open_stage $build_dir/5_2_route.odb 1 {slow typical fast}
+set source [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "$build_dir/5_2_route.odb"}]
+open_stage $source 1 {slow typical fast}
 set ::clock_tree_built 1
 read_flow_constraints
 

@@ -1,0 +1,91 @@
+# Hold repair on the routed layout
+
+source [file join [file dirname [info script]] settings.tcl]
+open_stage $build_dir/5_2_route.odb 1 {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set block [ord::get_db_block]
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+# Extract the routed wires at both corners from the kit's one rule set
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.before.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.before.spef }
+
+proc timing_summary {} {
+    return [format "setup WNS %.1f ps, hold WNS %.1f ps, %d hold misses" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::endpoint_violation_count min]]
+}
+puts "eco: before repair, [timing_summary]"
+tee -file $report_dir/5_3_eco.before.rpt -quiet {
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+}
+
+# Keep the routed layout as it is when nothing misses hold
+if {[sta::endpoint_violation_count min] == 0} {
+    write_db $build_dir/5_3_eco.odb
+    puts "eco: no hold miss, wrote $build_dir/5_3_eco.odb unchanged"
+    exit
+}
+
+# Note every net's pins and every cell's place, to find the wires to redo
+set net_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+}
+set cell_places {}
+foreach inst [$block getInsts] { dict set cell_places [$inst getName] [$inst getLocation] }
+
+# Repair hold with delay cells and legalize around them. The repair counts
+# the new nets with estimated wires, so it keeps a margin of 4 ps.
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+detailed_placement
+check_placement
+
+# Destroy the wires of every net whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cell_places $name] || [dict get $cell_places $name] ne [$inst getLocation]} {
+        dict set moved $name 1
+    }
+}
+set redone 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+    set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr redone
+    }
+}
+puts "eco: [dict size $moved] cells new or moved, wires of $redone nets destroyed"
+global_route -end_incremental
+
+# Route the changed nets and fill the rows again
+detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+check_antennas
+set fillers {}
+foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $build_dir/5_3_eco.odb
+puts "eco: wrote $build_dir/5_3_eco.odb"

@@ -627,9 +627,11 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle, wide along the data flow, sized so that the
-synthesized cells and the macros fill 52% of the core. The figures below come
-from the synthesized netlist of commit 9a735a2 and are recomputed by the
-floorplan stage from every new netlist until the RTL is frozen.
+synthesized cells and the macros fill 52% of the core. The RTL is frozen at
+commit 9a735a2, and the figures below, which come from its synthesized
+netlist, are the fixed outline of the block. After the freeze an RTL change
+needs a reason from a report, a review finding or a failing test, and the
+outline stays as it is.
 
 .. list-table::
    :header-rows: 1

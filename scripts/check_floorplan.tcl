@@ -47,6 +47,16 @@ check "aspect ratio" {
     format "die %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio
 }
 
+# Outline fixed at the RTL freeze
+check "frozen outline" {
+    set frozen {0 0 240192 150120 4968 3240 235278 146880}
+    set outline [list [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+    if {[$block getDbUnitsPerMicron] != 1000 || $outline ne $frozen} {
+        error "die and core are {$outline} nm, not the frozen {$frozen}"
+    }
+    format "die 240.192 x 150.120 um, core 230.310 x 143.640 um at (4.968, 3.240)"
+}
+
 # Starting utilization from the synthesized netlist
 check "starting utilization" {
     set areas {}

@@ -26,13 +26,16 @@ fail.
      - ``+no_reset``: 802 unknown values, ``lane_ready`` never rises,
        ``XCHECK FAIL``, exit status 1
    * - ``scripts/check_floorplan.tcl``
-     - aspect ratio, starting utilization, macro rows, orientations, pin
+     - aspect ratio, the outline frozen with the RTL, starting utilization,
+       macro rows, orientations, pin
        edges, back-to-back banks, halos free of cells, pin sides and orders,
        16 scan chains without synchronizer flops, routing layers
-     - 13 of 13 checks pass on ``3_3_place.odb``
+     - 14 of 14 checks pass on ``3_3_place.odb``
      - a copy of the placed database with macro b of bank 2 turned to R180:
        five checks fail (rows, orientation, pin edges, back to back, halos),
-       exit status 1; a missing database also fails
+       exit status 1; a missing database also fails; a floorplan of an
+       earlier netlist (233.280 x 145.800 um die) fails the frozen outline
+       check
    * - ``scripts/vt_share.tcl``
      - SLVT cells at most 35% of the logic cells (taps, fill and decap left
        out), read from a database

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$build_dir/4_1_cts.odb"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
+set lead_min [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 20.0}]
+set lead_max [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 30.0}]
 set corners {slow typical fast}
 
 # Stop with a failure on any error, so that a check that can't run never passes
@@ -13,7 +15,7 @@ proc fail {message} {
 }
 
 if {![file exists $layout]} { fail "no layout $layout" }
-puts "clock_report: $layout, insertion at most $insertion_limit ps, skew within $skew_limit ps"
+puts "clock_report: $layout, insertion at most $insertion_limit ps, skew within $skew_limit ps, macro lead $lead_min to $lead_max ps"
 if {[catch {
     open_stage $layout 1 $corners
     set ::clock_tree_built 1
@@ -133,7 +135,12 @@ dict for {macro times} $macro_times {
         set value "-"
         if {[dict exists $register_times $macro $corner] && [dict exists $times rclk $corner]} {
             set pins [expr {([dict get $times rclk $corner] + [dict get $times wclk $corner]) / 2}]
-            set value [format %.1f [expr {[dict get $register_times $macro $corner] - $pins}]]
+            set lead [expr {[dict get $register_times $macro $corner] - $pins}]
+            set value [format %.1f $lead]
+            if {$lead < $lead_min || $lead > $lead_max} {
+                lappend misses [format "%s: lead %.1f ps at %s, not %.0f to %.0f" \
+                    [string map {\\ ""} $macro] $lead $corner $lead_min $lead_max]
+            }
         }
         append line [format " %13s" $value]
     }

@@ -147,7 +147,7 @@ proc best_tap {taps target x y current_net {current_arrival 0.0}} {
                 }
             }
         }
-        if {[llength $best] && $best_error < 4.0} break
+        if {[llength $best] && $best_error < 2.0} break
     }
     return $best
 }
@@ -218,10 +218,11 @@ proc build_driver {macro iterms tap option} {
 }
 
 # Hang each register file on the register tree through a driver of its own,
-# so that its pins arrive 27 ps ahead of the registers that feed it at the
-# slow corner. The lead shrinks by about 5 ps at the fast corner, and the plan
-# asks for 20 to 30 ps at every corner.
-set macro_lead 27.0
+# so that its pins arrive 29.5 ps ahead of the registers that feed it at the
+# slow corner. The lead is made of cell delays and shrinks with them, to about
+# 22 ps at the typical corner and 21 ps at the fast one, and the plan asks for
+# 20 to 30 ps at every corner.
+set macro_lead 29.5
 set taps [free_tree_taps $block]
 set hung {}
 dict for {macro iterms} $macro_clock_pins {
@@ -235,7 +236,7 @@ global_connect
 estimate_parasitics -placement
 
 # Learn each driver's delay from the ones built, then rebuild every driver
-# whose register file misses its target by more than 3 ps
+# whose register file misses its target by more than 1.5 ps
 proc correct_drivers {pass} {
     global block hung macro_clock_pins option_delays
     set sums {}
@@ -255,7 +256,7 @@ proc correct_drivers {pass} {
         set iterms [dict get $macro_clock_pins $macro]
         set arrival [macro_arrival $iterms]
         puts [format "cts: pass %s %s target %.1f arrival %.1f, driver %d" $pass $macro $target $arrival $option]
-        if {abs($arrival - $target) <= 3.0} continue
+        if {abs($arrival - $target) <= 1.5} continue
 
         # Take the tap's present arrival, which the other drivers have moved
         set current_net [[$input_buffer findITerm A] getNet]

@@ -36,8 +36,11 @@ foreach inst [$block getInsts] {
 # gated net gets its own tree, and the builder balances the gated branches
 # against the free ones.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# Leaf clusters are held to 30 um across, since a 13-sink leaf spread wider
+# reached 82 ps of slew at the typical corner against a 60 ps limit.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-    -sink_clustering_enable -repair_clock_nets -apply_ndr none
+    -sink_clustering_enable -sink_clustering_max_diameter 30 -sink_clustering_size 16 \
+    -repair_clock_nets -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -10,6 +10,13 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
+# Buffer every port but the clock, since a gate that meets a port directly
+# takes the outside load and slew. Keep the buffers through later repairs.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers [get_cells {input* output*}]
+puts "cts_repair: [llength $port_buffers] port buffers"
+set_dont_touch $port_buffers
+
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -setup_margin 0
 

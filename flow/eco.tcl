@@ -1,4 +1,4 @@
-# Hold repair on the routed layout
+# Timing repair on the routed layout
 
 source [file join [file dirname [info script]] settings.tcl]
 open_stage $build_dir/5_2_route.odb 1 {slow fast}
@@ -16,19 +16,24 @@ write_spef $build_dir/5_3_eco.before.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.before.spef }
 
 proc timing_summary {} {
-    return [format "setup WNS %.1f ps, hold WNS %.1f ps, %d hold misses" \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-        [sta::endpoint_violation_count min]]
+    return [format "setup WNS %.1f ps, %d setup misses, hold WNS %.1f ps, %d hold misses" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 }
 puts "eco: before repair, [timing_summary]"
 tee -file $report_dir/5_3_eco.before.rpt -quiet {
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
+}
+tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
 
-# Keep the routed layout as it is when nothing misses hold
-if {[sta::endpoint_violation_count min] == 0} {
+# Keep the routed layout as it is when nothing misses
+set setup_misses [sta::endpoint_violation_count max]
+set hold_misses [sta::endpoint_violation_count min]
+if {$setup_misses == 0 && $hold_misses == 0} {
     write_db $build_dir/5_3_eco.odb
-    puts "eco: no hold miss, wrote $build_dir/5_3_eco.odb unchanged"
+    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco.odb unchanged"
     exit
 }
 
@@ -41,13 +46,19 @@ foreach net [$block getNets] {
 set cell_places {}
 foreach inst [$block getInsts] { dict set cell_places [$inst getName] [$inst getLocation] }
 
-# Repair hold with delay cells and legalize around them. The repair counts
-# the new nets with estimated wires, so it keeps a margin of 4 ps.
+# Repair slew and setup against the extracted wires, where the routes of
+# long nets came out slower than their global routes, then hold with delay
+# cells, and legalize around the new cells. The repair counts the new nets
+# with estimated wires, so it keeps margins of 5 ps for setup and 4 for hold.
 remove_fillers
 global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 5
+puts "eco: after setup repair, [timing_summary]"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+puts "eco: after hold repair, [timing_summary]"
 detailed_placement
 check_placement
 

@@ -68,7 +68,7 @@ place: chains
 	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
 	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
 
-.PHONY: cts cts_repair grt drt route eco final clock-report
+.PHONY: cts cts_repair grt drt route eco_repair eco final clock-report
 
 cts: place
 	@STAGE_INPUTS="$(BUILD)/3_3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
@@ -90,14 +90,20 @@ drt: grt
 
 route: drt
 
-# Hold repair on the extracted, routed layout
-eco: route
+# Timing repair on the extracted, routed layout, then the routing of the
+# changed nets in a session of its own
+eco_repair: route
 	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)" \
-	$(STAGE) eco $(BUILD)/5_3_eco.odb $(OPENROAD) flow/eco.tcl
+	$(STAGE) eco_repair $(BUILD)/5_3_eco_repair.odb env ECO_STEP=repair $(OPENROAD) flow/eco.tcl
+
+eco: eco_repair
+	@STAGE_INPUTS="$(BUILD)/5_3_eco_repair.odb flow/eco.tcl $(SETTINGS)" \
+	$(STAGE) eco $(BUILD)/5_3_eco.odb env ECO_STEP=route $(OPENROAD) flow/eco.tcl
 
 final: eco
 	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \
-	$(STAGE) final $(BUILD)/6_final.gds env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl
+	$(STAGE) final $(BUILD)/6_final.gds sh -c '\
+	    env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl && PICTURE_STAGE=6_final $(PICTURE)'
 
 # Judge the tree on the final layout when there is one, else after the tree
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_2_repair.odb $(BUILD)/4_1_cts.odb))
@@ -128,7 +134,7 @@ xcheck:
 
 .PHONY: signoff feed-points
 
-M9_PITCH ?= 21.6
+M9_PITCH ?= 10.8
 
 # The whole flow to GDS, then the full sign-off and the project's own checks
 signoff: final

@@ -87,17 +87,47 @@ M7 straps join M6 to M8. The chip's M9 straps cross the M8 straps, and every
 crossing is a feed point.
 
 The static IR drop of the block is limited to 3% per rail, measured from the
-feed points, with 2 mW for each macro (an estimate) and the cell power of the
-testbench's workload run. The drop in the chip's grid above the feed points
+feed points, with the register files' Liberty power plus 2 mW for each (an
+estimate) and the cell power of the testbench's workload run. The drop in the chip's grid above the feed points
 adds to this, so the chip's own share must be budgeted separately.
 
 Supply feed points
 ^^^^^^^^^^^^^^^^^^
 
-The IR analysis places feed points where M9 straps at an assumed pitch cross
-the block's M8 straps. That pitch is not fixed yet. It is derived when the
-power grid of the block is built, and is entered here from that run. Your M9
-straps must lie at that pitch or closer for the block's IR drop to hold.
+Your M9 straps must cross the block's M8 straps at a pitch of 10.8 um or
+closer for each rail, with the ``VDD`` and ``VSS`` straps offset by half a
+pitch. The IR analysis feeds each rail only at those crossings: ``VDD`` at
+x = 5.4 + 10.8 k um and ``VSS`` at x = 10.8 + 10.8 k um from the die's west
+edge, on every M8 strap of the rail (154 points for ``VDD`` and 147 for
+``VSS``). signoff/sfe.feeds.toml lists them and ``make feed-points``
+writes it from the grid.
+
+The pitch follows from the drop measured at two pitches on the first routed
+layout. The workload run draws 155 mW at the typical corner, and 126 mW of it
+is in the sixteen register files (the power of their Liberty view plus the
+2 mW estimate for each, which the analysis adds to it). The drop is therefore
+largest at the register files, whose M4 supply pins are fed through the M5
+straps alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - M9 pitch per rail
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - 21.6 um (one strap per M8 strap pitch)
+     - 2.79%
+     - 3.09%, over the 3% limit
+   * - 10.8 um
+     - 2.51%
+     - 2.80%
+
+Halving the pitch gains only 0.3% of the supply, because most of the drop
+lies below M8 near the register files. At 10.8 um the worst rail keeps 0.2%
+of margin, so a wider pitch is not allowed. Both figures are sign-off's IR
+analysis (``signoff run`` with the ``power`` and ``ir`` checks) on the layout
+routed before the timing ECO, and are estimates, because the register files
+have only a fake model.
 
 Pins and layers
 ---------------

@@ -11,14 +11,12 @@ read_flow_constraints
 estimate_parasitics -placement
 
 # Buffer every port but the clock, since a gate that meets a port directly
-# takes the outside load and slew. Keep the buffers through later repairs.
+# takes the outside load and slew. Setup repair from here on removes no
+# buffer, so that these stay.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-set port_buffers [get_cells {input* output*}]
-puts "cts_repair: [llength $port_buffers] port buffers"
-set_dont_touch $port_buffers
 
 # Repair setup at the slow corner
-repair_timing -setup -repair_tns 100 -setup_margin 0
+repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
 
 # Repair hold at both corners. The register files want about 50 ps of hold at
 # every input, so the delay cells that the cell list bars are freed for it.

@@ -1,6 +1,29 @@
 # Timing repair on the routed layout
 
 source [file join [file dirname [info script]] settings.tcl]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+set fillers {}
+foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
+
+# Route the changed nets in a session of their own, since the extracted
+# parasitics and the router together took over 20 GB, and fill the rows again
+if {$step eq "route"} {
+    open_stage $build_dir/5_3_eco_repair.odb
+    if {[file exists $build_dir/5_3_eco_repair.unchanged]} {
+        puts "eco: nothing was repaired, keeping the routed layout"
+    } else {
+        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+        detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+        check_antennas
+        filler_placement $fillers
+        global_connect
+        check_placement
+    }
+    write_db $build_dir/5_3_eco.odb
+    puts "eco: wrote $build_dir/5_3_eco.odb"
+    exit
+}
+
 open_stage $build_dir/5_2_route.odb 1 {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
@@ -31,9 +54,11 @@ tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
 # Keep the routed layout as it is when nothing misses
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
+file delete $build_dir/5_3_eco_repair.unchanged
 if {$setup_misses == 0 && $hold_misses == 0} {
-    write_db $build_dir/5_3_eco.odb
-    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco.odb unchanged"
+    write_db $build_dir/5_3_eco_repair.odb
+    close [open $build_dir/5_3_eco_repair.unchanged w]
+    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco_repair.odb unchanged"
     exit
 }
 
@@ -53,7 +78,7 @@ foreach inst [$block getInsts] { dict set cell_places [$inst getName] [$inst get
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 puts "eco: after setup repair, [timing_summary]"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 4 -max_buffer_percent 2
@@ -62,7 +87,10 @@ puts "eco: after hold repair, [timing_summary]"
 detailed_placement
 check_placement
 
-# Destroy the wires of every net whose pins changed or moved
+# Destroy the wires of every net whose pins changed or moved. The block is
+# looked up again, since a repair command left another object in the
+# variable in one run.
+set block [ord::get_db_block]
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -89,14 +117,5 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new or moved, wires of $redone nets destroyed"
 global_route -end_incremental
 
-# Route the changed nets and fill the rows again
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
-check_antennas
-set fillers {}
-foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
-filler_placement $fillers
-global_connect
-check_placement
-
-write_db $build_dir/5_3_eco.odb
-puts "eco: wrote $build_dir/5_3_eco.odb"
+write_db $build_dir/5_3_eco_repair.odb
+puts "eco: wrote $build_dir/5_3_eco_repair.odb"

@@ -43,7 +43,7 @@ if {$step eq "global"} {
     # miss, and route the moved nets again. A hold repair over thousands of
     # endpoints with routed parasitics ran for over ten minutes a pass.
     global_route -start_incremental
-    repair_timing -setup -repair_tns 100 -setup_margin 0
+    repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
     set hold_misses [sta::endpoint_violation_count min]
     puts "route: $hold_misses hold misses after global route"
     if {$hold_misses > 0 && $hold_misses <= 400} {

@@ -5,7 +5,7 @@
 # rail's M9 straps are offset by half a pitch from the other's.
 set odb [expr {[info exists ::env(SFE_DB)] ? $::env(SFE_DB) : "build/sfe/2_2_pdn.odb"}]
 set output [expr {[info exists ::env(FEEDS_OUT)] ? $::env(FEEDS_OUT) : "signoff/sfe.feeds.toml"}]
-set pitch [expr {[info exists ::env(M9_PITCH)] ? $::env(M9_PITCH) : 21.6}]
+set pitch [expr {[info exists ::env(M9_PITCH)] ? $::env(M9_PITCH) : 10.8}]
 read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -69,7 +69,55 @@ foreach net [$block getNets] {
     dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
 }
 set cell_places {}
-foreach inst [$block getInsts] { dict set cell_places [$inst getName] [$inst getLocation] }
+foreach inst [$block getInsts] {
+    dict set cell_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Resize each register file's clock driver whose lead over its bank
+# registers at the slow corner lies outside 26 to 33 ps on the routed wires,
+# which moved some leads by 20 ps from the tree's estimates. The sizes and
+# their extra delay over BUFx16f come from the tree stage's driver table.
+set driver_delays {BUFx16f_ASAP7_75t_SL 0 BUFx12f_ASAP7_75t_SL 1 BUFx10_ASAP7_75t_SL 10 BUFx8_ASAP7_75t_SL 18}
+proc mean_arrival {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+set resized 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    set inputs {}
+    foreach pin [get_pins $name/*] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin name] ni {rclk wclk}} { lappend inputs $pin }
+    }
+    set starts {}
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} { lappend starts $start }
+    }
+    set lead [expr {[mean_arrival $starts] - [mean_arrival [get_pins "$name/rclk $name/wclk"]]}]
+    set driver {}
+    foreach iterm [[[$inst findITerm rclk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master [[$driver getMaster] getName]
+    puts [format "eco: %s lead %.1f ps, driver %s" [string map {\\ ""} $name] $lead $master]
+    if {($lead >= 26.0 && $lead <= 33.0) || ![dict exists $driver_delays $master]} continue
+    set best $master
+    set best_lead $lead
+    dict for {size delay} $driver_delays {
+        set new_lead [expr {$lead + [dict get $driver_delays $master] - $delay}]
+        if {abs($new_lead - 29.5) < abs($best_lead - 29.5)} {
+            set best $size
+            set best_lead $new_lead
+        }
+    }
+    if {$best ne $master} {
+        $driver swapMaster [[ord::get_db] findMaster $best]
+        incr resized
+        puts [format "eco: driver to %s, lead about %.1f ps" $best $best_lead]
+    }
+}
+puts "eco: $resized register-file clock drivers resized"
 
 # Repair slew and setup against the extracted wires, where the routes of
 # long nets came out slower than their global routes, then hold with delay
@@ -87,14 +135,15 @@ puts "eco: after hold repair, [timing_summary]"
 detailed_placement
 check_placement
 
-# Destroy the wires of every net whose pins changed or moved. The block is
+# Destroy the wires of every net whose pins changed, moved or were resized. The block is
 # looked up again, since a repair command left another object in the
 # variable in one run.
 set block [ord::get_db_block]
 set moved {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $cell_places $name] || [dict get $cell_places $name] ne [$inst getLocation]} {
+    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $cell_places $name] || [dict get $cell_places $name] ne $place} {
         dict set moved $name 1
     }
 }
@@ -114,7 +163,7 @@ foreach net [$block getNets] {
         incr redone
     }
 }
-puts "eco: [dict size $moved] cells new or moved, wires of $redone nets destroyed"
+puts "eco: [dict size $moved] cells new, moved or resized, wires of $redone nets destroyed"
 global_route -end_incremental
 
 write_db $build_dir/5_3_eco_repair.odb

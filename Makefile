@@ -68,7 +68,7 @@ place: chains
 	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
 	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
 
-.PHONY: cts cts_repair grt drt route eco_repair eco final clock-report
+.PHONY: cts cts_repair grt drt route eco final clock-report
 
 cts: place
 	@STAGE_INPUTS="$(BUILD)/3_3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
@@ -90,15 +90,11 @@ drt: grt
 
 route: drt
 
-# Timing repair on the extracted, routed layout, then the routing of the
-# changed nets in a session of its own
-eco_repair: route
+# Timing repair on the extracted, routed layout, and the routing of the
+# changed nets
+eco: route
 	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)" \
-	$(STAGE) eco_repair $(BUILD)/5_3_eco_repair.odb env ECO_STEP=repair $(OPENROAD) flow/eco.tcl
-
-eco: eco_repair
-	@STAGE_INPUTS="$(BUILD)/5_3_eco_repair.odb flow/eco.tcl $(SETTINGS)" \
-	$(STAGE) eco $(BUILD)/5_3_eco.odb env ECO_STEP=route $(OPENROAD) flow/eco.tcl
+	$(STAGE) eco $(BUILD)/5_3_eco.odb $(OPENROAD) flow/eco.tcl
 
 final: eco
 	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \

@@ -1,28 +1,8 @@
 # Timing repair on the routed layout
 
 source [file join [file dirname [info script]] settings.tcl]
-set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 set fillers {}
 foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
-
-# Route the changed nets in a session of their own, since the extracted
-# parasitics and the router together took over 20 GB, and fill the rows again
-if {$step eq "route"} {
-    open_stage $build_dir/5_3_eco_repair.odb
-    if {[file exists $build_dir/5_3_eco_repair.unchanged]} {
-        puts "eco: nothing was repaired, keeping the routed layout"
-    } else {
-        set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-        detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
-        check_antennas
-        filler_placement $fillers
-        global_connect
-        check_placement
-    }
-    write_db $build_dir/5_3_eco.odb
-    puts "eco: wrote $build_dir/5_3_eco.odb"
-    exit
-}
 
 open_stage $build_dir/5_2_route.odb 1 {slow fast}
 set ::clock_tree_built 1
@@ -54,11 +34,9 @@ tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
 # Keep the routed layout as it is when nothing misses
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-file delete $build_dir/5_3_eco_repair.unchanged
 if {$setup_misses == 0 && $hold_misses == 0} {
-    write_db $build_dir/5_3_eco_repair.odb
-    close [open $build_dir/5_3_eco_repair.unchanged w]
-    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco_repair.odb unchanged"
+    write_db $build_dir/5_3_eco.odb
+    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco.odb unchanged"
     exit
 }
 
@@ -166,5 +144,16 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, moved or resized, wires of $redone nets destroyed"
 global_route -end_incremental
 
-write_db $build_dir/5_3_eco_repair.odb
-puts "eco: wrote $build_dir/5_3_eco_repair.odb"
+# Route the changed nets and fill the rows again. The router keeps the
+# guides of this session; a fresh session from a written database lost them
+# for 15,000 nets and left 126 nets open. With the parasitics in memory the
+# session takes about 20 GB.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
+detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+check_antennas
+filler_placement $fillers
+global_connect
+check_placement
+
+write_db $build_dir/5_3_eco.odb
+puts "eco: wrote $build_dir/5_3_eco.odb"

@@ -10,7 +10,6 @@ read_flow_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 
 # Extract the routed wires at both corners from the kit's one rule set
 define_process_corner -ext_model_index 0 X
@@ -38,17 +37,6 @@ if {$setup_misses == 0 && $hold_misses == 0} {
     write_db $build_dir/5_3_eco.odb
     puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco.odb unchanged"
     exit
-}
-
-# Note every net's pins and every cell's place, to find the wires to redo
-set net_pins {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
-}
-set cell_places {}
-foreach inst [$block getInsts] {
-    dict set cell_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
 # Resize each register file's clock driver whose lead over its bank
@@ -102,7 +90,6 @@ puts "eco: $resized register-file clock drivers resized"
 # cells, and legalize around the new cells. The repair counts the new nets
 # with estimated wires, so it keeps margins of 5 ps for setup and 4 for hold.
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
 puts "eco: after setup repair, [timing_summary]"
@@ -113,41 +100,16 @@ puts "eco: after hold repair, [timing_summary]"
 detailed_placement
 check_placement
 
-# Destroy the wires of every net whose pins changed, moved or were resized. The block is
-# looked up again, since a repair command left another object in the
-# variable in one run.
+# Route the whole design again from a fresh global route, as the routing
+# stages do. An incremental route of the changed nets alone left the pins of
+# 15,000 untouched nets outside their guides and 13,000 nets open. The ECO
+# therefore runs as long as global and detailed routing together, and with
+# the parasitics in memory it takes about 20 GB.
 set block [ord::get_db_block]
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {![dict exists $cell_places $name] || [dict get $cell_places $name] ne $place} {
-        dict set moved $name 1
-    }
-}
-set redone 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set pins [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
-    set changed [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
-    if {!$changed} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
-        }
-    }
-    if {$changed && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr redone
-    }
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-puts "eco: [dict size $moved] cells new, moved or resized, wires of $redone nets destroyed"
-global_route -end_incremental
-
-# Route the changed nets and fill the rows again. The router keeps the
-# guides of this session; a fresh session from a written database lost them
-# for 15,000 nets and left 126 nets open. With the parasitics in memory the
-# session takes about 20 GB.
+global_route -congestion_report_file $report_dir/5_3_eco.congestion_map.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
 check_antennas

@@ -85,6 +85,72 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $resized register-file clock drivers resized"
 
+# Split each clock leaf whose farthest sinks see over 62 ps of slew at the
+# slow corner (about 55 ps at the typical one, where the limit is 60) into
+# two halves, each driven by a copy of the leaf buffer from the same parent
+# net, so that both halves keep the leaf's arrival. Routed leaves of 16
+# sinks came out with 27 ps of wire to their far sinks.
+set leaf_nets {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    dict set leaf_nets [[$clock getNet] getName] 1
+}
+set split 0
+foreach net_name [dict keys $leaf_nets] {
+    set net [$block findNet $net_name]
+    set driver {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } elseif {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 4} continue
+    set worst 0.0
+    foreach iterm $sinks {
+        set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= 62.0} continue
+
+    # Halve the sinks across their wider spread
+    set places [lmap iterm $sinks { lrange [$iterm getAvgXY] 1 2 }]
+    set xs [lsort -integer [lmap place $places { lindex $place 0 }]]
+    set ys [lsort -integer [lmap place $places { lindex $place 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set order [lsort -integer -indices [lmap place $places { lindex $place $axis }]]
+    set driver_at [lindex [$driver getLocation] $axis]
+    set low [lindex $places [lindex $order 0] $axis]
+    set high [lindex $places [lindex $order end] $axis]
+    if {abs($low - $driver_at) > abs($high - $driver_at)} {
+        set far [lrange $order 0 [expr {[llength $order] / 2 - 1}]]
+    } else {
+        set far [lrange $order [expr {[llength $order] / 2}] end]
+    }
+
+    # Copy the leaf buffer at the far half's centre and move that half to it
+    incr split
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$split]
+    set copy_net [odb::dbNet_create $block clock_split_net_$split]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach index $far {
+        set iterm [lindex $sinks $index]
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x [lindex [lindex $places $index] 0]
+        incr sum_y [lindex [lindex $places $index] 1]
+    }
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    puts [format "eco: clock leaf %s, %d sinks, %.1f ps at the slow corner: %d sinks moved to %s" \
+        $net_name [llength $sinks] $worst [llength $far] [$copy getName]]
+}
+global_connect
+puts "eco: $split clock leaves split"
+
 # Repair slew and setup against the extracted wires, where the routes of
 # long nets came out slower than their global routes, then hold with delay
 # cells, and legalize around the new cells. The repair counts the new nets

@@ -83,7 +83,7 @@ Bench runs are named by their test and seed.
      - ``test=config``, four-state reset simulation
        (``scripts/reset_xcheck.sh``),
        ``signoff run signoff/sfe.toml --only gatesim``
-     - bench and simulation in place, gate-level run planned
+     - in place: gate-level runs pass on the synthesized and final netlists
    * - R7
      - The west region with 32 queues of depth 2 (6,720 flip-flops) and the
        east end need about 83 um of width beside 131 um of macro rows, in a
@@ -105,9 +105,9 @@ Bench runs are named by their test and seed.
      - high
      - Vertical M7 straps join M6 to M8, and their tracks are counted in the
        M7 signal budget.
-     - ``signoff run signoff/sfe.toml --only grid,ir`` on the first routed
-       layout, with feed points at the assumed M9 pitch
-     - planned
+     - ``signoff run signoff/sfe.toml`` (grid and ir) on the routed layout,
+       with feed points at the M9 pitch of the integration notes
+     - in place: grid passes, drop 2.80% at a 10.8 um pitch
    * - R9
      - A trunk and branches of about 220 um on M5, cluster and leaf buffers
        and an ``ICGx1`` driving 10 to 15 fF give 305 to 345 ps of insertion in
@@ -117,7 +117,7 @@ Bench runs are named by their test and seed.
        fanout behind its wrapper, and clock wires are estimated on M5.
      - clock insertion and skew script (``scripts/clock_report.tcl``), at
        every corner, first clock tree run record in ``runs/``
-     - in place, on placement estimates
+     - in place: at most 319.5 ps on the final layout
    * - R10
      - A tree with about 140 gated branches uses most of the 80 ps of skew,
        and the planned 30 ps macro lead comes on top. Port registers must also
@@ -128,7 +128,8 @@ Bench runs are named by their test and seed.
        clock pins 20 to 30 ps early.
      - clock insertion and skew script,
        ``signoff run signoff/sfe.toml --only timing``
-     - planned
+     - port registers pass (39.5 ps of 47.2); skew 106.2 ps and macro lead
+       10.1 to 42.0 ps miss on the final layout
    * - R11
      - A macro lead of 30 ps at the slow corner shrinks to about 17 ps at the
        fast one, so the 50 ps of hold at each of the 1,280 macro inputs misses
@@ -139,7 +140,8 @@ Bench runs are named by their test and seed.
        channels keep room for them.
      - ``signoff run signoff/sfe.toml --only timing`` (hold at the fast
        corner), first placement run record (bank channel density)
-     - planned
+     - no hold miss at a macro input on the final layout; the lead misses
+       the window at some corners
    * - S1
      - The synchronizer asserts the internal reset asynchronously, so
        ``lane_ready`` and the ``feature_valid`` flop change at any time in the
@@ -150,7 +152,7 @@ Bench runs are named by their test and seed.
        Reset section of the specification states.
      - ``test=reset_traffic,seed=3``,
        ``signoff run signoff/sfe.toml --only crossings,timing``
-     - bench in place, sign-off run planned
+     - in place: crossings and the reset's bound pass on the final layout
    * - S2
      - After a reset in mid-event the clustering block sends the rest of the
        event, which the block takes as a new event and reports as a complete

@@ -42,6 +42,25 @@ fail.
      - 15.6% on ``3_3_place.odb`` (15,461 of 99,168)
      - ``SLVT_LIMIT_PCT=10``: ``FAIL SLVT share 15.6% is above 10.0%``, exit
        status 1; a missing database also fails
+   * - ``scripts/clock_report.tcl``
+     - clock insertion of every flop and register-file clock pin at most
+       350 ps, skew over all sinks within 80 ps, and each register file's
+       lead over the registers that feed it 20 to 30 ps, at the slow,
+       typical and fast corners, with the layout's extracted parasitics
+     - on the final layout with the lead window widened to 0 to 50 ps and
+       the skew limit to 110 ps: passes (see below)
+     - the final layout at the targets: FAIL, skew 106.2 ps and 21 lead
+       figures outside 20 to 30 ps, exit status 1 (runs/clock_final.txt);
+       a test tree aimed at a 27 ps lead: 12 lead misses at the typical
+       and fast corners
+   * - ``scripts/feed_points.tcl``
+     - writes the IR analysis's feed points at the M9 pitch on every M8
+       supply pin; ``make signoff`` writes them from the final layout and
+       sign-off's ``rebuilt`` check compares them with the committed file
+     - 154 ``VDD`` and 147 ``VSS`` points on the final layout, equal to
+       signoff/sfe.feeds.toml
+     - a floorplan database with no supply nets: ``no VDD net``, exit
+       status 1
    * - ``scripts/scan_shift.sh``
      - every scan flop on one of 16 chains traced from ``scan_in[i]`` to
        ``scan_out[i]``, and a shift in Icarus that shows each chain's pattern
@@ -53,6 +72,10 @@ fail.
      - a netlist with one ``SI`` cut, one with the ``SI`` nets of two chains
        exchanged and one with a stage's ``SE`` tied low: each fails, exit
        status 1
+
+All of them run in ``make signoff`` on the final layout after the sign-off
+run (``scripts/signoff.sh``), which counts a check that fails or cannot run
+as failed. runs/signoff_final.rst gives their results on the final layout.
 
 The scan check found a fault of the chain stage. It moved each ``scan_out``
 port from its tie-driven output buffer to the chain's last flop, but left the

@@ -64,3 +64,36 @@ repaired. Each run has its record beside this table.
      - 107,817 placed
      - about 61%
      - First clock tree and routing
+   * - first GDS, one-buffer macro clocks, no ECO
+     - 9a735a2
+     - ``6_final``, full sign-off
+     - -11.0 (sign-off, SS)
+     - -96.6 (flow)
+     - -15.6 (sign-off, SS)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - 108,183 logic cells
+     - about 61%
+     - First full sign-off
+   * - port buffers, leaf limits, 10.8 um feed pitch, before the ECO
+     - 9a735a2
+     - ``6_final`` from ``5_2_route``, full sign-off
+     - +30.4 (sign-off)
+     - 0
+     - -12.4 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - about 107,000 placed
+     - about 61%
+     - no record of its own; runs/signoff_final.rst, flow table, ``5_2_route``
+   * - final layout, ECO with a full reroute
+     - 9a735a2
+     - ``6_final``, full sign-off, recorded
+     - -7.4 (sign-off, SS, 1 endpoint)
+     - -7.4
+     - -1.4 (sign-off, FF, 5 endpoints)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - 107,442 placed
+     - 60.6%
+     - Final layout of the first full pass

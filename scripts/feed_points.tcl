@@ -16,7 +16,9 @@ set lines [list "# Supply feed points for the IR analysis, at an M9 pitch of $pi
 set first_x [dict create VDD [expr {$pitch / 2.0}] VSS $pitch]
 foreach name {VDD VSS} {
     set points {}
-    foreach bterm [[$block findNet $name] getBTerms] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "feed_points: no $name net in $odb" }
+    foreach bterm [$net getBTerms] {
         foreach pin [$bterm getBPins] {
             foreach box [$pin getBoxes] {
                 if {[[$box getTechLayer] getName] ne "M8"} continue

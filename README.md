@@ -7,34 +7,59 @@ and layer in sixteen 128x64 register-file macros, and sends one 72-bit feature
 word per cluster to the sorter after each event. It is one flat ASAP7 block
 clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
-![Placed layout, units highlighted](runs/sfe_place.png)
+![Final layout, filled (register files dark)](runs/sfe_final.png)
 
-Status: trial netlist, placed at the real clock, with a first clock tree and
-routing. The final views, the GDS and the full sign-off have not been run
-yet, so the design is **not signed off**.
+Status: first full pass. The RTL is frozen at commit 9a735a2, and the block
+has been taken through every stage to GDS and through the whole sign-off in
+both modes and at every corner (runs/signoff_final.rst). The verdict is
+`SIGNOFF FAIL` (26 checks pass; `slack`, `clocks` and `electrical` fail, all by small margins), so the design is **not signed off**. Every miss stands in
+signoff/pending with its figure.
 
 ## Targets and measured results
 
+Figures of the final layout come from the sign-off run recorded in
+runs/signoff.csv and the project's own checks on the same layout, both
+described in runs/signoff_final.rst (flow of commit d897069).
+
 | target | limit | measured | from |
 |---|---|---|---|
-| sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, sign-off source checks at commit 9a735a2 |
+| sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, final sign-off run |
 | slot for a 900-cell event | at most 477 cycles | 381 | same run |
-| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | same sign-off run, all ten bench runs |
-| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank | `scripts/update_latency.sh`, runs/update_latency.txt |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | source sign-off at commit 9a735a2, all ten bench runs |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank (RTL; not run on the netlist) | `scripts/update_latency.sh`, runs/update_latency.txt |
 | same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
-| setup at the slow corner, placed, ideal clocks | WNS no worse than -47 ps (trial bar) | +75.8 ps, TNS 0 | runs/place_abc_script.rst, commit 9a735a2 |
-| starting utilization | 52% | 52.0% | floorplan stage, same run |
-| outline | 1.6:1 | 240.2 x 150.1 um die, 230.3 x 143.6 um core | same run |
-| SLVT share | at most 35% of cells | 15.6% (placed, before the tree) | same run |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off source checks at commit 9a735a2 |
-| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run |
+| setup, every mode and corner, extracted, 5% OCV | no negative slack | -7.4 ps at SS on one endpoint (`lane_valid[0]` to the ready register); all other modes and corners met (shift SS +56.1 ps, func TT +143.8 ps) | final sign-off run |
+| hold, every mode and corner | no negative slack | -1.4 ps at FF on 5 scan-in endpoints (both modes); SS +13.6 ps, TT +6.3 ps | same run |
+| clock-pin slew at the typical corner | at most 60 ps | 81.8 ps on 13 flip-flops of one leaf: **missed** | same run |
+| slew and capacitance | Liberty and SDC limits | 29 pins over the 320 ps slew limit at SS (341.8 ps worst): **missed**; capacitance met | same run |
+| starting utilization | 52% | 52.0% | `scripts/check_floorplan.tcl` on the final layout |
+| outline, frozen with the RTL | 1.6:1 | 240.192 x 150.120 um die, 230.310 x 143.640 um core | same check |
+| utilization after the flow | reported | 60.6% (107,442 placed cells, 15,413 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | final sign-off run (placement) |
+| SLVT share | at most 35% of cells | 16.6% (17,868 of 107,442) | `scripts/vt_share.tcl` on the final layout |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 319.5 ps (slow corner) | `scripts/clock_report.tcl` on the final layout |
+| clock skew | within 80 ps | 106.2 ps slow, 82.6 typical, 73.2 fast: **missed** | same run |
+| macro clock lead over the bank registers | 20 to 30 ps at every corner | 10.1 to 42.0 ps; 21 of 48 figures outside | same run, runs/clock_final.txt |
+| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | final sign-off run |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 630,758 um of wire; DRC deck clean on 80 of 400 windows (38,896 markers in 15 rules that stock blocks break too); LVS by tracing, register files as black boxes | same run |
+| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | `scripts/scan_shift.sh` on the final netlist |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | final sign-off run |
+| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run (also in CI) |
 | no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
-| clock insertion, every flop and macro clock pin | at most 350 ps | 323.2 ps at the slow corner, after repair, placement estimates | runs/cts_route_first.rst, `scripts/clock_report.tcl` |
-| clock skew | within 80 ps | 59.2 ps slow, 47.1 typical, 45.7 fast (same estimates); 7 of 16 macros miss the planned 20 to 30 ps lead | same run |
-| hold at the fast corner | no negative slack | -31.4 ps at global route; no post-route hold step yet | same run |
-| hold uncertainty 8 ps, setup 30 ps, port budgets | in the SDC | in place; early sign-off passes | `signoff run --early` on the placed database |
-| static IR drop per rail | within 3% | not run yet | |
-| DRC, LVS, routing | clean | first detailed route reached 0 router violations, then stopped at filler placement; no GDS yet | same run |
+| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | final sign-off run |
+| power, workload run | reported | 154.4 mW at TT (125.7 mW register files, 8.3 mW clock, 2.4 mW leakage) | same run |
+
+The RTL is frozen at commit 9a735a2. The outline that 52% starting
+utilization gives is fixed with it: a 240.192 x 150.120 um die (1.6:1)
+around a 230.310 x 143.640 um core, sized so that the 12,619 um2 of
+synthesized cells and the 4,494 um2 of the sixteen register files fill 52%
+of the core (doc/specification.rst, Floorplan). `scripts/check_floorplan.tcl`
+fails on any other outline. After the freeze an RTL change needs a reason
+from a report, a review finding or a failing test.
+
+The final layout was built by `make` with the flow of commit d897069, stage
+by stage, with the routing and the ECO in build folders of their own so
+that runs could go side by side; `make signoff` has not yet been run from a
+clean checkout in one go. The update latency is checked on the RTL only.
 
 The design has 98,289 synthesized cells against an estimate of about 50,000.
 The bank count is at its smallest accepted value, and runs/cell_count.rst
@@ -48,7 +73,10 @@ OpenROAD, Yosys with `read_slang`, Verilator and Icarus Verilog. Only
 `signoff` judges sign-off. The project's own scripts cover what it does not
 measure: the update latency per bank, the four-state reset simulation, the
 floorplan and scan targets, the scan shift through every chain, the clock
-insertion and skew, and the SLVT share (runs/own_checks.rst).
+insertion, skew and macro lead, and the SLVT share (runs/own_checks.rst).
+`make signoff` runs all of them on the final layout after the sign-off run
+(`scripts/signoff.sh`). The IR analysis's feed points follow the chip's M9
+pitch stated in doc/integration.rst.
 
 ## Use
 

@@ -12,8 +12,10 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 Status: first full pass. The RTL is frozen at commit 9a735a2, and the block
 has been taken through every stage to GDS and through the whole sign-off in
 both modes and at every corner (runs/signoff_final.rst). The verdict is
-`SIGNOFF FAIL` (26 checks pass; `slack`, `clocks` and `electrical` fail, all by small margins), so the design is **not signed off**. Every miss stands in
-signoff/pending with its figure.
+`SIGNOFF FAIL` (26 checks pass; `slack`, `clocks` and `electrical` fail,
+all by small margins), so the design is **not signed off**. Every miss now
+stands in signoff/pending with its figure, and a rerun of those three checks
+with the list reads them as open.
 
 ## Targets and measured results
 
@@ -25,7 +27,7 @@ described in runs/signoff_final.rst (flow of commit d897069).
 |---|---|---|---|
 | sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, final sign-off run |
 | slot for a 900-cell event | at most 477 cycles | 381 | same run |
-| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | source sign-off at commit 9a735a2, all ten bench runs |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | final sign-off run, all ten bench runs |
 | update latency, port to farthest bank write | at most 10 cycles | 8 for every bank (RTL; not run on the netlist) | `scripts/update_latency.sh`, runs/update_latency.txt |
 | same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
 | setup, every mode and corner, extracted, 5% OCV | no negative slack | -7.4 ps at SS on one endpoint (`lane_valid[0]` to the ready register); all other modes and corners met (shift SS +56.1 ps, func TT +143.8 ps) | final sign-off run |

@@ -3,7 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size ceiling: twice the 50,000-cell estimate
+# Planned size: twice the 50,000-cell estimate; the first synthesis at 8 banks
+# gave 98,289 cells, so this setting stands near the corrected size
 cells = 100000
 
 [limits]
@@ -87,3 +88,10 @@ max = 477
 [[goal]]
 figure = "bench_max_last_feature_cycles"
 max = 192
+
+# Outline fixed at RTL freeze: a 240.192 x 150.120 um die (1.6:1), whose core
+# holds the synthesized cells and the register files at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 36057.0
+max = 36058.2

@@ -140,7 +140,10 @@ Pins and layers
      - order
    * - west
      - ``lane_valid``, ``lane_data``, ``lane_ready``
-     - lanes in lane order, with ``lane_ready`` in the middle
+     - from the north, bits 0 to 37 of lanes 0 and 1, then each lane's
+       ``lane_valid`` and type bits (38 to 40) for lanes 0 and 1,
+       ``lane_ready``, the same for lanes 2 and 3, and bits 0 to 37 of
+       lanes 2 and 3
    * - east
      - ``feature_valid``, ``feature_data``
      - bit order
@@ -150,7 +153,11 @@ Pins and layers
        scan ports in the west and east parts of the edge
 
 The LEF view gives the exact place of every pin. The west edge faces the
-clustering block and the east edge faces the sorter.
+clustering block and the east edge faces the sorter. The valid and type pins
+of all four lanes sit within 6 um of ``lane_ready`` in the middle of the west
+edge, because they decode the end-of-event word that decides ``lane_ready``
+in the next cycle, and the crossbar's control registers are placed beside
+them.
 
 Signals are routed on M2 to M7. The routing limit of the block allows M1 to
 M7, but M1 carries only cell pins and rails. Wires cross the macros on M5 to

@@ -71,7 +71,10 @@ Ports
      - south
      - output delay 189 ps (20% of the period)
 
-Lane i uses ``lane_valid[i]`` and ``lane_data[41i+40:41i]``. The budgets are
+Lane i uses ``lane_valid[i]`` and ``lane_data[41i+40:41i]``. The valid and
+type pins of the four lanes lie beside ``lane_ready`` in the middle of the west
+edge, and the other lane bits on either side of them (see the integration
+notes for the order). The budgets are
 the largest delays outside the block, and the smallest is 0. In the ``shift``
 mode ``clk`` runs at 10 ns with ``scan_en`` held high, and every other port has
 an input or output delay of 2 ns (20% of the period).

@@ -137,13 +137,23 @@ proc place_edge_pins {pins layer side start pitch} {
     }
 }
 
-# West edge: the lanes in order from the north, lane_ready in the middle
-set west_pins {}
-for {set lane 0} {$lane < 4} {incr lane} {
-    if {$lane == 2} { lappend west_pins lane_ready }
-    lappend west_pins "lane_valid\[$lane\]"
-    for {set bit 0} {$bit < 41} {incr bit} { lappend west_pins "lane_data\[[expr {41 * $lane + $bit}]\]" }
+# West edge: each lane's valid and type pins in the middle beside lane_ready,
+# because they decode the end-of-event word in the cone of the crossbar's
+# ready register. The other bits keep lane order from the north, two lanes
+# on each side.
+proc lane_field_pins {lane} {
+    set pins {}
+    for {set bit 0} {$bit < 38} {incr bit} { lappend pins "lane_data\[[expr {41 * $lane + $bit}]\]" }
+    return $pins
 }
+proc lane_control_pins {lane} {
+    set pins [list "lane_valid\[$lane\]"]
+    for {set bit 38} {$bit < 41} {incr bit} { lappend pins "lane_data\[[expr {41 * $lane + $bit}]\]" }
+    return $pins
+}
+set west_pins [concat [lane_field_pins 0] [lane_field_pins 1] \
+    [lane_control_pins 0] [lane_control_pins 1] lane_ready [lane_control_pins 2] [lane_control_pins 3] \
+    [lane_field_pins 2] [lane_field_pins 3]]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
 set west_pitch [expr {floor(0.9 * ($core_y1 - $core_y0) / [llength $west_pins] / 0.048) * 0.048}]
 set west_start [expr {$centre_y + ([llength $west_pins] - 1) / 2 * $west_pitch}]

@@ -215,24 +215,38 @@ proc port_side {name} {
 }
 
 check "west pins" {
-    set order {}
+    set fields {}
+    set controls {}
     for {set lane 0} {$lane < 4} {incr lane} {
-        if {$lane == 2} { lappend order lane_ready }
-        lappend order "lane_valid\[$lane\]"
-        for {set bit 0} {$bit < 41} {incr bit} { lappend order "lane_data\[[expr {41 * $lane + $bit}]\]" }
+        set field {}
+        for {set bit 0} {$bit < 38} {incr bit} { lappend field "lane_data\[[expr {41 * $lane + $bit}]\]" }
+        lappend fields $field
+        set control [list "lane_valid\[$lane\]"]
+        for {set bit 38} {$bit < 41} {incr bit} { lappend control "lane_data\[[expr {41 * $lane + $bit}]\]" }
+        lappend controls $control
     }
+    set order [concat [lindex $fields 0] [lindex $fields 1] [lindex $controls 0] [lindex $controls 1] \
+        lane_ready [lindex $controls 2] [lindex $controls 3] [lindex $fields 2] [lindex $fields 3]]
     set previous 1e12
     foreach name $order {
         if {[port_side $name] ne "west"} { error "$name is on the [port_side $name] edge" }
         set y [lindex [port_centre $name] 1]
-        if {$y >= $previous} { error "$name is out of lane order" }
+        if {$y >= $previous} { error "$name is out of order" }
         set previous $y
     }
     set top [lindex [port_centre [lindex $order 0]] 1]
     set bottom [lindex [port_centre [lindex $order end]] 1]
     set ready [lindex [port_centre lane_ready] 1]
     if {abs($ready - ($top + $bottom) / 2.0) > 1000} { error "lane_ready is not central" }
-    format "%d lane pins in lane order from the north, lane_ready central" [llength $order]
+
+    # Valid and type pins within 10 um of lane_ready
+    set spread 0
+    foreach name [concat {*}$controls] {
+        set spread [expr {max($spread, abs([lindex [port_centre $name] 1] - $ready))}]
+    }
+    if {$spread > 10 * $::dbu} { error [format "a valid or type pin lies %.1f um from lane_ready" [expr {$spread / double($::dbu)}]] }
+    format "%d lane pins in order, valid and type pins within %.1f um of the central lane_ready" \
+        [llength $order] [expr {$spread / double($::dbu)}]
 }
 
 check "east pins" {

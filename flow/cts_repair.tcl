@@ -4,11 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/report.tcl
 open_stage $build_dir/4_1_cts.odb 1 {slow fast}
 
-# Read the constraints again, so that the port delays count from the mean
-# arrival of the built tree
+# Read the constraints again once the wires are estimated, so that the port
+# delays count from the mean arrival of the built tree
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
-estimate_parasitics -placement
 
 # Buffer every port but the clock, since a gate that meets a port directly
 # takes the outside load and slew. Setup repair from here on removes no

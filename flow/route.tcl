@@ -37,6 +37,9 @@ if {$step eq "global"} {
     # Route globally
     global_route -congestion_report_file $report_dir/5_1_grt.congestion_map.rpt -verbose
     estimate_parasitics -global_routing
+
+    # Count the port delays from the mean clock arrival on the routed wires
+    read_flow_constraints
     puts "5_1_grt before repair: [write_route_timing 5_1_grt_before_repair]"
 
     # Repair setup against the routed wires, then hold where few endpoints

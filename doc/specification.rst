@@ -681,7 +681,8 @@ middle band, and south-row macros are flipped to match. The macros carry a
 The lanes and the crossbar control are placed in the west region, the queue
 storage and the reduction slices in the middle band, and the east end, the
 configuration and the feature pipeline in the east. Lane pins are on the west
-edge in lane order with ``lane_ready`` in the centre, feature pins on the east
+edge with ``lane_ready`` in the centre and the valid and type pins of all four
+lanes beside it, feature pins on the east
 edge in bit order, and ``clk`` on the south edge at the mouth of the bank
 channel nearest the centre of the die. ``rst_n`` and the scan inputs are on the
 west part of the south edge and the scan outputs on its east part.
@@ -699,8 +700,63 @@ The clock tree starts at the ``clk`` pin on the south edge, runs north through
 the bank channel to the centre of the middle band and branches from there.
 Clock buffers and gates are LVT or SLVT, and clock wires are estimated on M5.
 Insertion is at most 350 ps to every flip-flop and macro clock pin, with skew
-within 80 ps, at every corner. The skew budget is shared out as registers
-within 50 ps of each other and macro clock pins 20 to 30 ps ahead of the bank
-registers that drive them, at every corner. That lead buys part of the 50 ps
-hold that the macro inputs need, and the rest is fixed by delay cells in the
-bank channels. Registers on port paths lie within 30 ps of the mean arrival.
+within 80 ps over every clock pin, macro pins included, at every corner. The
+registers are built to lie within 50 ps of each other after the tree, so that
+routing cannot push the skew over 80 ps. Registers on port paths lie within
+30 ps of the mean arrival.
+
+Register-file clock lead
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each register file hangs on the register tree through a driver of its own,
+chosen so that its clock pins arrive about 29.5 ps ahead of the mean of the
+bank registers that feed it at the slow corner. The lead is made of cell
+delays, so it shrinks to about 0.7 of that at the fast corner, and routing
+moves it by up to 20 ps. A fixed window of 20 to 30 ps at every corner cannot
+hold under that scaling, so the window is derived per corner from what the
+lead is for.
+
+Hold at the register-file inputs binds the lower end. The model requires
+50 ps of hold at every input at every corner, the hold uncertainty is 8 ps,
+and the clock paths after their common point (the register file's driver and
+the registers' leaf) carry 5% of on-chip variation each way, about 4 ps at
+the slow corner and 3 ps at the fast one. The data leaves a bank register
+(``SDFHx1``, LVT) and reaches the input through at most one ``HB4xp67`` delay
+cell, the budget that the bank channels hold room for, with the data cells
+derated by 0.95. The least lead of the later clock pin over the earliest
+register that feeds the input is then
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clock to output (ps)
+     - ``HB4xp67`` delay (ps)
+     - least lead (ps)
+   * - slow
+     - 53.1
+     - 67.1
+     - 58 + 4.3 - 0.95 x 120.2 = -51.9, held as -50
+   * - typical
+     - 37.9
+     - 45.7
+     - 58 + 3.6 - 0.95 x 83.6 = -17.8, held as -17
+   * - fast
+     - 28.8
+     - 33.8
+     - 58 + 3.0 - 0.95 x 62.6 = +1.5, held as +2
+
+The delays are the Liberty values at the smallest slew and load, which
+understate the delay cell's real delay, so the bounds are safe. The fast
+corner binds. A larger lead only saves delay cells.
+
+The skew limit binds the upper end. A register file's pins must lie inside the
+80 ps window of every clock pin, so the lead can grow only as far as the
+registers that feed it lie above the earliest register of the block. Setup
+into the register files (50 ps setup time at the slow corner) and out of them
+(218 ps clock to output, derated to 240 ps) leaves over 600 ps either way at
+the slow corner and bounds neither end. The register-file model is
+typical-only, so every figure that rests on it is an estimate.
+
+The project's clock report measures the lead on the final wires, holds the
+hold lead to the bounds above and every clock pin to the 80 ps skew.

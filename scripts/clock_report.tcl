@@ -4,9 +4,15 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set layout [expr {[info exists ::env(CLOCK_LAYOUT)] ? $::env(CLOCK_LAYOUT) : "$build_dir/4_1_cts.odb"}]
 set insertion_limit [expr {[info exists ::env(INSERTION_LIMIT)] ? $::env(INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(SKEW_LIMIT)] ? $::env(SKEW_LIMIT) : 80.0}]
-set lead_min [expr {[info exists ::env(LEAD_MIN)] ? $::env(LEAD_MIN) : 20.0}]
-set lead_max [expr {[info exists ::env(LEAD_MAX)] ? $::env(LEAD_MAX) : 30.0}]
 set corners {slow typical fast}
+
+# Least lead of a register file's later clock pin over the earliest register
+# that feeds it, at which one HB4xp67 delay cell closes hold at each input
+# (specification, Clocking). LEAD_MIN overrides it at every corner.
+set lead_min {slow -50.0 typical -17.0 fast 2.0}
+if {[info exists ::env(LEAD_MIN)]} {
+    foreach corner $corners { dict set lead_min $corner $::env(LEAD_MIN) }
+}
 
 # Stop with a failure on any error, so that a check that can't run never passes
 proc fail {message} {
@@ -15,7 +21,7 @@ proc fail {message} {
 }
 
 if {![file exists $layout]} { fail "no layout $layout" }
-puts "clock_report: $layout, insertion at most $insertion_limit ps, skew within $skew_limit ps, macro lead $lead_min to $lead_max ps"
+puts "clock_report: $layout, insertion at most $insertion_limit ps, skew within $skew_limit ps, macro hold lead at least [join [lmap {corner value} $lead_min {format "%s %.1f ps" $corner $value}] {, }]"
 if {[catch {
     open_stage $layout 1 $corners
     set ::clock_tree_built 1
@@ -95,8 +101,9 @@ dict for {macro pins} $macro_pins {
     }
 }
 
-# Mean arrival at the registers that feed each register file, for its lead
+# Mean and earliest arrival at the registers that feed each register file
 set register_times {}
+set earliest_times {}
 dict for {macro pins} $macro_pins {
     set inputs {}
     foreach pin [get_pins $macro/*] {
@@ -109,6 +116,9 @@ dict for {macro pins} $macro_pins {
         dict for {corner time} [arrivals $start] {
             set sum [expr {[dict exists $sums $corner] ? [dict get $sums $corner] : 0.0}]
             dict set sums $corner [expr {$sum + $time}]
+            if {![dict exists $earliest_times $macro $corner] || $time < [dict get $earliest_times $macro $corner]} {
+                dict set earliest_times $macro $corner $time
+            }
         }
         incr count
     }
@@ -116,12 +126,15 @@ dict for {macro pins} $macro_pins {
     dict for {corner sum} $sums { dict set register_times $macro $corner [expr {$sum / $count}] }
 }
 
-# Print the register files
+# Print the register files. The lead is the registers' mean over the pins'
+# mean; the hold lead, which is judged, is the earliest register over the
+# later pin.
 puts ""
-puts "Insertion of each clock pin, and the lead of its mean over the registers that feed it (ps)"
+puts "Insertion of each clock pin, the lead of its mean over the registers that feed it, and the hold lead (ps)"
 set header [format "%-40s" "register file"]
 foreach corner $corners { append header [format " %13s %13s" "rclk $corner" "wclk $corner"] }
 foreach corner $corners { append header [format " %13s" "lead $corner"] }
+foreach corner $corners { append header [format " %13s" "hold $corner"] }
 puts $header
 dict for {macro times} $macro_times {
     set line [format "%-40s" [string map {\\ ""} $macro]]
@@ -131,19 +144,27 @@ dict for {macro times} $macro_times {
             append line [format " %13s" $value]
         }
     }
+    set holds {}
     foreach corner $corners {
         set value "-"
-        if {[dict exists $register_times $macro $corner] && [dict exists $times rclk $corner]} {
-            set pins [expr {([dict get $times rclk $corner] + [dict get $times wclk $corner]) / 2}]
-            set lead [expr {[dict get $register_times $macro $corner] - $pins}]
-            set value [format %.1f $lead]
-            if {$lead < $lead_min || $lead > $lead_max} {
-                lappend misses [format "%s: lead %.1f ps at %s, not %.0f to %.0f" \
-                    [string map {\\ ""} $macro] $lead $corner $lead_min $lead_max]
+        set hold "-"
+        if {[dict exists $register_times $macro $corner] && [dict exists $times rclk $corner] && [dict exists $times wclk $corner]} {
+            set rclk [dict get $times rclk $corner]
+            set wclk [dict get $times wclk $corner]
+            set value [format %.1f [expr {[dict get $register_times $macro $corner] - ($rclk + $wclk) / 2}]]
+            set lead [expr {[dict get $earliest_times $macro $corner] - max($rclk, $wclk)}]
+            set hold [format %.1f $lead]
+            if {$lead < [dict get $lead_min $corner]} {
+                lappend misses [format "%s: hold lead %.1f ps at %s, under %.1f" \
+                    [string map {\\ ""} $macro] $lead $corner [dict get $lead_min $corner]]
             }
+        } else {
+            lappend misses "[string map {\\ {}} $macro] has no lead at $corner"
         }
         append line [format " %13s" $value]
+        lappend holds $hold
     }
+    foreach hold $holds { append line [format " %13s" $hold] }
     puts $line
 }
 

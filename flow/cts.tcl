@@ -33,8 +33,8 @@ foreach inst [$block getInsts] {
 }
 
 # Build the tree. The builder follows clk through every clock gate, so each
-# gated net gets its own tree, and the builder balances the gated branches
-# against the free ones.
+# gated net gets its own tree. It leaves the gated trees up to 60 ps apart at
+# the slow corner, which the balancing step below closes.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 # Leaf clusters are held to 30 um across, since a 13-sink leaf spread wider
 # reached 82 ps of slew at the typical corner against a 60 ps limit.
@@ -45,7 +45,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Collect the free part of the tree: clk and the buffer nets below it, down to
-# the clock gates and registers, leaving out the register files' own buffers
+# the clock gates and registers, leaving out the register files' own buffers.
+# The clock gates' delay buffers are left out too, since a register file's
+# driver on the weak net behind one slows the whole group.
 proc free_tree_nets {block} {
     set nets [list [[$block findBTerm clk] getNet]]
     for {set index 0} {$index < [llength $nets]} {incr index} {
@@ -53,7 +55,7 @@ proc free_tree_nets {block} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             if {![string match BUF* [[$inst getMaster] getName]]} continue
-            if {[string match macro_driver_* [$inst getName]]} continue
+            if {[string match macro_driver_* [$inst getName]] || [string match clock_delay_* [$inst getName]]} continue
             set output [[$inst findITerm Y] getNet]
             if {$output eq "NULL"} continue
             set feeds_macro 0
@@ -220,6 +222,206 @@ proc build_driver {macro iterms tap option} {
     return $previous
 }
 
+# Balance the clock-gate groups
+
+# Walk up from a leaf driver to the clock gate above it
+proc clock_gate_of {inst} {
+    while {$inst ne "NULL"} {
+        if {[string match ICG* [[$inst getMaster] getName]]} { return $inst }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} { return NULL }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL"} { return NULL }
+        set inst [$driver getInst]
+    }
+    return NULL
+}
+
+# Collect the flop clock pins on each leaf net
+proc flop_leaves {block} {
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+        dict lappend leaves [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+    }
+    return $leaves
+}
+
+proc leaf_group {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return free }
+    set gate [clock_gate_of [$driver getInst]]
+    return [expr {$gate eq "NULL" ? "free" : [$gate getName]}]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [late_arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+proc pin_slew {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [expr {[[lindex [$pin vertices] 0] slew rise max] * 1e12}]
+}
+
+# Find the mean arrival and flop count of each group
+proc group_arrivals {leaves} {
+    set groups {}
+    dict for {net iterms} $leaves {
+        dict lappend groups [leaf_group $net] {*}$iterms
+    }
+    set arrivals {}
+    dict for {group iterms} $groups {
+        dict set arrivals $group [list [mean_arrival $iterms] [llength $iterms]]
+    }
+    return $arrivals
+}
+
+proc flop_spread {leaves} {
+    set low 1e9
+    set high -1e9
+    dict for {net iterms} $leaves {
+        foreach iterm $iterms {
+            set time [late_arrival $iterm]
+            set low [expr {min($low, $time)}]
+            set high [expr {max($high, $time)}]
+        }
+    }
+    return [list $low $high]
+}
+
+# Put a delay buffer between a clock gate's clock pin and its net
+proc delay_gate {gate index} {
+    global block db delay_buffer
+    set clock_pin [$gate findITerm CLK]
+    set net [$clock_pin getNet]
+    set master [$db findMaster $delay_buffer]
+    set name clock_delay_[string map {\\ "" [ "" ] "" . _} [$gate getName]]_$index
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block [$buffer getName]_clk]
+    $output setSigType CLOCK
+    $clock_pin disconnect
+    $clock_pin connect $output
+    [$buffer findITerm Y] connect $output
+    [$buffer findITerm A] connect $net
+    lassign [$gate getLocation] x y
+    $buffer setLocation [expr {$x - $index * [$master getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+}
+
+set delay_buffer BUFx2_ASAP7_75t_SL
+set buffer_delay 17.0
+set leaves [flop_leaves $block]
+set groups [group_arrivals $leaves]
+set latest 0.0
+dict for {group entry} $groups { set latest [expr {max($latest, [lindex $entry 0])}] }
+# Aim the groups 15 ps short of the latest, which holds them under 330 ps
+set group_target [expr {$latest - 15.0}]
+lassign [flop_spread $leaves] low high
+puts [format "cts: flops %.1f to %.1f ps, %d groups, group target %.1f ps" $low $high [dict size $groups] $group_target]
+
+# Delay the early groups ahead of their clock gates, one buffer each in the
+# first pass, since the buffer's delay is learned from it
+set delays {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set added {}
+    dict for {group entry} $groups {
+        if {$group eq "free"} continue
+        set count [expr {int(round(($group_target - [lindex $entry 0]) / $buffer_delay))}]
+        if {$count < 1} continue
+        if {$pass == 1} { set count 1 }
+        set gate [$block findInst $group]
+        for {set index 1} {$index <= $count} {incr index} {
+            dict incr delays $group
+            delay_gate $gate [dict get $delays $group]
+        }
+        dict set added $group $count
+    }
+    if {![dict size $added]} break
+    global_connect
+    estimate_parasitics -placement
+    set before $groups
+    set groups [group_arrivals $leaves]
+
+    # Learn the delay of one buffer from the groups just delayed
+    set gain 0.0
+    set buffers 0
+    dict for {group count} $added {
+        set gain [expr {$gain + [lindex [dict get $groups $group] 0] - [lindex [dict get $before $group] 0]}]
+        incr buffers $count
+    }
+    set buffer_delay [expr {max(4.0, $gain / $buffers)}]
+    lassign [flop_spread $leaves] low high
+    puts [format "cts: group pass %d added %d delay buffers to %d groups, %.1f ps each, flops %.1f to %.1f ps" \
+        $pass $buffers [dict size $added] $buffer_delay $low $high]
+}
+
+# Move a flop to the nearest other leaf of its group within reach
+proc rehang {iterm net group leaves reach} {
+    global dbu
+    lassign [iterm_location $iterm] x y
+    set best NULL
+    set best_distance [expr {$reach * $dbu}]
+    dict for {other iterms} $leaves {
+        if {$other eq $net || [llength $iterms] < 3 || [llength $iterms] >= 20} continue
+        if {[leaf_group $other] ne $group} continue
+        set driver [$other getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [iterm_location $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $other
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} { return NULL }
+    $iterm disconnect
+    $iterm connect $best
+    return $best
+}
+
+# Remove a leaf buffer left without loads
+proc remove_empty_leaf {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] > 1} return
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} return
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+
+# Rehang the flops of early one- and two-sink leaves, and flops whose clock
+# slew exceeds 60 ps at the slow corner, which leaves margin for routing
+# under the 60 ps limit at the typical corner
+set slew_limit 60.0
+set leaves [flop_leaves $block]
+set groups [group_arrivals $leaves]
+set moved 0
+set emptied {}
+dict for {net iterms} $leaves {
+    set group [leaf_group $net]
+    set group_arrival [lindex [dict get $groups $group] 0]
+    set small [expr {[llength $iterms] <= 2 && [mean_arrival $iterms] < $group_arrival - 10.0}]
+    foreach iterm $iterms {
+        if {!$small && [pin_slew $iterm] <= $slew_limit} continue
+        set target [rehang $iterm $net $group $leaves 40]
+        if {$target eq "NULL"} {
+            puts "cts: no leaf near [[$iterm getInst] getName]"
+            continue
+        }
+        incr moved
+        lappend emptied $net
+    }
+}
+foreach net [lsort -unique $emptied] { remove_empty_leaf $net }
+detailed_placement
+estimate_parasitics -placement
+set leaves [flop_leaves $block]
+lassign [flop_spread $leaves] low high
+puts [format "cts: moved %d flops to other leaves, flops %.1f to %.1f ps" $moved $low $high]
+
 # Hang each register file on the register tree through a driver of its own,
 # so that its pins arrive 29.5 ps ahead of the registers that feed it at the
 # slow corner. The lead is made of cell delays and shrinks with them, to about
@@ -283,7 +485,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 
 # Legalize the tree and the macro buffers, then correct the drivers once
 # more against the registers' arrivals after legalization
-for {set pass 1} {$pass <= 3} {incr pass} {
+for {set pass 1} {$pass <= 5} {incr pass} {
     detailed_placement
     estimate_parasitics -placement
     foreach macro [dict keys $hung] {

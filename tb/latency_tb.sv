@@ -58,6 +58,24 @@ module latency_tb;
     end
   end
 
+  // Write pins of macro A in every bank
+  logic macro_clock [NUM_BANKS];
+  logic macro_enable [NUM_BANKS];
+  logic [6:0] macro_address [NUM_BANKS];
+
+`ifdef NETLIST
+  // Take the flattened instance names, which the script lists from the netlist
+  `include "macro_pins.svh"
+  localparam string SOURCE = "netlist";
+`else
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_pins
+    assign macro_clock[b] = dut.gen_bank[b].u_bank.u_regfile_a.u_macro.wclk;
+    assign macro_enable[b] = dut.gen_bank[b].u_bank.u_regfile_a.u_macro.wen_in;
+    assign macro_address[b] = dut.gen_bank[b].u_bank.u_regfile_a.u_macro.waddr_in;
+  end
+  localparam string SOURCE = "RTL";
+`endif
+
   // Record the first write of every bank after it is armed
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_probe
     logic sampled_enable;
@@ -66,11 +84,11 @@ module latency_tb;
     // Sample the pins late in the cycle, so the edge sees the settled values
     always @(negedge clk) begin
       #(period_ns / 4);
-      sampled_enable = dut.gen_bank[b].u_bank.u_regfile_a.u_macro.wen_in;
-      sampled_address = dut.gen_bank[b].u_bank.u_regfile_a.u_macro.waddr_in;
+      sampled_enable = macro_enable[b];
+      sampled_address = macro_address[b];
     end
 
-    always @(posedge dut.gen_bank[b].u_bank.u_regfile_a.u_macro.wclk) begin
+    always @(posedge macro_clock[b]) begin
       if (sampled_enable === 1'b1 && write_edge[b] == 0) begin
         write_count[b]++;
         write_edge[b] = edge_count;
@@ -82,6 +100,7 @@ module latency_tb;
   initial begin
     int latency [NUM_BANKS];
     int failures;
+    int farthest;
 
     rst_n = 0;
     lane_valid = 4'b0000;
@@ -89,6 +108,7 @@ module latency_tb;
     scan_en = 0;
     scan_in = '0;
     failures = 0;
+    farthest = 0;
     if (!$value$plusargs("max_latency=%d", max_latency))
       max_latency = 10;
     for (int b = 0; b < NUM_BANKS; b++) begin
@@ -134,17 +154,21 @@ module latency_tb;
 
     // Table of results
     $display("");
+    $display("Update latency on the %s, limit %0d cycles", SOURCE, max_latency);
     $display("bank  latency (cycles)  result");
     for (int b = 0; b < NUM_BANKS; b++) begin
       bit good;
       good = latency[b] > 0 && latency[b] <= max_latency;
       if (!good)
         failures++;
+      if (latency[b] > farthest)
+        farthest = latency[b];
       if (latency[b] > 0)
         $display("%4d  %16d  %s", b, latency[b], good ? "pass" : "FAIL");
       else
         $display("%4d  %16s  FAIL", b, "no write");
     end
+    $display("farthest bank: %0d cycles", farthest);
     $display("");
     if (failures == 0)
       $display("LATENCY PASS: every bank within %0d cycles", max_latency);

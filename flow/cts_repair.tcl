@@ -15,6 +15,15 @@ read_flow_constraints
 # buffer, so that these stay.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# Keep delay cells off the nets from the input ports to their buffers. Hold
+# repair put a 100 ps delay cell there for the lane input registers, and it
+# slowed the lane_valid path to the crossbar's ready register as well; behind
+# the port buffer it delays only the loads that need it.
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] eq "clk"} continue
+    [$port getNet] setDoNotTouch 1
+}
+
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
 

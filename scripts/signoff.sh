@@ -38,6 +38,9 @@ check floorplan env SFE_DB="$final" openroad -threads "$threads" -no_init -exit 
 check scan env SCAN_WORK=build/scan_final scripts/scan_shift.sh "$final"
 check xcheck scripts/reset_xcheck.sh
 check latency scripts/update_latency.sh
+check latency_netlist env NETLIST="$build/6_final.v" BUILD_DIR=build/latency_netlist scripts/update_latency.sh
+check hold_buffers env SFE_DB="$final" HOLD_REPORT="$build/reports/6_final.hold_buffers.rpt" \
+    openroad -threads "$threads" -no_init -exit scripts/hold_buffers.tcl
 
 echo "signoff: failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -91,15 +91,24 @@ drt: grt
 route: drt
 
 # Timing repair on the extracted, routed layout, and the routing of the
-# changed nets
+# changed nets. Extraction runs in sessions of its own, which write no
+# database.
+EXTRACT := $(OPENROAD) flow/extract.tcl
+
 eco: route
-	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl $(SETTINGS) $(CONSTRAINTS)" \
-	$(STAGE) eco $(BUILD)/5_3_eco.odb $(OPENROAD) flow/eco.tcl
+	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) eco $(BUILD)/5_3_eco.odb sh -c '\
+	    env EXTRACT_INPUT=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.before.spef \
+	        EXTRACT_REPORT=5_3_eco.before $(EXTRACT) && \
+	    $(OPENROAD) flow/eco.tcl'
 
 final: eco
-	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) final $(BUILD)/6_final.gds sh -c '\
-	    env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl && PICTURE_STAGE=6_final $(PICTURE)'
+	    env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl && \
+	    env EXTRACT_INPUT=$(BUILD)/6_final.odb EXTRACT_SPEF=$(BUILD)/6_final.spef \
+	        EXTRACT_REPORT=6_final $(EXTRACT) && \
+	    PICTURE_STAGE=6_final $(PICTURE)'
 
 # Judge the tree on the final layout when there is one, else after the tree
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(BUILD)/6_final.odb $(BUILD)/4_2_repair.odb $(BUILD)/4_1_cts.odb))
@@ -137,6 +146,12 @@ signoff: final
 	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
 	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh
+
+# Pin table of the integration notes, written from the final layout into the
+# committed doc/pins.rst
+.PHONY: pin-table
+pin-table:
+	SFE_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/pin_table.tcl
 
 # Feed points of the IR analysis at the chip's M9 pitch, written into the
 # committed signoff/sfe.feeds.toml

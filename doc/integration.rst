@@ -152,12 +152,15 @@ Pins and layers
      - ``clk`` at the mouth of a middle bank channel, and ``rst_n`` and the
        scan ports in the west and east parts of the edge
 
-The LEF view gives the exact place of every pin. The west edge faces the
-clustering block and the east edge faces the sorter. The valid and type pins
+The table below gives the place of every signal pin, and the LEF view its
+shape. The west edge faces the clustering block and the east edge faces the
+sorter. The valid and type pins
 of all four lanes sit within 6 um of ``lane_ready`` in the middle of the west
 edge, because they decode the end-of-event word that decides ``lane_ready``
 in the next cycle. The path to the crossbar's ready register then runs
 straight in from the middle of the edge.
+
+.. include:: pins.rst
 
 Signals are routed on M2 to M7. The routing limit of the block allows M1 to
 M7, but M1 carries only cell pins and rails. Wires cross the macros on M5 to

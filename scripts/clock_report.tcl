@@ -168,6 +168,43 @@ dict for {macro times} $macro_times {
     puts $line
 }
 
+# Mean insertion at every register, which the port budgets count from, and at
+# the registers on the lane and feature paths, which the neighbours balance to
+set port_registers {}
+foreach pin [get_fanout -from [get_ports {lane_valid[*] lane_data[*]}] -endpoints_only -flat] {
+    set inst [get_property $pin full_name]
+    set inst [string range $inst 0 [expr {[string last / $inst] - 1}]]
+    dict set port_registers $inst 1
+}
+foreach pin [get_fanin -to [get_ports {lane_ready feature_valid feature_data[*]}] -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock]} {
+        set inst [get_property $pin full_name]
+        dict set port_registers [string range $inst 0 [expr {[string last / $inst] - 1}]] 1
+    }
+}
+set sums {}
+foreach pin $flop_pins {
+    set name [get_full_name $pin]
+    set port [dict exists $port_registers [string range $name 0 [expr {[string last / $name] - 1}]]]
+    dict for {corner time} [arrivals $pin] {
+        dict lappend sums $corner,all $time
+        if {$port} { dict lappend sums $corner,port $time }
+    }
+}
+puts ""
+puts "Mean insertion at the registers (ps)"
+puts [format "%-8s %14s %14s %10s" corner "all registers" "port registers" "ports"]
+foreach corner $corners {
+    if {![dict exists $sums $corner,all] || ![dict exists $sums $corner,port]} {
+        lappend misses "no register arrivals at $corner"
+        continue
+    }
+    set all [dict get $sums $corner,all]
+    set port [dict get $sums $corner,port]
+    puts [format "%-8s %14.1f %14.1f %10d" $corner [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+        [expr {[tcl::mathop::+ {*}$port] / [llength $port]}] [llength $port]]
+}
+
 # Print each corner and judge the skew over every sink
 puts ""
 puts [format "%-8s %10s %10s %10s %10s %10s %10s" corner "flop min" "flop max" "flop skew" "all min" "all max" "all skew"]

@@ -5,17 +5,16 @@ set fillers {}
 foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
 open_stage $build_dir/5_2_route.odb 1 {slow fast}
-set ::clock_tree_built 1
-read_flow_constraints
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
-
-# Extract the routed wires at both corners from the kit's one rule set
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.before.spef
+# Read the extracted wires of the routed layout, written by a session of its
+# own, since extraction in this one would drop the router's patches. The
+# constraints follow them, so that port delays count from the mean clock
+# arrival on these wires.
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.before.spef }
+set ::clock_tree_built 1
+read_flow_constraints
 
 proc timing_summary {} {
     return [format "setup WNS %.1f ps, %d setup misses, hold WNS %.1f ps, %d hold misses" \
@@ -33,11 +32,26 @@ tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
 # Keep the routed layout as it is when nothing misses
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
-if {$setup_misses == 0 && $hold_misses == 0} {
+set slew_misses [sta::max_slew_violation_count]
+if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
     write_db $build_dir/5_3_eco.odb
-    puts "eco: no setup or hold miss, wrote $build_dir/5_3_eco.odb unchanged"
+    puts "eco: no setup, hold or slew miss, wrote $build_dir/5_3_eco.odb unchanged"
     exit
 }
+
+# Note each cell's place and master and each net's pins, and let the global
+# router follow the changes from here
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+set cell_places {}
+foreach inst [$block getInsts] {
+    dict set cell_places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set net_pins {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set net_pins [$net getName] [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]
+}
+global_route -start_incremental
 
 # Resize each register file's clock driver whose lead over its bank
 # registers at the slow corner lies outside 26 to 33 ps on the routed wires,
@@ -154,30 +168,94 @@ puts "eco: $split clock leaves split"
 # Repair slew and setup against the extracted wires, where the routes of
 # long nets came out slower than their global routes, then hold with delay
 # cells, and legalize around the new cells. The repair counts the new nets
-# with estimated wires, so it keeps margins of 5 ps for setup and 4 for hold.
+# with estimated wires, so it keeps 6 ps of margin for setup and hold.
 remove_fillers
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 6 -skip_buffer_removal
 puts "eco: after setup repair, [timing_summary]"
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 4 -max_buffer_percent 2
+repair_timing -hold -hold_margin 6 -max_buffer_percent 2
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 puts "eco: after hold repair, [timing_summary]"
-detailed_placement
-check_placement
 
-# Route the whole design again from a fresh global route, as the routing
-# stages do. An incremental route of the changed nets alone left the pins of
-# 15,000 untouched nets outside their guides and 13,000 nets open. The ECO
-# therefore runs as long as global and detailed routing together, and with
-# the parasitics in memory it takes about 20 GB.
+# Lock every cell that the repair left alone, so that legalization moves
+# only new and resized cells and the routed pins of the rest stay where their
+# wires end. Legalizing everything moved untouched cells off their wires.
 set block [ord::get_db_block]
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $cell_places $name]} continue
+    if {[dict get $cell_places $name] ne [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
-global_route -congestion_report_file $report_dir/5_3_eco.congestion_map.rpt
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+puts "eco: [llength $locked] cells locked during legalization"
+
+# Destroy the wires of every net whose pins changed, moved or were resized
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {![dict exists $cell_places $name] || [dict get $cell_places $name] ne $place} {
+        dict set moved $name 1
+    }
+}
+set redone 0
+set new_nets 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name]} {
+        incr new_nets
+        continue
+    }
+    set changed [expr {[dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]}]
+    if {!$changed} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} { set changed 1; break }
+        }
+    }
+    if {$changed && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr redone
+    }
+}
+puts "eco: [dict size $moved] cells new, moved or resized, $new_nets new nets, wires of $redone nets destroyed"
+
+# Route the changed and new nets globally, then in detail with every other
+# wire kept. With the parasitics in memory the session takes about 20 GB.
+global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion_map.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+
+# Route in detail with every other wire kept. The router recomputes the
+# access patterns of every cell row, and an untouched pin whose net it rips up
+# can then lack an access point (DRT-1231). In that case destroy every signal
+# wire and route again along the same guides, which keeps the global routes of
+# the untouched nets.
+set failed [catch {
+    tee -file $report_dir/5_3_eco.route.log {
+        detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+    }
+} message]
+if {$failed} {
+    set pins [regexp -all -inline {Pin \S+ does not have access point} [exec cat $report_dir/5_3_eco.route.log]]
+    if {![llength $pins]} { error "eco: detailed route failed: $message" }
+    puts "eco: incremental route stopped: [lindex $pins 0]"
+    set redone 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr redone
+        }
+    }
+    puts "eco: wires of all $redone remaining signal nets destroyed, routing along the kept guides"
+    detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+}
 check_antennas
 filler_placement $fillers
 global_connect

@@ -145,7 +145,9 @@ M9_PITCH ?= 10.8
 signoff: final
 	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
-	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh
+	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh; status=$$?; \
+	$(MAKE) views BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 # Pin table of the integration notes, written from the final layout into the
 # committed doc/pins.rst
@@ -171,3 +173,7 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/sfe.toml --early $(BUILD)/3_3_place.odb -j $(THREADS) --out build/signoff/early
+
+# ---- hand-off views ---------------------------------------------------------
+
+include flow/views.mk

@@ -236,11 +236,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 # access patterns of every cell row, and an untouched pin whose net it rips up
 # can then lack an access point (DRT-1231). In that case destroy every signal
 # wire and route again along the same guides, which keeps the global routes of
-# the untouched nets.
+# the untouched nets. Routing only the stopped pin's net again left 427
+# violations that 64 iterations did not reduce, since the first attempt's
+# partial wires stay in the database.
 set failed [catch {
-    tee -file $report_dir/5_3_eco.route.log {
-        detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
-    }
+    tee -file $report_dir/5_3_eco.route.log \
+        [list detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1]
 } message]
 if {$failed} {
     set pins [regexp -all -inline {Pin \S+ does not have access point} [exec cat $report_dir/5_3_eco.route.log]]

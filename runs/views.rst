@@ -1,0 +1,312 @@
+Hand-off views
+==============
+
+Run: ``make -f Makefile -f flow/views.mk views BUILD=build/views_dev
+THREADS=4`` on copies of ``6_final.odb``, ``6_final.v``, ``6_final.spef``
+and ``6_final.gds`` from ``build/sfe``, the final layout of the sign-off run
+in runs/signoff_final.rst. The last run built every view and passed all 16
+read-back checks in 21 min 10 s on a machine shared with other runs. The
+ten OpenROAD sessions that build the views took 712 s and the checks 557 s.
+An earlier run with the same scripts took 18 min 36 s and printed the same
+figures. Every figure below comes from the last run unless it names
+another.
+
+Views
+-----
+
+All files are in ``$(BUILD)/views``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - made by
+   * - ``sfe.gds``
+     - layout as signed off
+     - a copy of ``6_final.gds``
+   * - ``sfe.lef``
+     - abstract
+     - ``write_abstract_lef -bloat_occupied_layers``, obstructions then kept
+       on M1 to M7 only
+   * - ``sfe_slow.lib``, ``sfe_typical.lib``, ``sfe_fast.lib``
+     - timing model in the functional mode at SS, TT and FF
+     - ``write_timing_model``, one OpenROAD session per corner
+   * - ``sfe.v``
+     - netlist without fill, decap and tap cells
+     - ``write_verilog -remove_cells`` with the 30 masters of class
+       ``CORE SPACER`` and ``CORE WELLTAP``
+   * - ``sfe_physical.v``
+     - netlist with every cell
+     - ``write_verilog``
+   * - ``sfe_slow.spef``, ``sfe_typical.spef``, ``sfe_fast.spef``
+     - extracted wires
+     - ``extract_parasitics`` with the kit's ``rcx_patterns.rules``
+   * - ``sfe_func_<corner>.sdc``, ``sfe_shift_<corner>.sdc``
+     - constraints of each mode at each corner, without the helper
+     - ``write_sdc`` after reading the project SDC, one session per mode
+       and corner
+
+ASAP7 has one extraction rule set, so the three SPEF files are one
+extraction written once and copied. They are identical, and they match
+``6_final.spef`` apart from its date line, and ``sfe_physical.v`` is byte
+for byte ``6_final.v`` (both compared by hand, with ``diff`` and ``cmp``).
+
+Each SDC is written per corner because the project SDC picks its reference
+register at the corner loaded, and the six sessions picked six different
+registers. The port budgets are relative to that register's clock arrival,
+so a chip team takes the file of the corner it times.
+
+Read-back checks
+----------------
+
+``scripts/check_views.sh`` runs the checks one after another, each with its
+log in ``$(BUILD)/logs``. A check passes only on a zero exit status and its
+own PASS line, so a check that cannot read its input fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it reads
+     - result
+   * - gds
+     - ``sfe.gds`` against ``6_final.gds`` with ``cmp``
+     - identical
+   * - lef
+     - the technology LEF and ``sfe.lef`` read into a fresh OpenROAD
+       database, and ``6_final.odb`` in a second database
+     - outline 240.192 x 150.120 um in both, 279 pins in both, every pin on
+       the database's layer and edge (169 on M4 left, 73 on M4 right, 35 on
+       M5 bottom), ``VDD`` and ``VSS`` with 7 M8 stripes each as in the
+       database, obstructions on M1 to M7
+   * - netlist
+     - ``sfe.v`` and ``sfe_physical.v`` against ``6_final.v``, instance by
+       instance, with the master and the nets of every pin
+     - 107,458 instances and 362,898 pin connections equal, the 409,911
+       fill and tap instances absent from ``sfe.v``, ``sfe_physical.v``
+       equal in full
+   * - spef
+     - each SPEF read by OpenSTA onto ``sfe.v``, then
+       ``report_parasitic_annotation -report_unannotated``
+     - no net unannotated in any of the three
+   * - sdc
+     - each of the six SDC files read by OpenSTA onto ``sfe.v`` with the
+       corner's libraries and SPEF, without the helper
+     - no warning when read, ``check_setup`` as with the project SDC, worst
+       slacks equal to the project SDC's (table below)
+   * - liberty
+     - each model read by OpenSTA in a wrapper, against the flat netlist at
+       the same corner
+     - worst difference 0.49 ps at SS, 0.49 ps at TT, 0.45 ps at FF, within
+       the 2 ps bound
+
+The annotation report lists 739 driver pins at every corner. All of them
+are outputs of the clock tree's dummy loads, which have no net, so the
+check counts only listed pins that sit on a net.
+
+Constraints
+-----------
+
+The reference figures come from the project SDC read in the build session
+with the final database, propagated clocks and the same SPEF. The written
+files give the same worst slacks to within 0.01 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - reference register
+     - setup (ps)
+     - hold (ps)
+     - check_setup
+   * - func
+     - SS
+     - ``gen_bank[7].u_bank.b0_word[86]$_DFF_P_``
+     - -7.37
+     - +13.61
+     - clean
+   * - func
+     - TT
+     - ``gen_bank[5].u_queue.older_word[356]$_DFF_P_``
+     - +143.84
+     - +6.26
+     - clean
+   * - func
+     - FF
+     - ``gen_bank[1].u_bank.read_data[82]$_DFF_P_``
+     - +186.97
+     - -1.36
+     - clean
+   * - shift
+     - SS
+     - ``gen_bank[0].u_queue.count[5]$_SDFF_PN0_``
+     - +51.72
+     - +32.80
+     - 29,126 unconstrained endpoints
+   * - shift
+     - TT
+     - ``u_crossbar.occupancy[33]$_SDFF_PN0_``
+     - +138.07
+     - +17.91
+     - 29,126 unconstrained endpoints
+   * - shift
+     - FF
+     - ``u_reset_sync.second_stage$_DFF_P_``
+     - +182.34
+     - +9.68
+     - 29,126 unconstrained endpoints
+
+The functional figures round to those of the sign-off run. The shift
+figures do not (the sign-off has +56.1 ps setup at SS and -1.4 ps hold at
+FF), and this run does not explain the difference.
+
+In shift mode the project's own SDC leaves 29,126 endpoints unconstrained
+in OpenSTA. A separate OpenSTA session on ``sfe_shift_slow.sdc`` sorted
+them into 16,328 ``SI`` and 12,626 ``D`` pins of the scan flip-flops, the
+72 ``feature_data`` and 16 ``scan_out`` outputs, and 84 read-address pins
+of the register files. For the one flip-flop traced there,
+``gen_bank[0].u_bank.b0_word[16]``, the clock reaches its ``CLK`` pin
+through the bank's clock gate, yet OpenSTA finds no path launched from it,
+with the project SDC as with the written one. The shift-mode timing of the
+chains is therefore mostly unchecked under these constraints, and the cause
+needs a look. The written files reproduce the same list, so the check
+requires ``check_setup`` to print exactly what it prints for the project SDC
+rather than nothing.
+
+Timing model against the flat netlist
+-------------------------------------
+
+Both sides are timed in OpenSTA with the same constraints, taken from the
+written functional SDC of the corner. OpenSTA sets port delays and derates
+aside while it writes a model, so the comparison drops them too, along with
+the driving cells, keeps the 4 fF output loads, and puts every port at zero
+delay from ``clk``. The flat side is ``sfe.v`` with the corner's cell
+libraries and SPEF. The model side is one instance of ``sfe`` in a wrapper
+with the same ports. The check compares the slack of each port, which is
+setup and hold at the 184 lane and scan inputs and setup at the 90 outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - inputs, setup and hold (ps)
+     - outputs, setup (ps)
+     - worst output
+     - output hold not modelled (ps)
+   * - SS
+     - 0.00
+     - 0.49
+     - ``feature_data[37]``
+     - up to 136.2
+   * - TT
+     - 0.00
+     - 0.49
+     - ``feature_data[37]``
+     - up to 106.3
+   * - FF
+     - 0.00
+     - 0.45
+     - ``feature_data[37]``
+     - up to 90.1
+
+Lines from the SS check::
+
+   check_views liberty: lane_valid             setup      668.93     668.93       0.00  lane_valid[0]
+   check_views liberty: lane_data              hold      -131.72    -131.72      -0.00  lane_data[96]
+   check_views liberty: feature_data           setup      560.91     561.40       0.49  feature_data[37]
+   check_views liberty: worst difference 0.49 ps at slow, limit 2.0 ps
+
+The bound is 2 ps. The input arcs are the flat timing itself and agree to
+the last digit. The output arcs are rebuilt from the driving cell's delay
+table over load rather than from the routed wire, which moves them by less
+than half a picosecond at 4 fF. Two picoseconds leaves room for that and is
+small against the 30 ps setup uncertainty, while the SS model read as the
+FF one is off by up to 229 ps.
+
+The model carries one clock-to-output delay per arc, the late one, so it
+overstates hold slack at the outputs by up to 136 ps. The chip must time
+hold at these outputs from the flat netlist or the written SDC's output
+budgets. ``rst_n`` and ``scan_en`` are left out of the comparison, since
+``rst_n`` is asynchronous with a max-delay bound and ``scan_en`` is held at
+0 in the functional mode.
+
+Choices and traps
+-----------------
+
+The project SDC sets a driving cell on every input, ``BUFx4`` on ``clk``
+and ``BUFx2`` on the rest. The model session reads the written functional
+SDC with every ``set_driving_cell`` line removed, for the data inputs as
+well as the clock, because the chip times its own drivers. A trial model
+at SS written with the driving cells kept (not part of the views) had
+clock-tree arcs 30 to 34 ps later, every clock-to-output arc 33.5 to 35.5
+ps later, setup arcs moved by -27.3 to +6.8 ps and hold arcs by -2.5 to
++30.4 ps.
+
+Each model is written in its own session with only its corner loaded. The
+model carries no on-chip-variation derate, since OpenSTA sets the derates
+aside while writing it. The zero difference at the inputs against a flat
+analysis without derates confirms that, and the chip applies its own
+derates to the block.
+
+The abstract from ``write_abstract_lef`` also blocked M8 and the six
+threshold-voltage implant layers. M8 holds only the ``VDD`` and ``VSS``
+stripes, which are pins, so ``flow/views.tcl`` keeps the obstructions on M1
+to M7 and drops the rest. The tool's blocked area ends at y = 147.107 um,
+3.0 um below the top edge, which has no pins. The highest route point in
+``6_final.def`` is at y = 147.084 um (read by hand from the DEF), so the
+strip above holds no wire of the block.
+
+Bad inputs
+----------
+
+Each check was run once on a bad copy of its input, by hand with
+``VIEWS_DIR`` pointing at a folder of good views with one file replaced and
+``VIEWS_ONLY`` naming the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - gds
+     - ``sfe.gds`` cut to 1,000,000 bytes
+     - FAIL, ``cmp`` reports the early end
+   * - lef
+     - pin ``lane_valid[0]`` removed
+     - FAIL, 278 pins against 279, ``pin lane_valid[0] is missing from the
+       LEF``
+   * - netlist
+     - pin ``A`` of ``input8014`` moved from ``net8328`` to ``net8329``
+     - FAIL, one difference, naming the instance
+   * - spef
+     - the ``*D_NET`` of ``net8328`` removed from ``sfe_slow.spef``
+     - FAIL, one net unannotated (driver ``hold8345/Y``)
+   * - sdc
+     - one reference pin renamed to ``b0_word[860]`` in
+       ``sfe_func_slow.sdc``
+     - FAIL, OpenSTA error 130, pin not found
+   * - sdc
+     - the project ``flow/sfe_func.sdc`` in place of the written file
+     - FAIL, the file still sources another
+   * - liberty
+     - ``sfe_slow.lib`` in place of ``sfe_fast.lib``
+     - FAIL, worst difference 228.92 ps, 456 port checks over the bound
+   * - make
+     - a build folder without ``6_final.odb``
+     - stops at once with ``6_final.odb is missing, build it with make
+       final``
+
+Not checked
+-----------
+
+The GDS is compared as a copy and not read back or run through DRC. The LEF
+check compares each pin's layer and edge but not its exact shape, and the
+obstructions by layer but not by extent. The netlist check compares
+connectivity by name, and no formal equivalence was run. The shift-mode SDC
+files are not clean under ``check_setup``, as described above. The timing
+model covers the functional mode at a 4 fF load only, with output hold not
+modelled. The views were built from a copy of the final layout in
+``build/views_dev``, not in ``build/sfe``.

@@ -169,28 +169,56 @@ M7, and M8 carries only the supply straps.
 Hand-off views
 --------------
 
-The views are built by ``make`` targets from a clean checkout, and none of
-them is kept in the repository.
+The views are built from the final layout by ``make views``, which
+``make signoff`` also runs after the sign-off, into ``build/sfe/views``. None
+of them is kept in the repository. To rebuild them, check out the release
+commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
+(about three hours on 8 threads), or ``make final`` and then ``make views``.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - layout of the block, with the register files as black boxes
-   * - LEF
-     - outline, pins and obstructions of the block
-   * - Liberty
-     - timing model of the block's ports
-   * - netlist
-     - Verilog netlist of the routed block, with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - read back by
+   * - ``sfe.gds``
+     - layout of the block as signed off, with the register files as empty
+       cells
+     - compared with the final GDS
+   * - ``sfe.lef``
+     - outline, every signal pin on its edge and layer, the ``VDD`` and
+       ``VSS`` straps on M8 as supply pins, obstructions on M1 to M7
+     - OpenROAD, against the final database
+   * - ``sfe_slow.lib``, ``sfe_typical.lib``, ``sfe_fast.lib``
+     - timing model of the ``func`` mode at SS, TT and FF, each written in a
+       session with only its corner loaded and without driving cells on the
+       ports
+     - OpenSTA, port arcs against the flat netlist at the same corner
+   * - ``sfe.v``, ``sfe_physical.v``
+     - netlist of the routed block without and with the fill and tap cells
+     - instance by instance against the final netlist
+   * - ``sfe_slow.spef``, ``sfe_typical.spef``, ``sfe_fast.spef``
+     - extracted wires (the kit has one rule set, so the three are equal)
+     - OpenSTA, every net annotated
+   * - ``sfe_func_<corner>.sdc``, ``sfe_shift_<corner>.sdc``
+     - constraints of each mode as the block was timed, self-contained
+     - OpenSTA, worst slack against the project's constraints
 
-The ``fakeregfile_128x64`` macros have no GDS. They stay black boxes in the
-block's GDS and in DRC and LVS, and your chip flow must treat them the same
-way. Their Liberty is a typical view only, so every timing figure through a
-macro is an estimate.
+The port delays of the written constraints are referred to one register
+whose clock arrival is nearest the mean at that corner, so take the file of
+the corner that you time. The Liberty model carries only the late clock to
+output delay, so judge hold at the outputs with the netlist and SPEF or with
+the written constraints. The model's port arcs agreed with flat timing of the
+netlist within 0.5 ps at every corner on the layout that the checks were
+developed on (runs/views.rst).
+
+Estimates
+---------
+
+The ``fakeregfile_128x64`` macros have no GDS and a typical Liberty view
+only. They stay black boxes in the block's GDS and in DRC and LVS, and your
+chip flow must treat them the same way. Every figure that depends on them is
+an estimate: timing through a macro (taken with a 10% derate), the power of
+the block and its IR drop, the register-file clock lead, and the gate-level
+update latency, which runs on the project's own behavioural model of the
+register file.

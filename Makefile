@@ -75,7 +75,7 @@ cts: place
 	$(STAGE) cts $(BUILD)/4_1_cts.odb $(OPENROAD) flow/cts.tcl
 
 cts_repair: cts
-	@STAGE_INPUTS="$(BUILD)/4_1_cts.odb flow/cts_repair.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	@STAGE_INPUTS="$(BUILD)/4_1_cts.odb flow/cts_repair.tcl flow/restitch.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
 	$(STAGE) cts_repair $(BUILD)/4_2_repair.odb $(OPENROAD) flow/cts_repair.tcl
 
 # Global and detailed routing share one script, stopped after the first part

@@ -24,6 +24,10 @@ foreach port [[ord::get_db_block] getBTerms] {
     [$port getNet] setDoNotTouch 1
 }
 
+# Restitch the scan chains by clock leaf, now that the tree is built
+source $flow_dir/restitch.tcl
+estimate_parasitics -placement
+
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100 -setup_margin 0 -skip_buffer_removal
 

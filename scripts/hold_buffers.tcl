@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set database [expr {[info exists ::env(SFE_DB)] ? $::env(SFE_DB) : "build/sfe/6_final.odb"}]
 set spef [expr {[info exists ::env(SFE_SPEF)] ? $::env(SFE_SPEF) : "[file rootname $database].spef"}]
-set report [expr {[info exists ::env(HOLD_REPORT)] ? $::env(HOLD_REPORT) : "build/hold_dev/hold_buffers.rpt"}]
+set report [expr {[info exists ::env(HOLD_REPORT)] ? $::env(HOLD_REPORT) : "build/hold_buffers.rpt"}]
 set started [clock seconds]
 
 # Stop with a failure on any error, so that a census that can't run never passes

@@ -44,15 +44,16 @@ fail.
        status 1; a missing database also fails
    * - ``scripts/clock_report.tcl``
      - clock insertion of every flop and register-file clock pin at most
-       350 ps, skew over all sinks within 80 ps, and each register file's
-       lead over the registers that feed it 20 to 30 ps, at the slow,
-       typical and fast corners, with the layout's extracted parasitics
-     - on the final layout with the lead window widened to 0 to 50 ps and
-       the skew limit to 110 ps: passes (see below)
-     - the final layout at the targets: FAIL, skew 106.2 ps and 21 lead
-       figures outside 20 to 30 ps, exit status 1 (runs/clock_final.txt);
-       a test tree aimed at a 27 ps lead: 12 lead misses at the typical
-       and fast corners
+       350 ps and skew over all of them within 80 ps, at the slow, typical
+       and fast corners with the layout's extracted parasitics, and each
+       register file's hold lead (earliest feeding register over the later
+       clock pin) at least -50, -17 and +2 ps at those corners
+       (specification, Clocking); it also prints the mean insertion at all
+       registers and at the lane and feature registers
+     - on the first pass's final layout: every hold lead passes (4.7 ps
+       worst at the fast corner), skew fails (106.2 ps), exit status 1
+     - the same layout with ``LEAD_MIN=20``: 31 hold-lead misses besides
+       the two skew misses, ``FAILED: 33 misses``, exit status 1
    * - ``scripts/feed_points.tcl``
      - writes the IR analysis's feed points at the M9 pitch on every M8
        supply pin; ``make signoff`` writes them from the final layout and
@@ -61,6 +62,29 @@ fail.
        signoff/sfe.feeds.toml
      - a floorplan database with no supply nets: ``no VDD net``, exit
        status 1
+   * - ``scripts/update_latency.sh`` with ``NETLIST``
+     - the same latency bench at gate level on a routed netlist, with the
+       kit's cell models and the register file's behavioural model
+     - 8 cycles in every bank on the first pass's final netlist
+       (runs/update_latency.txt)
+     - that netlist with bank 5's macro a write enable tied low: bank 5
+       ``no write``, exit status 1; a missing netlist stops before the build
+   * - ``scripts/hold_buffers.tcl``
+     - counts the hold repair's delay cells by class (scan, register-file
+       input, port, functional) and, for scan links, the clock skew and
+       leaves between the two flops (runs/hold_buffers.rst)
+     - 5,471 on the first pass's final layout, 79.5% on scan links
+     - the tree stage's database, which has none: ``no hold buffers``,
+       exit status 1; a missing database: ``cannot read``, exit status 1
+   * - ``scripts/pin_table.tcl``
+     - writes the pin table of the integration notes from a layout
+     - 277 signal pins from the placed database of the new pin order
+     - a port off the die edge (the supply straps, before they were left
+       out): ``is off the die edge``, exit status 1
+   * - ``scripts/check_views.sh``
+     - reads back every hand-off view (runs/views.rst)
+     - 16 of 16 checks pass on the first pass's final layout
+     - a bad copy of each view: each check fails, exit status 1
    * - ``scripts/scan_shift.sh``
      - every scan flop on one of 16 chains traced from ``scan_in[i]`` to
        ``scan_out[i]``, and a shift in Icarus that shows each chain's pattern

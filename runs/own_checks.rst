@@ -35,7 +35,8 @@ fail.
        five checks fail (rows, orientation, pin edges, back to back, halos),
        exit status 1; a missing database also fails; a floorplan of an
        earlier netlist (233.280 x 145.800 um die) fails the frozen outline
-       check
+       check; the first pass's final layout fails the west-pin order
+       (``lane_valid[0] is out of order``)
    * - ``scripts/vt_share.tcl``
      - SLVT cells at most 35% of the logic cells (taps, fill and decap left
        out), read from a database

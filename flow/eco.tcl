@@ -227,36 +227,26 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $moved] cells new, moved or resized, $new_nets new nets, wires of $redone nets destroyed"
 
-# Route the changed and new nets globally, then in detail with every other
-# wire kept. With the parasitics in memory the session takes about 20 GB.
+# Route the changed and new nets globally, so that every other net keeps its
+# global route. With the parasitics in memory the session takes about 20 GB.
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion_map.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
-# Route in detail with every other wire kept. The router recomputes the
-# access patterns of every cell row, and an untouched pin whose net it rips up
-# can then lack an access point (DRT-1231). In that case destroy every signal
-# wire and route again along the same guides, which keeps the global routes of
-# the untouched nets. Routing only the stopped pin's net again left 427
-# violations that 64 iterations did not reduce, since the first attempt's
-# partial wires stay in the database.
-set failed [catch {
-    tee -file $report_dir/5_3_eco.route.log \
-        [list detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1]
-} message]
-if {$failed} {
-    set pins [regexp -all -inline {Pin \S+ does not have access point} [exec cat $report_dir/5_3_eco.route.log]]
-    if {![llength $pins]} { error "eco: detailed route failed: $message" }
-    puts "eco: incremental route stopped: [lindex $pins 0]"
-    set redone 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr redone
-        }
+# Route every signal net in detail again along the kept guides. A detailed
+# route of the changed nets alone stopped in three of three trials at a scan
+# pin of an untouched flop without an access point (DRT-1231), after the
+# router had recomputed the access patterns of every cell group, and a
+# second detailed route in the same session kept the first one's violations
+# (370 in one trial) to the end.
+set others 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr others
     }
-    puts "eco: wires of all $redone remaining signal nets destroyed, routing along the kept guides"
-    detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
 }
+puts "eco: wires of all $others other signal nets destroyed, routing along the kept guides"
+detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
 check_antennas
 filler_placement $fillers
 global_connect

@@ -97,3 +97,47 @@ repaired. Each run has its record beside this table.
      - 107,442 placed
      - 60.6%
      - Final layout of the first full pass
+   * - balanced clock tree, trial on the first pass's placement
+     - 9a735a2
+     - ``4_1_cts``
+     - not judged
+     - not judged
+     - not loaded
+     - 0
+     - not routed
+     - about 101,700
+     - about 59%
+     - Clock tree balance (skew 94.5 to 44.0 ps at SS)
+   * - new pins, balanced tree, held port nets (build ``x1``)
+     - 9a735a2
+     - ``6_final``, same-session fallback route in the ECO
+     - +5.7 (flow, extracted)
+     - 0
+     - +3.3 (flow, FF)
+     - 0
+     - 64 router violations left
+     - about 108,000
+     - about 61%
+     - Lane-ready path; ECO routing
+   * - scan restitch by clock leaf, trial from the ``x1`` tree
+     - 9a735a2
+     - ``4_2_repair``
+     - +11.7
+     - 0
+     - repaired (1,827 hold buffers, 5,678 before)
+     - 0
+     - not routed
+     - 103,869
+     - 60%
+     - Scan chains by clock leaf
+   * - clean run of commit d321875
+     - 9a735a2
+     - ``6_final``, sign-off stopped
+     - +18.9 (flow, extracted)
+     - 0
+     - +4.6 (flow, FF)
+     - 0
+     - 370 router violations left by the ECO's fallback route
+     - about 104,300
+     - about 60%
+     - ECO routing

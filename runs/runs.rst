@@ -138,6 +138,6 @@ repaired. Each run has its record beside this table.
      - +4.6 (flow, FF)
      - 0
      - 370 router violations left by the ECO's fallback route
-     - about 104,300
+     - about 104,400
      - about 60%
      - ECO routing

@@ -65,10 +65,12 @@ receives is cluster 0 of the first event after the reset.
 Scan
 ----
 
-The flip-flops are replaced by ``SDFH`` scan flip-flops and stitched by
-location into 16 chains after global placement, from ``scan_in[i]`` to
-``scan_out[i]``. ``SDFH`` has only an inverted output, so every stage of a
-chain inverts. The length of each chain and its polarity from end to end
+The flip-flops are replaced by ``SDFH`` scan flip-flops and stitched into 16
+chains, from ``scan_in[i]`` to ``scan_out[i]``, each through one horizontal
+band of the core. Once the clock tree is built, each chain is ordered again
+within 40 um segments of its band from the latest clock leaf to the earliest,
+so that few links need hold delay. ``SDFH`` has only an inverted output, so
+every stage of a chain inverts. The length of each chain and its polarity from end to end
 follow from the stitched netlist.
 
 The ``shift`` mode runs ``clk`` at 100 MHz with ``scan_en`` high. Every clock

@@ -618,7 +618,8 @@ Scan
 ----
 
 Flip-flops are replaced by scan flip-flops (``SDFH``) after the floorplan and
-stitched by location into 16 chains after global placement. ``SDFH`` has only an
+stitched by location into 16 chains after global placement, then ordered by
+clock leaf within 40 um segments once the tree is built. ``SDFH`` has only an
 inverted output, so each chain inverts at every stage. The reset synchronizer
 stays off the chains. ``scan_in`` and ``scan_out`` stand in the RTL, with
 ``scan_out`` tied low until stitching.

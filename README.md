@@ -90,9 +90,11 @@ pitch stated in doc/integration.rst.
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `final` | clock tree, repair after the tree, global and detailed routing, timing repair on the extracted routed layout, final views and GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/sfe.toml --record` and the project's own checks on the final layout (`scripts/signoff.sh`) |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/sfe.toml --record`, the project's own checks on the final layout (`scripts/signoff.sh`) and the hand-off views |
+| `make views` | the hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/sfe/views`, each read back and checked |
+| `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |
-| `make clock-report` | clock insertion, skew and macro lead per corner and per macro |
+| `make clock-report` | clock insertion, skew and register-file lead per corner and per macro, and the mean insertion at the registers |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 

@@ -117,7 +117,8 @@ Bench runs are named by their test and seed.
        fanout behind its wrapper, and clock wires are estimated on M5.
      - clock insertion and skew script (``scripts/clock_report.tcl``), at
        every corner, first clock tree run record in ``runs/``
-     - in place: at most 319.5 ps on the final layout
+     - in place: at most 336.9 ps at SS on the closure layout (clean run of
+       commit 8cd6bbd)
    * - R10
      - A tree with about 140 gated branches uses most of the 80 ps of skew,
        and the planned 30 ps macro lead comes on top. Port registers must also
@@ -125,11 +126,14 @@ Bench runs are named by their test and seed.
      - medium
      - Clock gates are few and coarse, every gated net is given to the tree
        builder, and the skew is shared out as registers within 50 ps and macro
-       clock pins 20 to 30 ps early.
+       clock pins ahead of their registers by a lead window derived per corner
+       (specification, Clocking).
      - clock insertion and skew script,
        ``signoff run signoff/sfe.toml --only timing``
-     - port registers pass (39.5 ps of 47.2); skew 106.2 ps and macro lead
-       10.1 to 42.0 ps miss on the final layout
+     - open: port registers pass sign-off's clocks check; flip-flops lie
+       within 62.0 ps at SS apart from the reset synchronizer's first stage,
+       and skew over every clock pin is 86.7 ps at SS (73.4 TT, 66.2 FF)
+       on the closure layout (clean run of commit 8cd6bbd, signoff/pending)
    * - R11
      - A macro lead of 30 ps at the slow corner shrinks to about 17 ps at the
        fast one, so the 50 ps of hold at each of the 1,280 macro inputs misses
@@ -140,8 +144,11 @@ Bench runs are named by their test and seed.
        channels keep room for them.
      - ``signoff run signoff/sfe.toml --only timing`` (hold at the fast
        corner), first placement run record (bank channel density)
-     - no hold miss at a macro input on the final layout; the lead misses
-       the window at some corners
+     - in place for hold: sign-off's hold passes at FF on the closure
+       layout (clean run of commit 8cd6bbd) with no delay cell at a macro
+       input; the lead window is derived per corner in the specification,
+       and bank 4 macro a misses its +2 ps bound at FF by 3.5 ps
+       (signoff/pending)
    * - S1
      - The synchronizer asserts the internal reset asynchronously, so
        ``lane_ready`` and the ``feature_valid`` flop change at any time in the

@@ -111,3 +111,46 @@ stopped with ``no hold buffers in build/sfe/4_1_cts.odb``. Both ended with
 exit status 1.
 
 The functional class was counted but not analysed further.
+
+Closure layout
+--------------
+
+The same script ran in the clean ``make signoff`` of commit 8cd6bbd on its
+final layout, after the scan chains were ordered by clock leaf
+(runs/scan_restitch.rst). Excerpt of ``build/sfe/reports/6_final.hold_buffers.rpt``::
+
+    2323 hold buffers (2323 HB4xp67_ASAP7_75t_R) among 104403 cells without fillers and taps, 2.2%, in 2323 trees
+
+    class         buffers   share  end pins
+    scan              430   18.5%       443
+    regfile             0    0.0%         0
+    port              169    7.3%       169
+    functional       1724   74.2%      1746
+    total            2323  100.0%      2358
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first pass (commit d897069)
+     - closure layout (commit 8cd6bbd)
+   * - scan
+     - 4,347
+     - 430
+   * - register-file inputs
+     - 0
+     - 0
+   * - port
+     - 178
+     - 169
+   * - functional
+     - 946
+     - 1,724
+   * - total
+     - 5,471 (5.1% of the cells)
+     - 2,323 (2.2% of the cells)
+
+The functional class grew by 778. The balancing buffers ahead of the early
+clock gates delay those groups' clocks, so paths from a late group into an
+early one now need less delay and paths the other way more. The functional
+class has not been analysed path by path.

@@ -150,7 +150,7 @@ final layout, after the scan chains were ordered by clock leaf
      - 5,471 (5.1% of the cells)
      - 2,323 (2.2% of the cells)
 
-The functional class grew by 778. The balancing buffers ahead of the early
-clock gates delay those groups' clocks, so paths from a late group into an
-early one now need less delay and paths the other way more. The functional
-class has not been analysed path by path.
+The functional class grew by 778. A likely cause, not analysed path by
+path, is the balancing buffers ahead of the early clock gates: they delay
+those groups' clocks, so paths into those groups need more hold delay than
+before and paths out of them less.

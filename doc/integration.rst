@@ -32,6 +32,164 @@ The clustering block and the sorter balance their port registers to the same
 insertion, so the lanes and the feature outputs are timed as paths between
 registers on one balanced tree, with the budgets of the interface.
 
+Port timing
+^^^^^^^^^^^
+
+The port budgets of the interface count from the mean clock arrival at the
+block's registers, taken midway between the early and the late arrival at
+each corner. The constraints refer every port delay to one register whose
+arrival is nearest that mean, so the port timing holds wherever your tree
+delivers the clock to the block's ``clk`` pin, as long as your own port
+registers see the same arrival. On the final layout the mean is
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival from ``clk`` (ps)
+     - lane and feature registers from that mean
+   * - SS
+     - 282.1
+     - within 22.1 ps (47.2 allowed)
+   * - TT
+     - 216.0
+     - within 19.1 ps
+   * - FF
+     - 182.3
+     - within 17.5 ps
+
+These are sign-off's figures on the layout of the clean run of commit
+8cd6bbd (runs/signoff_closure.rst). The project's clock report gives the late
+arrivals with their 5% derate, 303.5 ps at SS over all registers and 296.3 ps
+over the 245 lane and feature registers.
+
+The register files' clock pins arrive as follows on the same layout (late
+arrivals, with the 5% derate, from runs/clock_final.txt). The figures rest on
+the register files' typical-only model, so they are estimates.
+
+.. list-table:: Register-file clock insertion on the final wires (ps)
+   :header-rows: 1
+
+   * - register file
+     - ``rclk`` SS
+     - ``wclk`` SS
+     - ``rclk`` TT
+     - ``wclk`` TT
+     - ``rclk`` FF
+     - ``wclk`` FF
+   * - bank 0 macro a
+     - 267.6
+     - 268.5
+     - 204.8
+     - 205.7
+     - 172.1
+     - 172.9
+   * - bank 0 macro b
+     - 263.6
+     - 264.6
+     - 202.5
+     - 203.4
+     - 170.5
+     - 171.5
+   * - bank 1 macro a
+     - 267.5
+     - 268.5
+     - 203.3
+     - 204.3
+     - 170.2
+     - 171.1
+   * - bank 1 macro b
+     - 267.6
+     - 268.6
+     - 202.9
+     - 203.8
+     - 169.2
+     - 170.1
+   * - bank 2 macro a
+     - 262.9
+     - 263.5
+     - 200.1
+     - 200.7
+     - 167.4
+     - 168.0
+   * - bank 2 macro b
+     - 250.2
+     - 251.2
+     - 190.9
+     - 191.9
+     - 160.0
+     - 161.0
+   * - bank 3 macro a
+     - 265.5
+     - 264.6
+     - 202.2
+     - 201.3
+     - 168.9
+     - 168.1
+   * - bank 3 macro b
+     - 268.4
+     - 269.0
+     - 204.1
+     - 204.7
+     - 170.1
+     - 170.6
+   * - bank 4 macro a
+     - 264.4
+     - 264.3
+     - 205.2
+     - 205.1
+     - 175.0
+     - 174.9
+   * - bank 4 macro b
+     - 266.0
+     - 265.9
+     - 203.0
+     - 202.8
+     - 170.7
+     - 170.6
+   * - bank 5 macro a
+     - 267.8
+     - 267.0
+     - 203.9
+     - 203.0
+     - 170.8
+     - 170.0
+   * - bank 5 macro b
+     - 264.8
+     - 264.7
+     - 204.5
+     - 204.4
+     - 173.2
+     - 173.1
+   * - bank 6 macro a
+     - 272.7
+     - 272.1
+     - 208.3
+     - 207.7
+     - 175.4
+     - 174.8
+   * - bank 6 macro b
+     - 271.5
+     - 270.9
+     - 209.3
+     - 208.6
+     - 176.5
+     - 175.9
+   * - bank 7 macro a
+     - 270.1
+     - 270.0
+     - 203.9
+     - 203.8
+     - 169.1
+     - 168.9
+   * - bank 7 macro b
+     - 267.3
+     - 266.7
+     - 205.2
+     - 204.6
+     - 173.6
+     - 173.0
+
 The block is timed at the slow corner (SS, 0.63 V, 100 °C) with OCV, and hold
 is also checked at the fast corner, with 30 ps of setup and 8 ps of hold
 uncertainty. ``clk`` is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` of the

@@ -141,3 +141,14 @@ repaired. Each run has its record beside this table.
      - about 104,400
      - about 60%
      - ECO routing
+   * - closure layout, clean checkout (ECO of commit 8cd6bbd)
+     - 9a735a2
+     - ``6_final``, full sign-off, recorded, own checks, views
+     - +19.0 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - 104,387 placed
+     - 59.7%
+     - Closure layout and its sign-off

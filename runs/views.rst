@@ -310,3 +310,24 @@ files are not clean under ``check_setup``, as described above. The timing
 model covers the functional mode at a 4 fF load only, with output hold not
 modelled. The views were built from a copy of the final layout in
 ``build/views_dev``, not in ``build/sfe``.
+
+Closure layout
+--------------
+
+``make views`` ran inside the clean ``make signoff`` of commit 8cd6bbd on its
+final layout (runs/signoff_closure.rst), at 8 threads, in ``build/sfe``. All
+16 read-back checks passed. Excerpts of the check logs::
+
+    check_views lef: outline 240.192 x 150.120 um in the LEF, 240.192 x 150.120 um in the database
+    check_views lef: 279 pins in the LEF, 279 in the database
+    check_views netlist: sfe.v: 104403 instances, 356770 pin connections, 0 differences
+    check_views sdc: func at slow, setup 18.96 ps (project 18.96), hold 18.66 ps (project 18.66)
+    check_views sdc: func at fast, setup 176.81 ps (project 176.81), hold 4.62 ps (project 4.62)
+    check_views liberty: worst difference 0.46 ps at slow, limit 2.0 ps
+    check_views liberty: worst difference 0.46 ps at typical, limit 2.0 ps
+    check_views liberty: worst difference 0.44 ps at fast, limit 2.0 ps
+    check_views liberty: output hold not modelled, the model's one clock-to-output delay is up to 89.10 ps later than the early arrival
+
+The shift-mode constraints read back with the same untimed endpoints as the
+project's own (the check requires the same ``check_setup`` output), which
+was not explained.

@@ -81,8 +81,16 @@ Trials
      - setup +17.9 ps, hold +6.0 ps
      - setup +18.9 ps, hold +4.6 ps, no slew miss
      - 370 violations left
+   * - same layout, ECO of commit 8cd6bbd (committed)
+     - as above
+     - setup +17.9 ps, hold +6.0 ps; 404 cells new, moved or resized,
+       406 changed nets and 400 new nets given new guides
+     - setup +19.0 ps, hold +4.6 ps, no slew miss, no net without wires;
+       sign-off: setup +19.0 ps, hold +4.6 ps, 0 opens
+     - 0 violations after 104,035 more wires were routed again (27 min)
 
-On both layouts whose fallback route finished, the timing after extraction
-stayed within 3 ps of the ECO's own figures, against the 9 to 16 ps that
-the first pass's fresh reroute moved. The figures of the committed ECO come
-from the clean sign-off run in runs/runs.rst.
+On every layout whose route finished, the timing after extraction stayed
+within 3 ps of the ECO's own figures, against the 9 to 16 ps that the first
+pass's fresh reroute moved, and sign-off read the same setup and hold slack
+as the flow's final extraction to the tenth of a picosecond
+(runs/signoff_closure.rst).

@@ -80,5 +80,6 @@ ten worst paths.
      - over +12.5 (not in the worst ten)
      - +11.2
 
-The figures of the final layout come from the clean sign-off run, recorded
-in runs/runs.rst.
+On the closure layout (runs/signoff_closure.rst) the worst setup slack of
+any path is +19.0 ps at SS in sign-off, so the lane-ready path has at least
+that, and the flow's final extraction read the same +19.0 ps.

@@ -196,6 +196,48 @@ uncertainty. ``clk`` is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` of the
 chip's tree, and every other port by a ``BUFx2_ASAP7_75t_R``, with a load of
 4 fF on every output.
 
+Update latency
+--------------
+
+A lane word is written into its bank's register files in the 8th cycle,
+counting the edge that samples it at the port as the first, in every bank and
+with no other traffic (10 allowed).
+The testbench measured it at the write pins of each bank's macro a, on the
+RTL and at gate level on the final netlist of the clean run of commit 8cd6bbd
+(runs/update_latency.txt). Under contention a word can wait longer in its
+crossbar queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - RTL (cycles)
+     - final netlist (cycles)
+   * - 0
+     - 8
+     - 8
+   * - 1
+     - 8
+     - 8
+   * - 2
+     - 8
+     - 8
+   * - 3
+     - 8
+     - 8
+   * - 4
+     - 8
+     - 8
+   * - 5
+     - 8
+     - 8
+   * - 6
+     - 8
+     - 8
+   * - 7
+     - 8
+     - 8
+
 Reset
 -----
 

@@ -23,9 +23,9 @@ That sign-off ended ``SIGNOFF FAIL``, and only because of signoff/pending:
 row``. Every other item of the three passed. Commit 85d6f85 removed those
 rows, and ``signoff run signoff/sfe.toml --record -j 8`` ran again on the same
 layout in a second clone of that commit with its ``build/`` linked to the same
-folder. Its figures are in runs/signoff.csv. The ``lock`` check reads
-../shared/lock, which a clone under /var/cache does not have, so it was N/A
-in both runs; ``signoff run --only lock`` in the project's own checkout
+folder. Its figures are in runs/signoff.csv. The ``lock`` check compares with the lock folder kept beside the project's
+checkout, which a clone under /var/cache does not have, so it was N/A in both
+runs; ``signoff run --only lock`` in the project's own checkout
 passed.
 
 Flow

@@ -78,8 +78,10 @@ lists the runs, each with its record):
   was the whole 10.4 ps gap between the flow and sign-off
   (runs/lane_ready_path.rst).
 - Clock tree: early clock-gate groups get delay buffers and early or slow
-  sinks move to a neighbouring leaf, so the registers lie within 44 ps after
-  the tree (runs/clock_tree_balance.rst).
+  sinks move to a neighbouring leaf. The registers' spread after the tree
+  fell from 94.5 to 44.0 ps in the trial on the first pass's placement
+  (runs/clock_tree_balance.rst) and was 64.6 ps in the closure run; no
+  leaf exceeds the clock-pin slew limit on the final wires.
 - Register-file lead: the window is derived per corner from hold at the macro
   inputs and the skew limit (doc/specification.rst, Clocking).
 - Hold buffers: the scan chains are ordered by clock leaf once the tree is

@@ -422,11 +422,87 @@ set leaves [flop_leaves $block]
 lassign [flop_spread $leaves] low high
 puts [format "cts: moved %d flops to other leaves, flops %.1f to %.1f ps" $moved $low $high]
 
+# Delay the early leaves. The group step cannot delay the free tree, which
+# has no clock gate: in the closure run its earliest leaves arrived 62 ps
+# before the latest flop on the final wires, and the builder had left the
+# reset synchronizer's first stage on a trunk net 20 ps ahead of every other
+# flop, with no leaf near it. A leaf whose earliest flop lies over 48 ps below the
+# latest flop gets delay buffers ahead of its leaf buffer, and up to eight
+# flops on a net that also drives the tree or a clock gate get delay buffers
+# of their own, so that they land about 30 ps below the latest flop.
+proc insert_delay {net loads name count x y} {
+    global block db delay_buffer
+    set master [$db findMaster $delay_buffer]
+    foreach iterm $loads { $iterm disconnect }
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x - $index * [$master getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set input $output
+    }
+    foreach iterm $loads { $iterm connect $input }
+}
+
+proc is_leaf_buffer {inst net} {
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 0 }
+    }
+    return 1
+}
+
+set leaves [flop_leaves $block]
+lassign [flop_spread $leaves] low high
+set leaf_target [expr {$high - 30.0}]
+set delayed_leaves 0
+set delayed_flops 0
+set leaf_index 0
+dict for {net iterms} $leaves {
+    set arrivals [lmap iterm $iterms { late_arrival $iterm }]
+    if {[tcl::mathfunc::min {*}$arrivals] >= $high - 48.0} continue
+    set count [expr {max(1, int(round(($leaf_target - [mean_arrival $iterms]) / $buffer_delay)))}]
+    set driver [$net getFirstOutput]
+    incr leaf_index
+    if {$driver ne "NULL" && [is_leaf_buffer [$driver getInst] $net]} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        lassign [$inst getLocation] x y
+        insert_delay [$input getNet] [list $input] clock_delay_leaf_$leaf_index $count $x $y
+        incr delayed_leaves
+    } else {
+        set early {}
+        foreach iterm $iterms time $arrivals {
+            if {$time < $high - 48.0} { lappend early $iterm }
+        }
+        if {[llength $early] > 8} {
+            puts "cts: [llength $early] early flops on [$net getName], left to the group step"
+            continue
+        }
+        lassign [iterm_location [lindex $early 0]] x y
+        insert_delay $net $early clock_delay_leaf_$leaf_index $count $x $y
+        incr delayed_flops [llength $early]
+    }
+}
+global_connect
+estimate_parasitics -placement
+set leaves [flop_leaves $block]
+lassign [flop_spread $leaves] low high
+puts [format "cts: delayed %d leaves and %d flops of their own, flops %.1f to %.1f ps" \
+    $delayed_leaves $delayed_flops $low $high]
+
 # Hang each register file on the register tree through a driver of its own,
 # so that its pins arrive 29.5 ps ahead of the registers that feed it at the
 # slow corner. The lead is made of cell delays and shrinks with them, to about
-# 22 ps at the typical corner and 21 ps at the fast one, and the plan asks for
-# 20 to 30 ps at every corner.
+# 22 ps at the typical corner and 21 ps at the fast one. The specification
+# derives its bounds per corner (Clocking, register-file clock lead), and the
+# ECO stage chooses the drivers against them on the routed wires.
 set macro_lead 29.5
 set taps [free_tree_taps $block]
 set hung {}

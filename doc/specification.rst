@@ -703,8 +703,11 @@ Clock buffers and gates are LVT or SLVT, and clock wires are estimated on M5.
 Insertion is at most 350 ps to every flip-flop and macro clock pin, with skew
 within 80 ps over every clock pin, macro pins included, at every corner. The
 registers are built to lie within 50 ps of each other after the tree, so that
-routing cannot push the skew over 80 ps. Registers on port paths lie within
-30 ps of the mean arrival.
+routing cannot push the skew over 80 ps. On the routed wires, the ECO stage
+delays each leaf whose earliest register lies over 50 ps below the latest
+register, and chooses each register file's clock driver so that its pins lie
+at most 72 ps below the latest register, within the lead bounds below.
+Registers on port paths lie within 30 ps of the mean arrival.
 
 Register-file clock lead
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -759,5 +762,9 @@ into the register files (50 ps setup time at the slow corner) and out of them
 the slow corner and bounds neither end. The register-file model is
 typical-only, so every figure that rests on it is an estimate.
 
-The project's clock report measures the lead on the final wires, holds the
-hold lead to the bounds above and every clock pin to the 80 ps skew.
+The ECO stage chooses each driver on the routed wires with 6 ps of margin
+on the fast corner's bound (a hold lead of at least 8 ps) and 8 ps on the
+skew, and of the choices within them takes the mean lead at the slow corner
+nearest 29.5 ps. The project's clock report measures the lead on the final
+wires, holds the hold lead to the bounds above and every clock pin to the
+80 ps skew.

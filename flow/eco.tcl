@@ -29,15 +29,9 @@ tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
 
-# Keep the routed layout as it is when nothing misses
 set setup_misses [sta::endpoint_violation_count max]
 set hold_misses [sta::endpoint_violation_count min]
 set slew_misses [sta::max_slew_violation_count]
-if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0} {
-    write_db $build_dir/5_3_eco.odb
-    puts "eco: no setup, hold or slew miss, wrote $build_dir/5_3_eco.odb unchanged"
-    exit
-}
 
 # Note each cell's place and master and each net's pins, and let the global
 # router follow the changes from here
@@ -53,15 +47,191 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
-# Resize each register file's clock driver whose lead over its bank
-# registers at the slow corner lies outside 26 to 33 ps on the routed wires,
-# which moved some leads by 20 ps from the tree's estimates. The sizes and
-# their extra delay over BUFx16f come from the tree stage's driver table.
-set driver_delays {BUFx16f_ASAP7_75t_SL 0 BUFx12f_ASAP7_75t_SL 1 BUFx10_ASAP7_75t_SL 10 BUFx8_ASAP7_75t_SL 18}
-proc mean_arrival {pins} {
-    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+# Balance the clock on the routed wires, which moved some register-file leads
+# by 20 ps from the tree's estimates: delay the early leaves, then choose
+# each register file's clock driver. Every choice is made on the arrivals as
+# routed, before any connection changes, since a net whose pins change loses
+# its extracted wires in this session (a tap net that lost 40 um of wire read
+# 12 ps early in a trial). The delay of each added or removed SLVT BUFx2 is
+# taken from the BUFx2 already in the tree, and only swaps of a driver's
+# master, which keep the wires, are timed in place.
+set lead_target 29.5
+set hold_lead_min 8.0
+set skew_budget 72.0
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set driver_candidates {}
+foreach size {BUFx16f BUFx12f BUFx10 BUFx8} {
+    foreach flavour {SL R L} { lappend driver_candidates ${size}_ASAP7_75t_$flavour }
 }
+
+# Late rising clock arrival at a pin at each loaded corner, in ps
+proc corner_arrivals {pin} {
+    set found {}
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} continue
+        set time [expr {[$path arrival] * 1e12}]
+        if {![dict exists $found $corner] || $time > [dict get $found $corner]} { dict set found $corner $time }
+    }
+    $paths finish
+    foreach corner {slow fast} {
+        if {![dict exists $found $corner]} { error "eco: no $corner clock arrival at [get_full_name $pin]" }
+    }
+    return $found
+}
+proc is_flop {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+# Every flop's arrival as routed, and its clock net
+sta::worst_slack_cmd max
+set flop_times {}
+set flop_nets {}
+set latest_flop 0.0
+foreach inst [$block getInsts] {
+    if {![is_flop $inst]} continue
+    set pin [get_pins [$inst getName]/CLK]
+    set times [corner_arrivals $pin]
+    dict set flop_times [get_full_name $pin] $times
+    dict lappend flop_nets [[$inst findITerm CLK] getNet] [$inst findITerm CLK]
+    set latest_flop [expr {max($latest_flop, [dict get $times slow])}]
+}
+set pins_floor [expr {$latest_flop - $skew_budget}]
+puts [format "eco: latest flop %.1f ps at the slow corner, register-file pins at %.1f ps or later" $latest_flop $pins_floor]
+
+# The delay of one BUFx2 in the tree, from the delay buffers ahead of the
+# clock gates and the register-file drivers' first stages
+set sums {slow 0.0 fast 0.0}
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "BUFx2_ASAP7_75t_SL"} continue
+    if {![string match clock_delay_* [$inst getName]] && ![string match macro_driver_* [$inst getName]]} continue
+    set in [corner_arrivals [get_pins [$inst getName]/A]]
+    set out [corner_arrivals [get_pins [$inst getName]/Y]]
+    foreach corner {slow fast} {
+        dict set sums $corner [expr {[dict get $sums $corner] + [dict get $out $corner] - [dict get $in $corner]}]
+    }
+    incr count
+}
+if {!$count} { error "eco: no BUFx2 in the clock tree to learn its delay from" }
+set buffer_delay [dict map {corner sum} $sums { expr {$sum / $count} }]
+puts [format "eco: one BUFx2 in the tree delays %.1f ps at the slow corner, %.1f ps at the fast one, from %d buffers" \
+    [dict get $buffer_delay slow] [dict get $buffer_delay fast] $count]
+
+# Decide the early leaves' delays. A leaf whose earliest flop lies over 50 ps
+# below the latest flop gets BUFx2 delay buffers ahead of its leaf buffer,
+# to land its mean about 32 ps below the latest flop. A register file's
+# driver hung on such a leaf is delayed with it, and its choice below counts
+# that. Up to eight early flops on a net that also drives the tree or a clock
+# gate get buffers of their own, and more early flops on such a net go to a
+# copy of its leaf buffer behind the delay buffers.
+set leaf_edits {}
+set flop_shift {}
+set tap_shift {}
+dict for {net iterms} $flop_nets {
+    set names [lmap iterm $iterms { get_full_name [get_pins [[$iterm getInst] getName]/CLK] }]
+    set times [lmap name $names { dict get $flop_times $name slow }]
+    if {[tcl::mathfunc::min {*}$times] >= $latest_flop - 50.0} continue
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set count [expr {max(1, int(round(($latest_flop - 32.0 - $mean) / [dict get $buffer_delay slow])))}]
+    set driver [$net getFirstOutput]
+    set leaf [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![is_flop [$iterm getInst]] && ![string match macro_driver_* [[$iterm getInst] getName]]} {
+            set leaf 0
+        }
+    }
+    if {$leaf} {
+        lappend leaf_edits [list leaf [$driver getInst] $count]
+        foreach name $names { dict set flop_shift $name $count }
+        dict set tap_shift [$net getName] $count
+        puts [format "eco: leaf %s, %d flops from %.1f ps: %d delay buffers ahead of its buffer" \
+            [$net getName] [llength $iterms] [tcl::mathfunc::min {*}$times] $count]
+    } else {
+        set early {}
+        foreach iterm $iterms name $names time $times {
+            if {$time < $latest_flop - 50.0} { lappend early $iterm $name }
+        }
+        set loads {}
+        foreach {iterm name} $early {
+            lappend loads $iterm
+            dict set flop_shift $name $count
+        }
+        if {[llength $loads] <= 8} {
+            lappend leaf_edits [list own $net $loads $count]
+            puts [format "eco: %d flops on %s from %.1f ps: %d delay buffers of their own" \
+                [llength $loads] [$net getName] [tcl::mathfunc::min {*}$times] $count]
+        } elseif {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            lappend leaf_edits [list split [$driver getInst] $loads $count]
+            puts [format "eco: %d flops on %s from %.1f ps: %d delay buffers ahead of a copy of its leaf buffer" \
+                [llength $loads] [$net getName] [tcl::mathfunc::min {*}$times] $count]
+        } else {
+            foreach {iterm name} $early { dict unset flop_shift $name }
+            puts "eco: [llength $loads] early flops on [$net getName] behind a clock gate, left as they are"
+        }
+    }
+}
+
+# A flop's arrival with its decided delay
+proc flop_arrival {name corner} {
+    global flop_times flop_shift buffer_delay
+    set time [dict get $flop_times $name $corner]
+    if {[dict exists $flop_shift $name]} {
+        set time [expr {$time + [dict get $flop_shift $name] * [dict get $buffer_delay $corner]}]
+    }
+    return $time
+}
+
+# Mean lead at the slow corner, hold lead at the fast corner, earlier pin at
+# the slow corner and worst pin slew of a register file, with its pins moved
+# by the given delays
+proc driver_figures {name starts pin_slow pin_fast} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set earliest 1e9
+    foreach start $starts {
+        set sum [expr {$sum + [flop_arrival $start slow]}]
+        set earliest [expr {min($earliest, [flop_arrival $start fast])}]
+    }
+    set registers [expr {$sum / [llength $starts]}]
+    set pins_slow {}
+    set pins_fast {}
+    set slew 0.0
+    foreach pin [get_pins "$name/rclk $name/wclk"] {
+        set times [corner_arrivals $pin]
+        lappend pins_slow [expr {[dict get $times slow] + $pin_slow}]
+        lappend pins_fast [expr {[dict get $times fast] + $pin_fast}]
+        set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    set lead [expr {$registers - ([tcl::mathop::+ {*}$pins_slow] / [llength $pins_slow])}]
+    set hold [expr {$earliest - [tcl::mathfunc::max {*}$pins_fast]}]
+    return [list $lead $hold [tcl::mathfunc::min {*}$pins_slow] $slew]
+}
+
+# How far a choice lies from the bounds, then from the lead's target
+proc driver_score {figures} {
+    global hold_lead_min pins_floor lead_target
+    lassign $figures lead hold low slew
+    set miss [expr {max(0.0, $hold_lead_min - $hold) + max(0.0, $pins_floor - $low) + max(0.0, $slew - 55.0)}]
+    return [list $miss [expr {abs($lead - $lead_target)}]]
+}
+
+# The driver's chain may also gain a BUFx2 ahead of its first stage, or lose
+# the BUFx2 that the tree stage put there, since a swap of the last stage
+# moves the pins by 5 ps at most
+proc chain_ahead {driver} {
+    set ahead [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$ahead ne "NULL" && [string match macro_driver_* [[$ahead getInst] getName]] &&
+        [string match BUFx2_* [[[$ahead getInst] getMaster] getName]]} {
+        return [$ahead getInst]
+    }
+    return NULL
+}
+
+set chain_edits {}
 set resized 0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -72,32 +242,153 @@ foreach inst [$block getInsts] {
     }
     set starts {}
     foreach start [get_fanin -to $inputs -startpoints_only -flat] {
-        if {[get_property $start is_register_clock]} { lappend starts $start }
+        if {[get_property $start is_register_clock]} { lappend starts [get_full_name $start] }
     }
-    set lead [expr {[mean_arrival $starts] - [mean_arrival [get_pins "$name/rclk $name/wclk"]]}]
     set driver {}
     foreach iterm [[[$inst findITerm rclk] getNet] getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     set master [[$driver getMaster] getName]
-    puts [format "eco: %s lead %.1f ps, driver %s" [string map {\\ ""} $name] $lead $master]
-    if {($lead >= 26.0 && $lead <= 33.0) || ![dict exists $driver_delays $master]} continue
-    set best $master
-    set best_lead $lead
-    dict for {size delay} $driver_delays {
-        set new_lead [expr {$lead + [dict get $driver_delays $master] - $delay}]
-        if {abs($new_lead - 29.5) < abs($best_lead - 29.5)} {
-            set best $size
-            set best_lead $new_lead
+    set figures [driver_figures $name $starts 0.0 0.0]
+    lassign $figures lead hold low slew
+    puts [format "eco: %s driver %s, lead %.1f ps at slow, hold lead %.1f ps at fast, pins from %.1f ps, slew %.1f ps" \
+        [string map {\\ ""} $name] $master $lead $hold $low $slew]
+    if {[lsearch -exact $driver_candidates $master] < 0} continue
+
+    # Each last stage with the chain kept, a BUFx2 added ahead, or the BUFx2
+    # ahead removed, by its delay as routed
+    set ahead [chain_ahead $driver]
+    set tap [[[expr {$ahead eq "NULL" ? $driver : $ahead}] findITerm A] getNet]
+    set shift [expr {[dict exists $tap_shift [$tap getName]] ? [dict get $tap_shift [$tap getName]] : 0}]
+    set tap_slow [expr {$shift * [dict get $buffer_delay slow]}]
+    set tap_fast [expr {$shift * [dict get $buffer_delay fast]}]
+    set variants [list keep $tap_slow $tap_fast \
+        add [expr {$tap_slow + [dict get $buffer_delay slow]}] [expr {$tap_fast + [dict get $buffer_delay fast]}]]
+    if {$ahead ne "NULL"} {
+        set in [corner_arrivals [get_pins [$ahead getName]/A]]
+        set out [corner_arrivals [get_pins [$driver getName]/A]]
+        lappend variants drop [expr {$tap_slow + [dict get $in slow] - [dict get $out slow]}] \
+            [expr {$tap_fast + [dict get $in fast] - [dict get $out fast]}]
+    }
+    set best [list keep $master]
+    set best_figures [driver_figures $name $starts $tap_slow $tap_fast]
+    set best_score [driver_score $best_figures]
+    lassign $best_score miss
+    if {$miss == 0.0 && [lindex $best_figures 0] >= 26.0 && [lindex $best_figures 0] <= 33.0} continue
+    foreach candidate $driver_candidates {
+        $driver swapMaster [[ord::get_db] findMaster $candidate]
+        foreach {variant pin_slow pin_fast} $variants {
+            set candidate_figures [driver_figures $name $starts $pin_slow $pin_fast]
+            set score [driver_score $candidate_figures]
+            if {[lindex $score 0] < [lindex $best_score 0] - 0.05 ||
+                ([lindex $score 0] <= [lindex $best_score 0] + 0.05 && [lindex $score 1] < [lindex $best_score 1])} {
+                set best [list $variant $candidate]
+                set best_score $score
+                set best_figures $candidate_figures
+            }
         }
     }
-    if {$best ne $master} {
-        $driver swapMaster [[ord::get_db] findMaster $best]
+    lassign $best variant candidate
+    $driver swapMaster [[ord::get_db] findMaster $candidate]
+    if {$best ne [list keep $master]} {
         incr resized
-        puts [format "eco: driver to %s, lead about %.1f ps" $best $best_lead]
+        lappend chain_edits [list $variant $driver $ahead]
+    }
+    lassign $best_figures lead hold low slew
+    puts [format "eco: driver to %s (%s), lead %.1f ps at slow, hold lead %.1f ps at fast, pins from %.1f ps, slew %.1f ps, predicted" \
+        $candidate [dict get {keep "chain kept" add "BUFx2 added ahead" drop "BUFx2 ahead removed"} $variant] \
+        $lead $hold $low $slew]
+}
+
+# Make the connection changes
+proc insert_delay {net loads name count x y} {
+    global block delay_master
+    foreach iterm $loads { $iterm disconnect }
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create $block $delay_master ${name}_$index]
+        set output [odb::dbNet_create $block ${name}_${index}_clk]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation [expr {$x - $index * [$delay_master getWidth]}] $y
+        $buffer setPlacementStatus PLACED
+        set input $output
+    }
+    foreach iterm $loads { $iterm connect $input }
+}
+set edit 0
+set delayed_leaves 0
+set delayed_flops 0
+foreach entry $leaf_edits {
+    incr edit
+    if {[lindex $entry 0] eq "leaf"} {
+        lassign $entry kind inst count
+        set input [$inst findITerm A]
+        lassign [$inst getLocation] x y
+        insert_delay [$input getNet] [list $input] eco_clock_delay_$edit $count $x $y
+        incr delayed_leaves
+    } elseif {[lindex $entry 0] eq "own"} {
+        lassign $entry kind net loads count
+        lassign [[[lindex $loads 0] getInst] getLocation] x y
+        insert_delay $net $loads eco_clock_delay_$edit $count $x $y
+        incr delayed_flops [llength $loads]
+    } else {
+        # A copy of the leaf buffer on its parent net, placed at the early
+        # flops' centre, takes them over behind the delay buffers
+        lassign $entry kind inst loads count
+        set copy [odb::dbInst_create $block [$inst getMaster] eco_clock_copy_$edit]
+        set copy_net [odb::dbNet_create $block eco_clock_copy_${edit}_clk]
+        $copy_net setSigType CLOCK
+        [$copy findITerm Y] connect $copy_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        set x [expr {$sum_x / [llength $loads]}]
+        set y [expr {$sum_y / [llength $loads]}]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        [$copy findITerm A] connect [[$inst findITerm A] getNet]
+        insert_delay [[$inst findITerm A] getNet] [list [$copy findITerm A]] eco_clock_delay_$edit $count $x $y
+        incr delayed_flops [llength $loads]
     }
 }
-puts "eco: $resized register-file clock drivers resized"
+set added 0
+set removed 0
+foreach entry $chain_edits {
+    lassign $entry variant driver ahead
+    if {$variant eq "add"} {
+        set first [expr {$ahead eq "NULL" ? $driver : $ahead}]
+        set input [$first findITerm A]
+        lassign [$first getLocation] x y
+        insert_delay [$input getNet] [list $input] eco_macro_delay_[incr added] 1 $x $y
+    } elseif {$variant eq "drop"} {
+        set input [$driver findITerm A]
+        set middle [$input getNet]
+        set tap [[$ahead findITerm A] getNet]
+        $input disconnect
+        $input connect $tap
+        odb::dbInst_destroy $ahead
+        odb::dbNet_destroy $middle
+        incr removed
+    }
+}
+global_connect
+puts "eco: $delayed_leaves leaves and $delayed_flops flops delayed, $resized register-file clock drivers changed, $added BUFx2 added ahead of them, $removed removed"
+
+# Keep the routed layout as it is when nothing misses and the clock needs no
+# change
+if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0 && ![llength $leaf_edits] && !$resized} {
+    write_db $build_dir/5_3_eco.odb
+    puts "eco: no setup, hold or slew miss and no clock change, wrote $build_dir/5_3_eco.odb unchanged"
+    exit
+}
 
 # Split each clock leaf whose farthest sinks see over 62 ps of slew at the
 # slow corner (about 55 ps at the typical one, where the limit is 60) into

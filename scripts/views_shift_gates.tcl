@@ -1,0 +1,80 @@
+# Shift-mode timing of the hand-off views in OpenSTA, with the clock gates
+# as the constraints leave them and with their test enables at 0
+#
+# In shift mode scan_en is 1, and with it the SE pin of every ICG. OpenSTA
+# then passes no clock edge through the gate, so the registers behind it
+# are neither launched nor captured. Setting SE to 0 on the gates alone
+# leaves ENA unknown, so the gate passes the clock as it does with SE at 1
+# in the circuit, and every other scan_en pin stays at 1. This script
+# measures both and prints the figures; it judges nothing.
+#
+# Run with sta from the project root: SFE_BUILD=<build> VIEWS_CORNER=<corner>
+# sta -no_init -no_splash -exit scripts/views_shift_gates.tcl
+
+source [file join [file dirname [info script]] .. flow settings.tcl]
+set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow"}]
+set views_dir $build_dir/views
+
+proc fail {message} {
+    puts "views_shift_gates: FAILED: $message"
+    exit 1
+}
+proc need {path} {
+    if {![file exists $path]} { fail "missing $path" }
+    return $path
+}
+proc captured {script} {
+    sta::redirect_string_begin
+    set failed [catch {uplevel 1 $script} message]
+    set text [sta::redirect_string_end]
+    if {$failed} { error $message }
+    return $text
+}
+
+# Count the endpoints that check_setup lists as unconstrained. With SE at 0
+# it also warns once for each gate that the constant 1 propagated from
+# scan_en differs from the case value (STA-1521); those lines are counted
+# apart, and any other line fails the script.
+proc unconstrained {} {
+    global conflicts
+    set conflicts 0
+    set count 0
+    set lines [split [string trim [captured { check_setup -verbose -unconstrained_endpoints }]] \n]
+    for {set index 0} {$index < [llength $lines]} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin \S+/SE\.$} $line]} {
+            incr conflicts
+        } elseif {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.} $line -> count]} {
+            # The endpoints themselves follow, one a line
+            incr index $count
+        } elseif {$line ne ""} {
+            fail "unread check_setup line: $line"
+        }
+    }
+    return $count
+}
+proc slacks {} {
+    return [format "setup %.2f ps, hold %.2f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+foreach lib [dict get $corner_libs $corner] { read_liberty $lib }
+read_verilog [need $views_dir/sfe.v]
+link_design sfe
+read_spef [need $views_dir/sfe_$corner.spef]
+read_sdc [need $views_dir/sfe_shift_$corner.sdc]
+
+set gates {}
+foreach cell [get_cells *] {
+    if {[string match ICG* [get_property $cell ref_name]]} { lappend gates [get_pins [get_full_name $cell]/SE] }
+}
+if {![llength $gates]} { fail "no clock gates found" }
+
+puts [format "views_shift_gates: %s, sfe_shift_%s.sdc as written: %d unconstrained endpoints, %s" \
+    $corner $corner [unconstrained] [slacks]]
+set_case_analysis 0 $gates
+set count [unconstrained]
+puts [format "views_shift_gates: %s, with SE at 0 on the %d clock gates: %d unconstrained endpoints (%d case conflicts at SE), %s" \
+    $corner [llength $gates] $count $conflicts [slacks]]
+report_checks -path_delay min -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 3 -format end

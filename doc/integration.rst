@@ -406,6 +406,14 @@ commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
      - constraints of each mode as the block was timed, self-contained
      - OpenSTA, worst slack against the project's constraints
 
+In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of every ``ICGx*``
+clock gate at 1, and OpenSTA then passes no clock edge through the gate:
+29,126 endpoints are left unconstrained. Set ``SE`` to 0 on the 115 gates
+alone (``set_case_analysis 0``) when you time the shift mode in OpenSTA;
+``ENA`` stays unknown, so each gate passes the clock as in the circuit, and
+no endpoint is left unconstrained (``scripts/views_shift_gates.tcl``,
+runs/views.rst).
+
 The port delays of the written constraints are referred to one register
 whose clock arrival is nearest the mean at that corner, so take the file of
 the corner that you time. The Liberty model carries only the late clock to

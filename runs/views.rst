@@ -169,11 +169,57 @@ them into 16,328 ``SI`` and 12,626 ``D`` pins of the scan flip-flops, the
 of the register files. For the one flip-flop traced there,
 ``gen_bank[0].u_bank.b0_word[16]``, the clock reaches its ``CLK`` pin
 through the bank's clock gate, yet OpenSTA finds no path launched from it,
-with the project SDC as with the written one. The shift-mode timing of the
-chains is therefore mostly unchecked under these constraints, and the cause
-needs a look. The written files reproduce the same list, so the check
-requires ``check_setup`` to print exactly what it prints for the project SDC
-rather than nothing.
+with the project SDC as with the written one. The written files reproduce
+the same list, so the check requires ``check_setup`` to print exactly what it
+prints for the project SDC rather than nothing.
+
+Cause, found later: in shift mode ``scan_en`` is 1, and so is the ``SE`` pin
+of every ``ICGx*`` clock gate. OpenSTA passes no clock edge through an ICG
+whose ``SE`` (or ``ENA``) is held at 1, so the registers behind the 115
+gates are neither launched nor captured; sign-off's own timing does time
+them. ``scripts/views_shift_gates.tcl`` reads the views with the written
+shift constraints, counts the unconstrained endpoints, then sets ``SE`` to 0
+on the 115 gates alone (``ENA`` stays unknown, so each gate passes the clock
+as it does in the circuit with ``SE`` at 1) and counts again. On the closure
+layout's views (``build/sfe/views`` of the clean run of commit 8cd6bbd, run
+with ``sta`` at 2 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - constraints
+     - unconstrained endpoints
+     - setup (ps)
+     - hold (ps)
+   * - SS
+     - as written
+     - 29,126
+     - +59.40
+     - +35.65
+   * - SS
+     - ``SE`` at 0 on the gates
+     - 0
+     - +59.40
+     - +15.72
+   * - FF
+     - as written
+     - 29,126
+     - +183.45
+     - +12.22
+   * - FF
+     - ``SE`` at 0 on the gates
+     - 0
+     - +183.45
+     - +1.90
+
+Besides the count, each run with ``SE`` at 0 prints one STA-1521 warning
+per gate (the case value differs from the constant 1 that ``scan_en``
+propagates), 115 in all, which the script counts apart. So the shift-mode
+timing of the chains in OpenSTA needs the gates' ``SE`` set to 0 by the
+reader; the written constraints are left as the block was timed. Hold in
+shift mode at FF is then +1.90 ps in flat OpenSTA without the sign-off's
+on-chip variation, the one figure of this table that is close to zero.
 
 Timing model against the flat netlist
 -------------------------------------
@@ -306,7 +352,8 @@ The GDS is compared as a copy and not read back or run through DRC. The LEF
 check compares each pin's layer and edge but not its exact shape, and the
 obstructions by layer but not by extent. The netlist check compares
 connectivity by name, and no formal equivalence was run. The shift-mode SDC
-files are not clean under ``check_setup``, as described above. The timing
+files are not clean under ``check_setup`` in OpenSTA, for the cause given
+above. The timing
 model covers the functional mode at a 4 fF load only, with output hold not
 modelled. The views were built from a copy of the final layout in
 ``build/views_dev``, not in ``build/sfe``.
@@ -329,5 +376,5 @@ final layout (runs/signoff_closure.rst), at 8 threads, in ``build/sfe``. All
     check_views liberty: output hold not modelled, the model's one clock-to-output delay is up to 89.10 ps later than the early arrival
 
 The shift-mode constraints read back with the same untimed endpoints as the
-project's own (the check requires the same ``check_setup`` output), which
-was not explained.
+project's own (the check requires the same ``check_setup`` output); the
+cause is OpenSTA's handling of a clock gate with ``SE`` held at 1, as above.

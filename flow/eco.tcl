@@ -382,40 +382,6 @@ foreach entry $chain_edits {
 global_connect
 puts "eco: $delayed_leaves leaves and $delayed_flops flops delayed, $resized register-file clock drivers changed, $added BUFx2 added ahead of them, $removed removed"
 
-# A net whose pins changed has lost its extracted wires in this session, and
-# with none its sinks read early: a trial that repaired against such nets
-# missed setup by 1.0 ps and hold by 1.4 ps after extraction, where the
-# repair had read +11.8 and +6.0 ps. Give the changed and new nets estimated
-# wires from placement and keep the extracted wires of every other net, in
-# one SPEF read at both corners. The estimate also sets the repairs below to
-# estimate the nets that they change, which they otherwise leave without wires.
-set changed_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {![dict exists $net_pins $name] ||
-        [dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]} {
-        lappend changed_nets $name
-    }
-}
-foreach name [dict keys $net_pins] {
-    if {[$block findNet $name] eq "NULL"} { lappend changed_nets $name }
-}
-if {[llength $changed_nets]} {
-    set channel [open $build_dir/5_3_eco.clock_nets.txt w]
-    puts $channel [join $changed_nets \n]
-    close $channel
-    file delete {*}[glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
-    estimate_parasitics -placement -spef_file $build_dir/5_3_eco.estimate.spef
-    set estimates [glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
-    if {[llength $estimates] < 1} { error "eco: estimate_parasitics wrote no SPEF" }
-    puts "eco: estimated wires in [join $estimates {, }]"
-    puts [exec python3 $flow_dir/spef_merge.py $build_dir/5_3_eco.before.spef [lindex [lsort $estimates] 0] \
-        $build_dir/5_3_eco.clock_nets.txt $build_dir/5_3_eco.merged.spef]
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.merged.spef }
-    puts "eco: [llength $changed_nets] nets changed by the clock step carry estimated wires, [timing_summary]"
-}
-
 # Keep the routed layout as it is when nothing misses and the clock needs no
 # change
 if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0 && ![llength $leaf_edits] && !$resized} {
@@ -490,11 +456,48 @@ foreach net_name [dict keys $leaf_nets] {
 global_connect
 puts "eco: $split clock leaves split"
 
+remove_fillers
+
+# A net whose pins changed has lost its extracted wires in this session, and
+# with none its sinks read early: a trial that repaired against such nets
+# missed setup by 1.0 ps and hold by 1.4 ps after extraction, where the
+# repair had read +11.8 and +6.0 ps. Once the clock step, the leaf splits and
+# the filler removal have made their changes, give the changed and new nets
+# estimated wires from placement and keep the extracted wires of every other
+# net, in one SPEF read at both corners. The estimate also sets the repairs
+# below to estimate the nets that they change, which they otherwise leave
+# without wires; an edit between it and the repairs stops them (EST-0104).
+set changed_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $net_pins $name] ||
+        [dict get $net_pins $name] ne [lsort [lmap iterm [$net getITerms] { pin_name $iterm }]]} {
+        lappend changed_nets $name
+    }
+}
+foreach name [dict keys $net_pins] {
+    if {[$block findNet $name] eq "NULL"} { lappend changed_nets $name }
+}
+if {[llength $changed_nets]} {
+    set channel [open $build_dir/5_3_eco.changed_nets.txt w]
+    puts $channel [join $changed_nets \n]
+    close $channel
+    file delete {*}[glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
+    estimate_parasitics -placement -spef_file $build_dir/5_3_eco.estimate.spef
+    set estimates [glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
+    if {[llength $estimates] < 1} { error "eco: estimate_parasitics wrote no SPEF" }
+    puts "eco: estimated wires in [join $estimates {, }]"
+    puts [exec python3 $flow_dir/spef_merge.py $build_dir/5_3_eco.before.spef [lindex [lsort $estimates] 0] \
+        $build_dir/5_3_eco.changed_nets.txt $build_dir/5_3_eco.merged.spef]
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.merged.spef }
+    puts "eco: [llength $changed_nets] changed nets carry estimated wires, [timing_summary]"
+}
+
 # Repair slew and setup against the extracted wires, where the routes of
 # long nets came out slower than their global routes, then hold with delay
 # cells, and legalize around the new cells. The repair counts the new nets
 # with estimated wires, so it keeps 6 ps of margin for setup and hold.
-remove_fillers
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 6 -skip_buffer_removal
 puts "eco: after setup repair, [timing_summary]"

@@ -69,6 +69,31 @@ def sections(lines, start):
         index = end + 1
 
 
+PREFIXES = {"": 1.0, "K": 1e3, "M": 1e-3, "U": 1e-6, "N": 1e-9, "P": 1e-12, "F": 1e-15}
+
+
+def unit_value(text, key):
+    """Value of a unit line such as '1 PF' in its base unit."""
+    match = re.fullmatch(r"(\d+(?:\.\d*)?)\s+([KMUNPF]?)(F|OHM|S|HENRY)", text.strip())
+    if not match:
+        sys.exit(f"spef_merge: unread {key} {text}")
+    return float(match.group(1)) * PREFIXES[match.group(2)]
+
+
+def scale(source, target, key):
+    """Factor that takes a value in the source file's unit to the target's."""
+    if key not in source or key not in target:
+        sys.exit(f"spef_merge: no {key} in both files")
+    return unit_value(source[key], key) / unit_value(target[key], key)
+
+
+def convert(text, factor, line):
+    try:
+        return f"{float(text) * factor:.6g}"
+    except ValueError:
+        sys.exit(f"spef_merge: unread value {text!r} in: {line}")
+
+
 def resolve(token, names):
     match = re.fullmatch(r"\*(\d+)", token)
     if match:
@@ -88,10 +113,11 @@ def main(extracted_path, estimated_path, nets_path, output_path):
 
     header, extracted_names, extracted_units, extracted_start = read_header(extracted)
     _, estimated_names, estimated_units, estimated_start = read_header(estimated)
-    if extracted_units != estimated_units:
-        sys.exit(f"spef_merge: units differ: {extracted_units} against {estimated_units}")
+    cap_scale = scale(estimated_units, extracted_units, "*C_UNIT")
+    res_scale = scale(estimated_units, extracted_units, "*R_UNIT")
 
-    # The estimated sections of the listed nets, with names written out
+    # The estimated sections of the listed nets, with names written out and
+    # values in the extracted file's units
     replacement = []
     found = set()
     for token, lines in sections(estimated, estimated_start):
@@ -99,8 +125,26 @@ def main(extracted_path, estimated_path, nets_path, output_path):
         if name not in wanted:
             continue
         found.add(name)
+        part = None
         for line in lines:
-            replacement.append(REFERENCE.sub(lambda match: resolve(match.group(0), estimated_names), line))
+            line = REFERENCE.sub(lambda match: resolve(match.group(0), estimated_names), line)
+            fields = line.split()
+            if fields and fields[0] in ("*CONN", "*CAP", "*RES", "*END"):
+                part = fields[0]
+            elif fields and fields[0] == "*D_NET":
+                fields[-1] = convert(fields[-1], cap_scale, line)
+                line = " ".join(fields)
+            elif part == "*CONN" and "*L" in fields:
+                index = fields.index("*L") + 1
+                fields[index] = convert(fields[index], cap_scale, line)
+                line = " ".join(fields)
+            elif part == "*CAP" and fields:
+                fields[-1] = convert(fields[-1], cap_scale, line)
+                line = " ".join(fields)
+            elif part == "*RES" and fields:
+                fields[-1] = convert(fields[-1], res_scale, line)
+                line = " ".join(fields)
+            replacement.append(line)
         replacement.append("")
 
     dropped = 0

@@ -68,7 +68,7 @@ place: chains
 	$(STAGE) place $(BUILD)/3_3_place.odb sh -c '\
 	    $(OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(PICTURE)'
 
-.PHONY: cts cts_repair grt drt route eco final clock-report
+.PHONY: cts cts_repair grt drt route eco eco2 final clock-report
 
 cts: place
 	@STAGE_INPUTS="$(BUILD)/3_3_place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
@@ -96,16 +96,25 @@ route: drt
 EXTRACT := $(OPENROAD) flow/extract.tcl
 
 eco: route
-	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	@STAGE_INPUTS="$(BUILD)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/spef_merge.py $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) eco $(BUILD)/5_3_eco.odb sh -c '\
 	    env EXTRACT_INPUT=$(BUILD)/5_2_route.odb EXTRACT_SPEF=$(BUILD)/5_3_eco.before.spef \
 	        EXTRACT_REPORT=5_3_eco.before $(EXTRACT) && \
 	    $(OPENROAD) flow/eco.tcl'
 
-final: eco
-	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+# The second round repairs timing on the first round's result with its wires
+# extracted again, without clock changes
+eco2: eco
+	@STAGE_INPUTS="$(BUILD)/5_3_eco.odb flow/eco.tcl flow/extract.tcl flow/spef_merge.py $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) eco2 $(BUILD)/5_4_eco2.odb sh -c '\
+	    env EXTRACT_INPUT=$(BUILD)/5_3_eco.odb EXTRACT_SPEF=$(BUILD)/5_4_eco2.before.spef \
+	        EXTRACT_REPORT=5_4_eco2.before $(EXTRACT) && \
+	    env ECO_INPUT=$(BUILD)/5_3_eco.odb ECO_NAME=5_4_eco2 ECO_CLOCK=0 $(OPENROAD) flow/eco.tcl'
+
+final: eco2
+	@STAGE_INPUTS="$(BUILD)/5_4_eco2.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) final $(BUILD)/6_final.gds sh -c '\
-	    env FINAL_INPUT=$(BUILD)/5_3_eco.odb $(OPENROAD) flow/final.tcl && \
+	    env FINAL_INPUT=$(BUILD)/5_4_eco2.odb $(OPENROAD) flow/final.tcl && \
 	    env EXTRACT_INPUT=$(BUILD)/6_final.odb EXTRACT_SPEF=$(BUILD)/6_final.spef \
 	        EXTRACT_REPORT=6_final $(EXTRACT) && \
 	    PICTURE_STAGE=6_final $(PICTURE)'

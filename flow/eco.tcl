@@ -4,7 +4,16 @@ source [file join [file dirname [info script]] settings.tcl]
 set fillers {}
 foreach flavour $vt_flavours { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 
-open_stage $build_dir/5_2_route.odb 1 {slow fast}
+# The ECO runs in two rounds, each a stage of the Makefile. The first (eco)
+# reads the routed layout, balances the clock and repairs timing; the second
+# (eco2) reads the first's result with its wires extracted again and repairs
+# timing alone, without clock changes, so that no net is left with estimated
+# wires where it repairs. ECO_INPUT, ECO_NAME and ECO_CLOCK choose the round.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_dir/5_2_route.odb"}]
+set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
+set eco_clock [expr {[info exists ::env(ECO_CLOCK)] ? $::env(ECO_CLOCK) : 1}]
+puts "eco: round $eco_name from $eco_input, clock changes [expr {$eco_clock ? {on} : {off}}]"
+open_stage $eco_input 1 {slow fast}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
 
@@ -12,7 +21,7 @@ set block [ord::get_db_block]
 # own, since extraction in this one would drop the router's patches. The
 # constraints follow them, so that port delays count from the mean clock
 # arrival on these wires.
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.before.spef }
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_name.before.spef }
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -22,10 +31,10 @@ proc timing_summary {} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 }
 puts "eco: before repair, [timing_summary]"
-tee -file $report_dir/5_3_eco.before.rpt -quiet {
+tee -file $report_dir/$eco_name.before.rpt -quiet {
     report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 1
 }
-tee -file $report_dir/5_3_eco.before.rpt -append -quiet {
+tee -file $report_dir/$eco_name.before.rpt -append -quiet {
     report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 }
 
@@ -47,6 +56,9 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+set leaf_edits {}
+set resized 0
+if {$eco_clock} {
 # Balance the clock on the routed wires, which moved some register-file leads
 # by 20 ps from the tree's estimates: delay the early leaves, then choose
 # each register file's clock driver. Every choice is made on the arrivals as
@@ -381,15 +393,17 @@ foreach entry $chain_edits {
 }
 global_connect
 puts "eco: $delayed_leaves leaves and $delayed_flops flops delayed, $resized register-file clock drivers changed, $added BUFx2 added ahead of them, $removed removed"
+}
 
 # Keep the routed layout as it is when nothing misses and the clock needs no
 # change
 if {$setup_misses == 0 && $hold_misses == 0 && $slew_misses == 0 && ![llength $leaf_edits] && !$resized} {
-    write_db $build_dir/5_3_eco.odb
-    puts "eco: no setup, hold or slew miss and no clock change, wrote $build_dir/5_3_eco.odb unchanged"
+    write_db $build_dir/$eco_name.odb
+    puts "eco: no setup, hold or slew miss and no clock change, wrote $build_dir/$eco_name.odb unchanged"
     exit
 }
 
+if {$eco_clock} {
 # Split each clock leaf whose farthest sinks see over 62 ps of slew at the
 # slow corner (about 55 ps at the typical one, where the limit is 60) into
 # two halves, each driven by a copy of the leaf buffer from the same parent
@@ -455,6 +469,7 @@ foreach net_name [dict keys $leaf_nets] {
 }
 global_connect
 puts "eco: $split clock leaves split"
+}
 
 remove_fillers
 
@@ -480,17 +495,17 @@ foreach name [dict keys $net_pins] {
     if {[$block findNet $name] eq "NULL"} { lappend changed_nets $name }
 }
 if {[llength $changed_nets]} {
-    set channel [open $build_dir/5_3_eco.changed_nets.txt w]
+    set channel [open $build_dir/$eco_name.changed_nets.txt w]
     puts $channel [join $changed_nets \n]
     close $channel
-    file delete {*}[glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
-    estimate_parasitics -placement -spef_file $build_dir/5_3_eco.estimate.spef
-    set estimates [glob -nocomplain $build_dir/5_3_eco.estimate*.spef]
+    file delete {*}[glob -nocomplain $build_dir/$eco_name.estimate*.spef]
+    estimate_parasitics -placement -spef_file $build_dir/$eco_name.estimate.spef
+    set estimates [glob -nocomplain $build_dir/$eco_name.estimate*.spef]
     if {[llength $estimates] < 1} { error "eco: estimate_parasitics wrote no SPEF" }
     puts "eco: estimated wires in [join $estimates {, }]"
-    puts [exec python3 $flow_dir/spef_merge.py $build_dir/5_3_eco.before.spef [lindex [lsort $estimates] 0] \
-        $build_dir/5_3_eco.changed_nets.txt $build_dir/5_3_eco.merged.spef]
-    foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.merged.spef }
+    puts [exec python3 $flow_dir/spef_merge.py $build_dir/$eco_name.before.spef [lindex [lsort $estimates] 0] \
+        $build_dir/$eco_name.changed_nets.txt $build_dir/$eco_name.merged.spef]
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/$eco_name.merged.spef }
     puts "eco: [llength $changed_nets] changed nets carry estimated wires, [timing_summary]"
 }
 
@@ -557,7 +572,7 @@ puts "eco: [dict size $moved] cells new, moved or resized, $new_nets new nets, w
 
 # Route the changed and new nets globally, so that every other net keeps its
 # global route. With the parasitics in memory the session takes about 20 GB.
-global_route -end_incremental -congestion_report_file $report_dir/5_3_eco.congestion_map.rpt
+global_route -end_incremental -congestion_report_file $report_dir/$eco_name.congestion_map.rpt
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 
 # Route every signal net in detail again along the kept guides. A detailed
@@ -574,11 +589,11 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: wires of all $others other signal nets destroyed, routing along the kept guides"
-detailed_route -output_drc $report_dir/5_3_eco.drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/$eco_name.drc.rpt -verbose 1
 check_antennas
 filler_placement $fillers
 global_connect
 check_placement
 
-write_db $build_dir/5_3_eco.odb
-puts "eco: wrote $build_dir/5_3_eco.odb"
+write_db $build_dir/$eco_name.odb
+puts "eco: wrote $build_dir/$eco_name.odb"

@@ -50,22 +50,24 @@ registers see the same arrival. On the final layout the mean is
      - lane and feature registers from that mean
    * - SS
      - 282.1
-     - within 22.1 ps (47.2 allowed)
+     - within 12.0 ps (47.2 allowed)
    * - TT
-     - 216.0
-     - within 19.1 ps
+     - 215.9
+     - within 9.6 ps
    * - FF
-     - 182.3
-     - within 17.5 ps
+     - 182.2
+     - within 9.3 ps
 
-These are sign-off's figures on the layout of the clean run of commit
-8cd6bbd (runs/signoff_closure.rst). The project's clock report gives the late
-arrivals with their 5% derate, 303.5 ps at SS over all registers and 296.3 ps
-over the 245 lane and feature registers.
+These are sign-off's figures on layout B of runs/signoff_balance.rst, the
+signed-off layout of the flow of commit e93baec. The project's clock report
+gives the late arrivals with their 5% derate, 303.5 ps at SS over all
+registers and 299.5 ps over the 245 lane and feature registers; the skew over
+every clock pin is 72.0 ps at SS, 64.3 ps at TT and 60.2 ps at FF.
 
 The register files' clock pins arrive as follows on the same layout (late
-arrivals, with the 5% derate, from runs/clock_final.txt). The figures rest on
-the register files' typical-only model, so they are estimates.
+arrivals, with the 5% derate, from runs/clock_final.txt, the table written by
+``scripts/insertion_table.py`` from it). The figures rest on the register
+files' typical-only model, so they are estimates.
 
 .. list-table:: Register-file clock insertion on the final wires (ps)
    :header-rows: 1
@@ -78,117 +80,117 @@ the register files' typical-only model, so they are estimates.
      - ``rclk`` FF
      - ``wclk`` FF
    * - bank 0 macro a
-     - 267.6
-     - 268.5
+     - 265.8
+     - 266.7
      - 204.8
      - 205.7
-     - 172.1
      - 172.9
+     - 173.8
    * - bank 0 macro b
-     - 263.6
-     - 264.6
-     - 202.5
-     - 203.4
-     - 170.5
-     - 171.5
+     - 275.6
+     - 274.7
+     - 210.5
+     - 209.6
+     - 176.9
+     - 176.0
    * - bank 1 macro a
-     - 267.5
-     - 268.5
-     - 203.3
-     - 204.3
-     - 170.2
-     - 171.1
+     - 267.3
+     - 266.4
+     - 203.6
+     - 202.7
+     - 170.4
+     - 169.6
    * - bank 1 macro b
-     - 267.6
-     - 268.6
-     - 202.9
-     - 203.8
-     - 169.2
-     - 170.1
-   * - bank 2 macro a
-     - 262.9
-     - 263.5
-     - 200.1
-     - 200.7
-     - 167.4
-     - 168.0
-   * - bank 2 macro b
-     - 250.2
-     - 251.2
-     - 190.9
-     - 191.9
-     - 160.0
-     - 161.0
-   * - bank 3 macro a
-     - 265.5
-     - 264.6
-     - 202.2
-     - 201.3
-     - 168.9
-     - 168.1
-   * - bank 3 macro b
-     - 268.4
-     - 269.0
-     - 204.1
-     - 204.7
-     - 170.1
-     - 170.6
-   * - bank 4 macro a
-     - 264.4
-     - 264.3
-     - 205.2
-     - 205.1
-     - 175.0
-     - 174.9
-   * - bank 4 macro b
+     - 265.0
      - 266.0
-     - 265.9
-     - 203.0
-     - 202.8
-     - 170.7
-     - 170.6
-   * - bank 5 macro a
-     - 267.8
-     - 267.0
-     - 203.9
-     - 203.0
+     - 201.7
+     - 202.6
+     - 168.6
+     - 169.5
+   * - bank 2 macro a
+     - 265.1
+     - 264.4
+     - 202.9
+     - 202.3
      - 170.8
-     - 170.0
-   * - bank 5 macro b
-     - 264.8
-     - 264.7
-     - 204.5
-     - 204.4
-     - 173.2
-     - 173.1
-   * - bank 6 macro a
-     - 272.7
-     - 272.1
-     - 208.3
-     - 207.7
-     - 175.4
-     - 174.8
-   * - bank 6 macro b
-     - 271.5
-     - 270.9
-     - 209.3
-     - 208.6
-     - 176.5
-     - 175.9
-   * - bank 7 macro a
+     - 170.3
+   * - bank 2 macro b
+     - 269.4
+     - 270.4
+     - 203.8
+     - 204.8
+     - 169.5
+     - 170.4
+   * - bank 3 macro a
+     - 266.6
+     - 267.6
+     - 202.2
+     - 203.0
+     - 168.5
+     - 169.3
+   * - bank 3 macro b
+     - 268.8
+     - 269.5
+     - 206.6
+     - 207.2
+     - 174.1
+     - 174.7
+   * - bank 4 macro a
      - 270.1
      - 270.0
-     - 203.9
-     - 203.8
-     - 169.1
-     - 168.9
-   * - bank 7 macro b
-     - 267.3
-     - 266.7
-     - 205.2
+     - 207.7
+     - 207.5
+     - 175.1
+     - 174.9
+   * - bank 4 macro b
+     - 263.7
+     - 263.6
+     - 198.9
+     - 198.8
+     - 165.0
+     - 164.9
+   * - bank 5 macro a
+     - 269.9
+     - 269.0
+     - 205.8
+     - 204.9
+     - 172.6
+     - 171.7
+   * - bank 5 macro b
+     - 267.8
+     - 267.7
+     - 204.1
+     - 204.0
+     - 170.9
+     - 170.8
+   * - bank 6 macro a
+     - 278.2
+     - 277.5
+     - 212.7
+     - 212.2
+     - 179.3
+     - 178.8
+   * - bank 6 macro b
+     - 268.1
+     - 267.4
+     - 205.3
      - 204.6
-     - 173.6
-     - 173.0
+     - 172.9
+     - 172.3
+   * - bank 7 macro a
+     - 284.5
+     - 284.3
+     - 216.0
+     - 215.9
+     - 180.1
+     - 180.0
+   * - bank 7 macro b
+     - 268.8
+     - 268.1
+     - 205.4
+     - 204.8
+     - 172.1
+     - 171.6
 
 The block is timed at the slow corner (SS, 0.63 V, 100 °C) with OCV, and hold
 is also checked at the fast corner, with 30 ps of setup and 8 ps of hold
@@ -203,8 +205,8 @@ A lane word is written into its bank's register files in the 8th cycle,
 counting the edge that samples it at the port as the first, in every bank and
 with no other traffic (10 allowed).
 The testbench measured it at the write pins of each bank's macro a, on the
-RTL and at gate level on the final netlist of the clean run of commit 8cd6bbd
-(runs/update_latency.txt). Under contention a word can wait longer in its
+RTL and at gate level on the final netlist of layout B, the signed-off layout
+of the flow of commit e93baec (runs/update_latency.txt). Under contention a word can wait longer in its
 crossbar queue.
 
 .. list-table::

@@ -124,3 +124,22 @@ therefore runs in two rounds, each a stage of the Makefile: the first
 (``eco``) balances the clock and repairs, the second (``eco2``) extracts the
 first's result again and repairs without clock changes, so that every net
 that it repairs has extracted wires.
+
+Trial 3 (commit e93baec, second round): ``eco2`` on the ECO result of
+trial 2, with the commands of the Makefile's ``eco2`` and ``final`` stages
+run by hand in a folder under /var/cache at 6 threads (extraction of
+``5_3_eco.odb``, ``flow/eco.tcl`` with ``ECO_CLOCK=0``, ``flow/final.tcl``,
+extraction of ``6_final.odb``, clock report):
+
+- ``eco2`` read setup -2.1 ps and hold -0.2 ps before repair, the same as
+  the extraction of trial 2's final layout, and repaired to +10.2 ps and
+  +6.0 ps with 42 new, moved or resized cells; the router ended with 0
+  violations.
+- Timing on the final extraction: setup +10.4 ps at SS, hold +4.3 ps at FF
+  (+11.0 at SS, +8.0 at TT), no slew miss.
+- Clock report: passed. Skew over every clock pin 72.0 ps at SS, 64.3 at TT,
+  60.2 at FF; flops alone 54.6, 47.8 and 43.1 ps.
+
+So the second round repaired to within 0.2 ps of what it read for setup and
+1.7 ps for hold, where the first round's repairs had read 10 to 13 ps too
+much. runs/signoff_balance.rst gives the full sign-off of this layout.

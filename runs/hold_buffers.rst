@@ -154,3 +154,14 @@ The functional class grew by 778. A likely cause, not analysed path by
 path, is the balancing buffers ahead of the early clock gates: they delay
 those groups' clocks, so paths into those groups need more hold delay than
 before and paths out of them less.
+
+Layout B
+--------
+
+``scripts/hold_buffers.tcl`` in ``scripts/signoff.sh`` on layout B of
+runs/signoff_balance.rst counted 2,094 hold buffers, 2.0% of 104,278 cells
+without fillers and taps: 374 on scan links (383 end pins), none at a
+register-file input, 170 on port paths and 1,550 on functional paths. Run A,
+the clean run of commit aeeefd7, had 2,055 (355, 0, 170 and 1,530). Both
+have fewer functional buffers than the closure layout's 1,724, which this
+record does not analyse.

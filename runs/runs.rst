@@ -152,3 +152,47 @@ repaired. Each run has its record beside this table.
      - 104,387 placed
      - 59.7%
      - Closure layout and its sign-off
+   * - ECO trial 1, clock balance on the closure route (commit a8dc1e0)
+     - 9a735a2
+     - ``6_final``, flow extraction, clock report
+     - -1.0 (flow, extracted)
+     - -1.0
+     - -1.4 (flow, FF)
+     - 0
+     - 0 router violations
+     - not counted
+     - not measured
+     - Clock balance on the routed wires
+   * - ECO trial 2, changed nets estimated (commit aeeefd7)
+     - 9a735a2
+     - ``6_final``, flow extraction, clock report
+     - -2.1 (flow, extracted)
+     - -2.1
+     - -0.2 (flow, FF)
+     - 0
+     - 0 router violations; 23 slew misses
+     - not counted
+     - not measured
+     - Clock balance on the routed wires
+   * - run A, clean run of commit aeeefd7 in one go
+     - 9a735a2
+     - ``6_final``, full sign-off, own checks, views
+     - -2.1 (sign-off, SS)
+     - -2.1
+     - -0.15 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled); 23 slew misses at FF
+     - 104,222 placed
+     - 59.7%
+     - Clean run with the clock balanced on the routed wires
+   * - layout B, trial 2 with the second ECO round (commit e93baec)
+     - 9a735a2
+     - ``6_final``, full sign-off, recorded, own checks, views
+     - +10.4 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - 104,262 placed
+     - 59.7%
+     - Clean run with the clock balanced on the routed wires

@@ -2,16 +2,16 @@ name,figure,value
 sfe,bench_cells_per_cycle,3.889
 sfe,bench_last_feature_cycles,166
 sfe,bench_slot_cycles,381
-sfe,cell_area_um2,15104.1
+sfe,cell_area_um2,15093.2
 sfe,core_area_um2,33081.7
 sfe,die_area_um2,36057.6
 sfe,excepted_endpoints,4
 sfe,exceptions,3
-sfe,hold_slack_ns,0.004617
+sfe,hold_slack_ns,0.004286
 sfe,max_delays_ns,0.4
 sfe,period_ns,0.943
-sfe,power_mw,154.532
-sfe,setup_slack_ns,0.018963
+sfe,power_mw,154.686
+sfe,setup_slack_ns,0.010433
 sfe,synth_cells,98273
 sfe,timed_endpoints,69790
-sfe,wire_length_um,640204
+sfe,wire_length_um,641923

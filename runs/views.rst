@@ -378,3 +378,21 @@ final layout (runs/signoff_closure.rst), at 8 threads, in ``build/sfe``. All
 The shift-mode constraints read back with the same untimed endpoints as the
 project's own (the check requires the same ``check_setup`` output); the
 cause is OpenSTA's handling of a clock gate with ``SE`` held at 1, as above.
+
+Run A and layout B
+------------------
+
+``make views`` ran at the end of run A, the clean ``make signoff`` of commit
+aeeefd7 (runs/signoff_balance.rst), at 8 threads in ``build/sfe``. All 16
+read-back checks passed. The Liberty models' port arcs agreed with flat
+timing within 0.48 ps at SS and TT and 0.44 ps at FF; the written
+constraints gave the project constraints' slacks exactly at every mode and
+corner (func SS setup -2.14 ps, the layout's own miss). The model's one
+clock-to-output delay lies up to 161.36 ps (SS), 121.21 ps (TT) and
+96.21 ps (FF) after the early arrival, since output hold is not modelled.
+
+``make views`` on layout B, in the clean clone of commit e93baec that signed
+it off, at 8 threads: all 16 checks passed, with the Liberty models within
+0.48 ps of flat timing at SS and TT and 0.44 ps at FF, and the written
+constraints equal to the project's at every mode and corner (func SS setup
++10.43 ps, func FF hold +4.29 ps).

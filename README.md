@@ -9,22 +9,25 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
 ![Final layout, filled (register files dark)](runs/sfe_final.png)
 
-Status: release 1.0, **not signed off**. The RTL is frozen at commit 9a735a2.
-On the closure layout `signoff run signoff/sfe.toml --record` gives
-`SIGNOFF PASS` (28 checks pass; frozen, antenna, levels, faults and record
-not applicable, and lock too, since the clone had no lock to compare; lock
-passes in the project's own checkout), but two targets of the project's own clock report
-miss: skew over every clock pin is 86.7 ps at SS against 80, and one register
-file's hold lead is -1.5 ps at FF against the derived +2 ps. Both stand in
-signoff/pending. The layout was not built in one go from one clean checkout
-(see below and runs/signoff_closure.rst).
+Status: **not signed off from one clean run.** The RTL is frozen at commit
+9a735a2. The flow of commit e93baec has produced a layout that passes
+sign-off and every project check (layout B of runs/signoff_balance.rst:
+`SIGNOFF PASS`, 29 checks pass, lock included, and the project's clock
+report passes), but that layout was put together from two folders and was
+not built by one `make signoff` from a clean checkout. The one clean run of
+this flow's previous commit (run A, commit aeeefd7, synthesis to views in one
+go) ended `SIGNOFF FAIL` on setup -2.1 ps at one endpoint, hold -0.15 ps at
+one endpoint and 23 pins of one net over the slew limit at FF, which the
+second ECO round of commit e93baec repairs. Release 1.0, recorded at commit
+0497c2e, stands as described below. signoff/pending lists the missing
+clean run as the project's own open item (`one_clean_run`).
 
 ## Targets and measured results
 
-Figures come from the clean `make signoff` of commit 8cd6bbd (flow stages from
-synthesis to detailed routing of commit d321875, whose inputs 8cd6bbd keeps)
-and the sign-off rerun of commit 85d6f85 on the same layout, recorded in
-runs/signoff.csv; runs/signoff_closure.rst describes both.
+Figures come from layout B (runs/signoff_balance.rst): the sign-off run
+`signoff run signoff/sfe.toml --record` in a clean clone of commit e93baec,
+recorded in runs/signoff.csv, and the project's checks of `scripts/signoff.sh`
+and `make views` in the same clone on the same layout.
 
 | target | limit | measured | from |
 |---|---|---|---|
@@ -33,28 +36,28 @@ runs/signoff.csv; runs/signoff_closure.rst describes both.
 | end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | sign-off run, all ten bench runs |
 | update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | `scripts/update_latency.sh`, runs/update_latency.txt |
 | same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
-| setup, every mode and corner, extracted, 5% OCV | no negative slack | +19.0 ps (func SS); shift SS +47.4, func TT +132.9, FF +176.8 | sign-off run |
-| hold, every mode and corner | no negative slack | +4.6 ps (FF, both modes); SS +18.7, TT +10.6 | same run |
-| clock-pin slew at the typical corner | at most 60 ps | 56.2 ps | same run |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 311 ps of 320 at SS, worst load 20.4 fF of 23.0 | same run |
-| port registers from the mean clock arrival | within 47.2 ps | 22.1 ps (SS) | same run |
+| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | sign-off run |
+| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | same run |
+| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | same run |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | same run |
+| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | same run |
 | starting utilization | 52% | 52.0% | `scripts/check_floorplan.tcl` on the final layout |
 | outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | same check; sign-off goal `die_area_um2` |
-| utilization after the flow | reported | 59.7% (104,387 placed cells, 15,104 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | sign-off run (placement) |
-| SLVT share | at most 35% of cells | 17.1% (17,879 of 104,387) | `scripts/vt_share.tcl` on the final layout |
-| clock insertion, every flop and macro clock pin | at most 350 ps | 336.9 ps (SS) | `scripts/clock_report.tcl` on the final layout, runs/clock_final.txt |
-| clock skew over every clock pin | within 80 ps | 86.7 ps SS, 73.4 TT, 66.2 FF: **missed** (flops alone 81.9 at SS, 62.0 without the reset synchronizer's first stage) | same run |
-| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | bank 4 macro a -1.5 ps at FF: **missed**; every other figure met | same run |
-| hold buffers | reported | 2,323 (2.2% of the cells), 430 on scan links, none at a register-file input | `scripts/hold_buffers.tcl`, runs/hold_buffers.rst |
+| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | sign-off run (placement) |
+| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | `scripts/vt_share.tcl` on the final layout |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | `scripts/clock_report.tcl` on the final layout, runs/clock_final.txt |
+| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | same run |
+| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same run |
+| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | `scripts/hold_buffers.tcl` |
 | static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | sign-off run |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 640,204 um of wire; DRC deck clean on 80 of 400 windows (39,548 markers in 15 rules that stock blocks break too); LVS by tracing, register files as black boxes | same run |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too); LVS by tracing, register files as black boxes | same run |
 | scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | `scripts/scan_shift.sh` on the final netlist |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run |
 | coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run (also in CI) |
 | no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
 | gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | sign-off run |
-| power, workload run | reported | 154.5 mW at TT (125.7 mW register files, 8.4 mW clock, 2.4 mW leakage) | same run |
-| hand-off views | each read back | 16 of 16 read-back checks pass; Liberty port arcs within 0.46 ps of flat timing at SS and TT, 0.44 ps at FF | `make views` in the same `make signoff`, runs/views.rst |
+| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | same run |
+| hand-off views | each read back | 16 of 16 read-back checks pass; Liberty port arcs within 0.48 ps of flat timing at SS and TT, 0.44 ps at FF | `make views` in the same clone, runs/views.rst |
 
 The RTL is frozen at commit 9a735a2. The outline that 52% starting
 utilization gives is fixed with it: a 240.192 x 150.120 um die (1.6:1)
@@ -91,13 +94,23 @@ lists the runs, each with its record):
   only the changed nets get new global routes; the detailed route follows the
   kept guides for every net, because a detailed route of the changes alone
   stopped at DRT-1231 in every trial (runs/eco_routing.rst).
+- Clock balance on the routed wires: the tree stage delays early leaves and
+  flops left on trunk nets, and the first ECO round delays the leaves that
+  routing left over 50 ps below the latest flop and chooses each register
+  file's driver by its hold lead at FF and the skew. Skew over every clock
+  pin fell from 86.7 to 72.0 ps at SS and the least hold lead at FF rose from
+  -1.5 to 5.0 ps (runs/clock_balance_eco.rst).
+- Second ECO round: the first round's repairs read 10 to 13 ps more slack than
+  the extraction after routing, since the nets that the clock step changed
+  had no extracted wires; the `eco2` stage repairs the re-extracted result
+  without clock changes, and repaired to within 0.2 ps (setup) and 1.7 ps
+  (hold) of what it read (runs/clock_balance_eco.rst, trial 3).
 
 ## Release 1.0
 
-Release 1.0 is the commit of main that carries this section. Its RTL,
-constraints, flow and sign-off configuration are those of commit 8cd6bbd,
-with signoff/pending of commit 85d6f85; later commits change only documents
-and records.
+Release 1.0 was recorded at commit 0497c2e. Its RTL, constraints, flow and
+sign-off configuration are those of commit 8cd6bbd, with signoff/pending of
+commit 85d6f85.
 
 How it was run: `make signoff THREADS=8` in a clean clone of commit d321875
 with `build/` linked to an empty folder under /var/cache built every stage,
@@ -108,9 +121,9 @@ were kept because their inputs were unchanged, and the ECO, the final views,
 the sign-off, the project's own checks and `make views` ran. That sign-off
 ended `SIGNOFF FAIL` only because pending rows of the first pass had nothing
 left under them. With those rows removed (commit 85d6f85), the sign-off of
-the same layout ran again and gave `SIGNOFF PASS`, as recorded in
-runs/signoff.csv. `signoff run --release` was not run, since the project's
-clock report fails and signoff/pending is not empty.
+the same layout ran again and gave `SIGNOFF PASS` (runs/signoff_closure.rst).
+`signoff run --release` was not run, since the project's clock report failed
+and signoff/pending was not empty.
 
 Contents: the RTL and testbench, constraints of the `func` and `shift`
 modes, the flow from synthesis to GDS with the ECO, signoff/, the hand-off
@@ -118,20 +131,39 @@ views built by `make views` (GDS, LEF, Liberty at SS, TT and FF, netlists,
 SPEF, SDC per mode and corner; not kept in the repository), the
 specification, interface and integration notes, and the run records.
 
-Open items (signoff/pending):
+Open items of release 1.0, both closed on layout B since:
 
-| item | figure | cause |
-|---|---|---|
-| clock skew | 86.7 ps at SS over every clock pin, against 80 | the reset synchronizer's first stage on a trunk net at 255.1 ps and bank 2 macro b's pins at 250.2 ps; the other flip-flops span 62.0 ps |
-| register-file lead | bank 4 macro a, hold lead -1.5 ps at FF against +2 | the ECO trims the drivers by the mean lead at SS only; sign-off's hold at the macro inputs passes |
+| item | figure in 1.0 | cause | now |
+|---|---|---|---|
+| clock skew | 86.7 ps at SS over every clock pin, against 80 | the reset synchronizer's first stage on a trunk net at 255.1 ps and bank 2 macro b's pins at 250.2 ps | 72.0 ps |
+| register-file lead | bank 4 macro a, hold lead -1.5 ps at FF against +2 | the ECO trimmed the drivers by the mean lead at SS only | least 5.0 ps |
 
-Not run or not done: `make signoff` in one go from one clean checkout; the
+## After release 1.0
+
+The flow of commit e93baec closes both items on layout B, which passes
+sign-off and every project check. What is still open:
+
+- One `make signoff` in one go from a clean checkout of the flow with the
+  second ECO round, and then `signoff run signoff/sfe.toml --release`. Run A
+  was the last such run, of the flow without it, and failed sign-off by the
+  margins given above; its stages take about 3 h at 8 threads, and the
+  second round adds about 40 min.
+- The first ECO round's repairs misjudge the nets that its clock step
+  changed: estimated wires from placement made placement the source of every
+  net's wires in the repairs, and one slow net went unseen (a likely cause,
+  not checked). The second round repairs what the first leaves; the cause
+  is not confirmed.
+- The first round's prediction for bank 7 macro a, whose tree-stage
+  ``BUFx2`` it removed, was 12.5 ps of hold lead against 5.0 ps measured.
+
+Not run or not done: `make signoff` of commit e93baec in one go; the
 `--release` sign-off; an incremental detailed route of the ECO's changes
-(the ECO routes every net again along the kept global routes); DRC on the
-other 320 of the 400 windows; the Liberty model's output hold, which carries
-the late clock-to-output delay only; timing of the shift mode in the views'
-read-back check, where OpenSTA leaves 29,126 endpoints untimed with the
-written constraints (runs/views.rst).
+(each round routes every net again along the kept global routes); DRC on
+the other 320 of the 400 windows; the Liberty model's output hold, which
+carries the late clock-to-output delay only. In the views' shift-mode
+constraints OpenSTA leaves 29,126 endpoints untimed, since it passes no
+clock edge through a clock gate whose SE is held at 1; with SE set to 0 on
+the 115 gates none is left (runs/views.rst, `scripts/views_shift_gates.tcl`).
 
 ## Tools
 
@@ -157,7 +189,7 @@ doc/integration.rst.
 | `make latency` | update latency per bank from an RTL simulation |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
-| `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `final` | clock tree, repair after the tree, global and detailed routing, timing repair on the extracted routed layout, final views and GDS |
+| `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/sfe.toml --record`, the project's own checks on the final layout (`scripts/signoff.sh`) and the hand-off views |
 | `make views` | the hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/sfe/views`, each read back and checked |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |

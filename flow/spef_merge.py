@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Merge estimated wires of changed nets into an extracted SPEF.
-
-    spef_merge.py EXTRACTED ESTIMATED NETS OUTPUT
-
-Copies EXTRACTED to OUTPUT without the *D_NET sections of the nets listed in
-NETS (one name a line), and appends the sections of those nets from
-ESTIMATED, with its name-map references written out as names. The ECO uses it
-so that nets whose pins it changed carry estimated wires instead of none,
-while every other net keeps its extracted wires. Listed nets that the
-estimate lacks (nets since removed) are only dropped, and counted. Fails on
-differing units and on any line or section that it cannot read.
-"""
+"""Merge estimated wires of changed nets into an extracted SPEF."""
 import re
 import sys
 
@@ -103,6 +92,10 @@ def resolve(token, names):
     return token
 
 
+# Copy the extracted file without the listed nets' sections and append those
+# nets' sections from the estimate, with its name-map references written out
+# as names and its values in the extracted file's units. Listed nets that the
+# estimate lacks (nets since removed) are only dropped.
 def main(extracted_path, estimated_path, nets_path, output_path):
     with open(nets_path) as listed:
         wanted = {plain(line.strip()) for line in listed if line.strip()}
@@ -164,5 +157,5 @@ def main(extracted_path, estimated_path, nets_path, output_path):
 
 if __name__ == "__main__":
     if len(sys.argv) != 5:
-        sys.exit(__doc__)
+        sys.exit("usage: spef_merge.py EXTRACTED ESTIMATED NETS OUTPUT")
     main(*sys.argv[1:])

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Write the register-file clock insertion table of doc/integration.rst.
-
-Reads the output of scripts/clock_report.tcl (runs/clock_final.txt) and
-prints the reStructuredText list-table of rclk and wclk insertion per
-register file at SS, TT and FF. Fails on a report without all sixteen
-register files or without a figure at some corner.
-
-    scripts/insertion_table.py runs/clock_final.txt
-"""
+"""Register-file clock insertion table of the integration notes."""
 import re
 import sys
 
@@ -66,5 +58,5 @@ def main(path):
 
 if __name__ == "__main__":
     if len(sys.argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: insertion_table.py CLOCK_REPORT")
     main(sys.argv[1])

@@ -1,15 +1,4 @@
-# Shift-mode timing of the hand-off views in OpenSTA, with the clock gates
-# as the constraints leave them and with their test enables at 0
-#
-# In shift mode scan_en is 1, and with it the SE pin of every ICG. OpenSTA
-# then passes no clock edge through the gate, so the registers behind it
-# are neither launched nor captured. Setting SE to 0 on the gates alone
-# leaves ENA unknown, so the gate passes the clock as it does with SE at 1
-# in the circuit, and every other scan_en pin stays at 1. This script
-# measures both and prints the figures; it judges nothing.
-#
-# Run with sta from the project root: SFE_BUILD=<build> VIEWS_CORNER=<corner>
-# sta -no_init -no_splash -exit scripts/views_shift_gates.tcl
+# Shift-mode timing of the views with open clock gates
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow"}]
@@ -72,6 +61,9 @@ if {![llength $gates]} { fail "no clock gates found" }
 
 puts [format "views_shift_gates: %s, sfe_shift_%s.sdc as written: %d unconstrained endpoints, %s" \
     $corner $corner [unconstrained] [slacks]]
+# Open the gates for OpenSTA, which passes no clock edge through an ICG
+# whose SE is held at 1. With ENA unknown the clock then passes as in the
+# circuit, and every other scan_en pin stays at 1.
 set_case_analysis 0 $gates
 set count [unconstrained]
 puts [format "views_shift_gates: %s, with SE at 0 on the %d clock gates: %d unconstrained endpoints (%d case conflicts at SE), %s" \

@@ -228,25 +228,23 @@ proc check_liberty {} {
     puts $channel "endmodule"
     close $channel
 
-    read_liberty [need $views_dir/sfe_$corner.lib]
+    read_liberty -max [need $views_dir/sfe_$corner.lib]
+    read_liberty -min [need $views_dir/sfe_${corner}_early.lib]
     read_verilog $top
     link_design sfe_model
     read_sdc [arc_constraints $corner]
     set model [port_slacks]
-    puts "check_views liberty: sfe_$corner.lib against the flat netlist at $corner, [dict size $model] ports"
+    puts "check_views liberty: sfe_$corner.lib (late) and sfe_${corner}_early.lib (early) against the flat netlist at $corner, [dict size $model] ports"
 
-    # Compare setup at every port and hold at the inputs
+    # Compare setup and hold at every port
     set worst {}
-    set spread 0.0
     set misses 0
     dict for {name facts} $flat {
         lassign $facts direction setup hold
         if {![dict exists $model $name]} { puts "check_views liberty: no port $name in the model"; incr misses; continue }
         lassign [dict get $model $name] - model_setup model_hold
         set group [regsub {\[\d+\]$} $name ""]
-        set checks [list setup $setup $model_setup]
-        if {$direction eq "input"} { lappend checks hold $hold $model_hold }
-        foreach {kind value model_value} $checks {
+        foreach {kind value model_value} [list setup $setup $model_setup hold $hold $model_hold] {
             if {![string is double $value] || ![string is double $model_value] || abs($value) > 1e6 || abs($model_value) > 1e6} {
                 puts "check_views liberty: $name $kind is $value flat, $model_value in the model"
                 incr misses
@@ -258,7 +256,6 @@ proc check_liberty {} {
             }
             if {abs($difference) > $limit} { incr misses }
         }
-        if {$direction eq "output"} { set spread [expr {max($spread, $model_hold - $hold)}] }
     }
     puts [format "check_views liberty: %-22s %-6s %10s %10s %10s  %s" port check flat model difference worst]
     dict for {key facts} $worst {
@@ -268,7 +265,6 @@ proc check_liberty {} {
     }
     set largest [tcl::mathfunc::max {*}[lmap facts [dict values $worst] { expr {abs([lindex $facts 0])} }]]
     puts [format "check_views liberty: worst difference %.2f ps at %s, limit %.1f ps" $largest $corner $limit]
-    puts [format "check_views liberty: output hold not modelled, the model's one clock-to-output delay is up to %.2f ps later than the early arrival" $spread]
     if {$misses} { fail "$misses port checks differ by more than $limit ps or are missing" }
     puts "check_views liberty: PASS"
 }

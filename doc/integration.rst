@@ -396,8 +396,13 @@ commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
    * - ``sfe_slow.lib``, ``sfe_typical.lib``, ``sfe_fast.lib``
      - timing model of the ``func`` mode at SS, TT and FF, each written in a
        session with only its corner loaded and without driving cells on the
-       ports
+       ports, with the late clock-to-output delays
      - OpenSTA, port arcs against the flat netlist at the same corner
+   * - ``sfe_slow_early.lib``, ``sfe_typical_early.lib``,
+       ``sfe_fast_early.lib``
+     - the same model with each output's clock-to-output delays moved to
+       the early arrival, for hold analysis
+     - OpenSTA, read with ``-min``, output hold against the flat netlist
    * - ``sfe.v``, ``sfe_physical.v``
      - netlist of the routed block without and with the fill and tap cells
      - instance by instance against the final netlist
@@ -418,11 +423,18 @@ runs/views.rst).
 
 The port delays of the written constraints are referred to one register
 whose clock arrival is nearest the mean at that corner, so take the file of
-the corner that you time. The Liberty model carries only the late clock to
-output delay, so judge hold at the outputs with the netlist and SPEF or with
-the written constraints. The model's port arcs agreed with flat timing of the
-netlist within 0.5 ps at every corner on the layout that the checks were
-developed on (runs/views.rst).
+the corner that you time. A Liberty model holds one clock-to-output delay per
+arc, so each corner comes as two files. Read the late one for setup and the
+early one for hold, for example at FF::
+
+    read_liberty -max sfe_fast.lib
+    read_liberty -min sfe_fast_early.lib
+
+The early file differs only in the clock-to-output tables of the outputs,
+which lie up to about 100 ps earlier (``lane_ready`` at FF). Read alone, the
+late file overstates hold slack at the outputs by that much. Both files are
+checked port by port against flat timing of the netlist at their corner
+(runs/views.rst).
 
 Estimates
 ---------

@@ -32,6 +32,9 @@ All files are in ``$(BUILD)/views``.
    * - ``sfe_slow.lib``, ``sfe_typical.lib``, ``sfe_fast.lib``
      - timing model in the functional mode at SS, TT and FF
      - ``write_timing_model``, one OpenROAD session per corner
+   * - ``sfe_<corner>_early.lib``
+     - the same model with early clock-to-output delays, for hold
+     - the model's session, from the early and late arrival at each output
    * - ``sfe.v``
      - netlist without fill, decap and tap cells
      - ``write_verilog -remove_cells`` with the 30 masters of class
@@ -354,8 +357,9 @@ obstructions by layer but not by extent. The netlist check compares
 connectivity by name, and no formal equivalence was run. The shift-mode SDC
 files are not clean under ``check_setup`` in OpenSTA, for the cause given
 above. The timing
-model covers the functional mode at a 4 fF load only, with output hold not
-modelled. The views were built from a copy of the final layout in
+model covers the functional mode at a 4 fF load only. Before commit
+b4a9990 it carried no early clock-to-output delay, so output hold was not
+modelled (see Early timing model below). The views were built from a copy of the final layout in
 ``build/views_dev``, not in ``build/sfe``.
 
 Closure layout
@@ -396,3 +400,38 @@ it off, at 8 threads: all 16 checks passed, with the Liberty models within
 0.48 ps of flat timing at SS and TT and 0.44 ps at FF, and the written
 constraints equal to the project's at every mode and corner (func SS setup
 +10.43 ps, func FF hold +4.29 ps).
+
+Early timing model
+------------------
+
+``write_timing_model`` writes one clock-to-output delay per arc, the late
+one, so the model read alone overstated hold slack at the outputs by up to
+96.21 ps at FF (run A). From commit b4a9990 the model's session also
+measures, without derates as in the model, the late and the early arrival
+of each output's rising and falling edge on the flat netlist, and writes
+``sfe_<corner>_early.lib``: the same library with each output's
+``cell_rise`` and ``cell_fall`` tables moved earlier by that difference.
+The Liberty check reads the late file with ``read_liberty -max`` and the
+early one with ``-min``, and now compares setup and hold at every port.
+
+Trial on layout B at FF, the model session and the check run by hand on a
+copy of ``flow/`` and ``scripts/`` with the new steps::
+
+    views: wrote sfe_fast_early.lib, 180 output tables moved up to 101.80 ps earlier
+    check_views liberty: lane_ready             hold       267.54     267.24      -0.30  lane_ready
+    check_views liberty: feature_valid          hold       259.54     259.13      -0.41  feature_valid
+    check_views liberty: feature_data           hold       246.07     245.59      -0.48  feature_data[66]
+    check_views liberty: scan_out               hold       289.69     289.31      -0.38  scan_out[15]
+    check_views liberty: worst difference 0.48 ps at fast, limit 2.0 ps
+
+The largest moves are at ``lane_ready`` (96.4 ps rising, 101.8 ps falling)
+and ``feature_valid`` (68.8 and 75.2 ps), which several registers reach
+through logic. The feature data and scan outputs, each driven by one
+register, move by 8.4 to 13.7 ps, which comes from the smaller pin
+capacitances of the early analysis along the clock tree and the data path.
+The late file is byte for byte the one written before the change.
+
+Seen to fail: the late file renamed in place of ``sfe_fast_early.lib`` gave
+``worst difference 96.06 ps at fast`` and ``90 port checks differ by more
+than 2.0 ps``, and the check failed.
+

@@ -113,10 +113,9 @@ inputs as those of the later clean runs:
 - Timing on the final extraction: setup -2.1 ps at SS (1 endpoint,
   ``u_readout.threshold_max_energy[12]``), hold -0.2 ps at FF (1 scan-in
   endpoint), and 23 pins of one data net over the 320 ps slew limit (up to
-  333.7 ps), which trial 1 did not have. A likely cause, not checked: once the
-  estimate has made placement the parasitics' source, the repairs estimate
-  the nets that they look at from placement too, and the net's routed slew
-  went unseen.
+  333.7 ps), which trial 1 did not have. The probe below shows the cause: the nets
+  that the clock step and the repairs change are judged on placement
+  estimates, which read far more slack than the routed wires give.
 
 Neither trial closed timing in one round, and in both the repairs read 10
 to 13 ps more setup slack than the extraction after routing. The ECO
@@ -143,3 +142,30 @@ extraction of ``6_final.odb``, clock report):
 So the second round repaired to within 0.2 ps of what it read for setup and
 1.7 ps for hold, where the first round's repairs had read 10 to 13 ps too
 much. runs/signoff_balance.rst gives the full sign-off of this layout.
+
+Probe of the parasitics source
+------------------------------
+
+An OpenROAD session at 4 threads read the routed database of the closure
+layout (``5_2_route.odb`` of the clean run of commit 8cd6bbd, runs/signoff_closure.rst)
+with its extracted SPEF at SS and FF and the flow's constraints, and
+printed the worst slacks after each step::
+
+    probe: extracted SPEF                     setup WNS -16.48 ps, TNS -146.4 ps, hold WNS -12.63 ps, 12 setup misses
+    probe: after estimate_parasitics -placement setup WNS 15.59 ps, TNS 0.0 ps, hold WNS 3.62 ps, 0 setup misses
+    probe: extracted SPEF read again          setup WNS -16.48 ps, TNS -146.4 ps, hold WNS -12.63 ps, 12 setup misses
+    probe: after repair_design                setup WNS 4.82 ps, TNS 0.0 ps, hold WNS -12.63 ps, 0 setup misses
+
+The SPEF read after the estimate puts the extracted wires back on every
+net, and ``repair_design`` (10 buffers on 6 nets with slew misses) left the
+hold WNS at the extracted figure, so the repairs do not estimate the nets
+that they leave alone. The earlier explanation, that the estimate made
+placement the source of every net's wires in the repairs, is therefore
+wrong. What the probe does show is how far the placement estimate reads
+from the routed wires on this layout: 32.1 ps more setup slack and 16.3 ps
+more hold slack on the worst paths. The first round judges the 205 nets
+that its clock step changed, and every net that its repairs change, on
+that estimate, which is consistent with the 10 to 13 ps that it misjudged. The
+second round changes no clock net and starts from extracted wires on every
+net, which is why it repaired to within 0.2 ps. The probe did not single
+out the nets of trial 2's failing paths.

@@ -89,9 +89,11 @@ sign-off run failed.
 
 Cause of the misses: the ECO's repairs read +7.5 ps of setup and +6.0 ps of
 hold where the extraction after routing found -2.1 and -0.15 ps, and they
-did not see the slow net, because the nets that the clock step had changed
-carried estimated wires and the estimate made placement the source of the
-wires that the repairs look at (runs/clock_balance_eco.rst, trial 2). The
+did not see the slow net, because the nets that the clock step had changed,
+and those that the repairs changed, carried placement estimates, which on
+these layouts read far more slack than the routed wires give (probe of
+runs/clock_balance_eco.rst: 32.1 ps of setup and 16.3 ps of hold on the
+worst paths of the routed closure layout). The
 flow of commit e93baec adds a second ECO round (``eco2``) that repairs the
 re-extracted result without clock changes.
 

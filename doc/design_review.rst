@@ -117,9 +117,8 @@ Bench runs are named by their test and seed.
        fanout behind its wrapper, and clock wires are estimated on M5.
      - clock insertion and skew script (``scripts/clock_report.tcl``), at
        every corner, first clock tree run record in ``runs/``
-     - in place: at most 335.6 ps at SS on layout B (flow of commit e93baec,
-       runs/signoff_balance.rst), 334.9 ps in run A (clean run of commit
-       aeeefd7)
+     - in place: at most 335.6 ps at SS in the release run (clean
+       ``make signoff`` of commit b4a9990, runs/signoff_release.rst)
    * - R10
      - A tree with about 140 gated branches uses most of the 80 ps of skew,
        and the planned 30 ps macro lead comes on top. Port registers must also
@@ -131,11 +130,10 @@ Bench runs are named by their test and seed.
        (specification, Clocking).
      - clock insertion and skew script,
        ``signoff run signoff/sfe.toml --only timing``
-     - in place on layout B (flow of commit e93baec, runs/signoff_balance.rst):
-       skew over every clock pin 72.0 ps at SS (64.3 TT, 60.2 FF), flops
-       within 54.6 ps at SS, port registers within 12.0 ps of the mean; run A
-       (clean run of commit aeeefd7) gave 71.3 ps. Open until one clean
-       ``make signoff`` of the flow gives it
+     - in place in the release run (clean ``make signoff`` of commit b4a9990,
+       runs/signoff_release.rst): skew over every clock pin 72.0 ps at SS
+       (64.3 TT, 60.2 FF), flops within 54.6 ps at SS, port registers within
+       12.0 ps of the mean
    * - R11
      - A macro lead of 30 ps at the slow corner shrinks to about 17 ps at the
        fast one, so the 50 ps of hold at each of the 1,280 macro inputs misses
@@ -146,11 +144,10 @@ Bench runs are named by their test and seed.
        channels keep room for them.
      - ``signoff run signoff/sfe.toml --only timing`` (hold at the fast
        corner), first placement run record (bank channel density)
-     - in place on layout B (flow of commit e93baec, runs/signoff_balance.rst):
-       sign-off's hold passes at FF with no delay cell at a macro input, and
-       the least hold lead at FF is 5.0 ps (bank 7 macro a) against the
-       specification's +2 ps; run A (clean run of commit aeeefd7) gave
-       4.6 ps. Open until one clean ``make signoff`` of the flow gives it
+     - in place in the release run (clean ``make signoff`` of commit b4a9990,
+       runs/signoff_release.rst): sign-off's hold passes at FF (+4.3 ps) with
+       no delay cell at a macro input, and the least hold lead at FF is
+       5.0 ps (bank 7 macro a) against the specification's +2 ps
    * - S1
      - The synchronizer asserts the internal reset asynchronously, so
        ``lane_ready`` and the ``feature_valid`` flop change at any time in the

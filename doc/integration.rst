@@ -58,8 +58,8 @@ registers see the same arrival. On the final layout the mean is
      - 182.2
      - within 9.3 ps
 
-These are sign-off's figures on layout B of runs/signoff_balance.rst, the
-signed-off layout of the flow of commit e93baec. The project's clock report
+These are sign-off's figures in the release run, the clean ``make signoff``
+of commit b4a9990 (runs/signoff_release.rst). The project's clock report
 gives the late arrivals with their 5% derate, 303.5 ps at SS over all
 registers and 299.5 ps over the 245 lane and feature registers; the skew over
 every clock pin is 72.0 ps at SS, 64.3 ps at TT and 60.2 ps at FF.
@@ -205,9 +205,9 @@ A lane word is written into its bank's register files in the 8th cycle,
 counting the edge that samples it at the port as the first, in every bank and
 with no other traffic (10 allowed).
 The testbench measured it at the write pins of each bank's macro a, on the
-RTL and at gate level on the final netlist of layout B, the signed-off layout
-of the flow of commit e93baec (runs/update_latency.txt). Under contention a word can wait longer in its
-crossbar queue.
+RTL and at gate level on the final netlist, both in the release run of
+commit b4a9990 (runs/update_latency.txt). Under contention a word can wait
+longer in its crossbar queue.
 
 .. list-table::
    :header-rows: 1

@@ -165,3 +165,17 @@ register-file input, 170 on port paths and 1,550 on functional paths. Run A,
 the clean run of commit aeeefd7, had 2,055 (355, 0, 170 and 1,530). Both
 have fewer functional buffers than the closure layout's 1,724, which this
 record does not analyse.
+
+Release run
+-----------
+
+``scripts/hold_buffers.tcl`` in the release run (clean ``make signoff`` of
+commit b4a9990, runs/signoff_release.rst), whose layout is layout B, gave
+the same census::
+
+    class         buffers   share  end pins
+    scan              374   17.9%       383
+    regfile             0    0.0%         0
+    port              170    8.1%       170
+    functional       1550   74.0%      1550
+    total            2094  100.0%      2103

@@ -196,3 +196,14 @@ repaired. Each run has its record beside this table.
      - 104,262 placed
      - 59.7%
      - Clean run with the clock balanced on the routed wires
+   * - release run, clean run of commit b4a9990 in one go
+     - 9a735a2
+     - ``6_final``, full sign-off, recorded, own checks, views
+     - +10.4 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled)
+     - 104,262 placed
+     - 59.7%
+     - Release run: one clean make signoff with both ECO rounds

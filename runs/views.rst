@@ -401,6 +401,27 @@ it off, at 8 threads: all 16 checks passed, with the Liberty models within
 constraints equal to the project's at every mode and corner (func SS setup
 +10.43 ps, func FF hold +4.29 ps).
 
+Release run
+-----------
+
+``make views`` ran at the end of the release run, the clean ``make signoff``
+of commit b4a9990 (runs/signoff_release.rst), at 8 threads in ``build/sfe``,
+with the early models of the section below. All 16 read-back checks passed
+in 12 minutes with the views. The written constraints gave the project
+constraints' slacks exactly at every mode and corner (func SS setup
++10.43 ps, func FF hold +4.29 ps), and the late and early Liberty models
+agreed with flat timing within 0.48 ps at every port, setup and hold::
+
+    views: wrote sfe_slow_early.lib, 180 output tables moved up to 185.45 ps earlier
+    views: wrote sfe_typical_early.lib, 180 output tables moved up to 131.17 ps earlier
+    views: wrote sfe_fast_early.lib, 180 output tables moved up to 101.80 ps earlier
+    check_views liberty: lane_ready             hold       457.20     456.92      -0.28  lane_ready
+    check_views liberty: feature_data           hold       406.46     406.01      -0.45  feature_data[66]
+    check_views liberty: worst difference 0.48 ps at slow, limit 2.0 ps
+    check_views liberty: worst difference 0.48 ps at typical, limit 2.0 ps
+    check_views liberty: worst difference 0.48 ps at fast, limit 2.0 ps
+    check_views: PASS, 16 checks
+
 Early timing model
 ------------------
 

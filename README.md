@@ -9,32 +9,29 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
 ![Final layout, filled (register files dark)](runs/sfe_final.png)
 
-Status: **not signed off from one clean run.** The RTL is frozen at commit
-9a735a2. The flow of commit e93baec has produced a layout that passes
-sign-off and every project check (layout B of runs/signoff_balance.rst:
-`SIGNOFF PASS`, 29 checks pass, lock included, and the project's clock
-report passes), but that layout was put together from two folders and was
-not built by one `make signoff` from a clean checkout. The one clean run of
-this flow's previous commit (run A, commit aeeefd7, synthesis to views in one
-go) ended `SIGNOFF FAIL` on setup -2.1 ps at one endpoint, hold -0.15 ps at
-one endpoint and 23 pins of one net over the slew limit at FF, which the
-second ECO round of commit e93baec repairs. Release 1.0, recorded at commit
-0497c2e, stands as described below. signoff/pending lists the missing
-clean run as the project's own open item (`one_clean_run`).
+Status: **signed off.** One `make signoff THREADS=8` from a clean checkout
+of commit b4a9990 (RTL frozen at 9a735a2), synthesis to hand-off views in
+one go, gave `SIGNOFF PASS` with 29 checks passed, lock included, and every
+project check passed: the clock report, SLVT share, floorplan, scan shift,
+four-state reset, update latency on the RTL and the final netlist, the
+hold-buffer census and the 16 read-back checks of the views
+(runs/signoff_release.rst). signoff/pending is empty. Release 1.0 is
+recorded from that run below.
 
 ## Targets and measured results
 
-Figures come from layout B (runs/signoff_balance.rst): the sign-off run
-`signoff run signoff/sfe.toml --record` in a clean clone of commit e93baec,
-recorded in runs/signoff.csv, and the project's checks of `scripts/signoff.sh`
-and `make views` in the same clone on the same layout.
+Figures come from the release run (runs/signoff_release.rst): `make
+signoff THREADS=8` in a clean clone of commit b4a9990, whose sign-off run
+`signoff run signoff/sfe.toml --record` wrote runs/signoff.csv, followed by
+the project's checks of `scripts/signoff.sh` and `make views` in the same
+run. Its layout is layout B of runs/signoff_balance.rst, repeated exactly.
 
 | target | limit | measured | from |
 |---|---|---|---|
 | sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, sign-off run |
 | slot for a 900-cell event | at most 477 cycles | 381 | same run |
 | end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | sign-off run, all ten bench runs |
-| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | `scripts/update_latency.sh`, runs/update_latency.txt |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | `scripts/update_latency.sh` in the same run, runs/update_latency.txt |
 | same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
 | setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | sign-off run |
 | hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | same run |
@@ -50,14 +47,14 @@ and `make views` in the same clone on the same layout.
 | register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same run |
 | hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | `scripts/hold_buffers.tcl` |
 | static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | sign-off run |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too); LVS by tracing, register files as black boxes | same run |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 270 windows over eight draws; LVS by tracing, register files as black boxes | same run; the other draws in runs/signoff_release.rst |
 | scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | `scripts/scan_shift.sh` on the final netlist |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run |
 | coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run (also in CI) |
 | no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
 | gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | sign-off run |
 | power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | same run |
-| hand-off views | each read back | 16 of 16 read-back checks pass; Liberty port arcs within 0.48 ps of flat timing at SS and TT, 0.44 ps at FF | `make views` in the same clone, runs/views.rst |
+| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | `make views` in the same run, runs/views.rst |
 
 The RTL is frozen at commit 9a735a2. The outline that 52% starting
 utilization gives is fixed with it: a 240.192 x 150.120 um die (1.6:1)
@@ -101,69 +98,62 @@ lists the runs, each with its record):
   pin fell from 86.7 to 72.0 ps at SS and the least hold lead at FF rose from
   -1.5 to 5.0 ps (runs/clock_balance_eco.rst).
 - Second ECO round: the first round's repairs read 10 to 13 ps more slack than
-  the extraction after routing, since the nets that the clock step changed
-  had no extracted wires; the `eco2` stage repairs the re-extracted result
+  the extraction after routing, since the nets that its clock step and its
+  repairs change are judged on placement estimates; the `eco2` stage repairs
+  the re-extracted result
   without clock changes, and repaired to within 0.2 ps (setup) and 1.7 ps
   (hold) of what it read (runs/clock_balance_eco.rst, trial 3).
 
 ## Release 1.0
 
-Release 1.0 was recorded at commit 0497c2e. Its RTL, constraints, flow and
-sign-off configuration are those of commit 8cd6bbd, with signoff/pending of
-commit 85d6f85.
+Release 1.0 is commit b4a9990, signed off by the release run
+(runs/signoff_release.rst).
 
-How it was run: `make signoff THREADS=8` in a clean clone of commit d321875
-with `build/` linked to an empty folder under /var/cache built every stage,
-and its ECO left 370 router violations. The clone was moved to commit
-8cd6bbd, which changes only the ECO script, and `make signoff THREADS=8`
-ran again in the same build: the stages from synthesis to detailed routing
-were kept because their inputs were unchanged, and the ECO, the final views,
-the sign-off, the project's own checks and `make views` ran. That sign-off
-ended `SIGNOFF FAIL` only because pending rows of the first pass had nothing
-left under them. With those rows removed (commit 85d6f85), the sign-off of
-the same layout ran again and gave `SIGNOFF PASS` (runs/signoff_closure.rst).
-`signoff run --release` was not run, since the project's clock report failed
-and signoff/pending was not empty.
+How it was run: a clean clone of commit b4a9990 beside the project's
+checkout, `build/` linked to an empty folder under /var/cache, and
+`make signoff THREADS=8`, which built every stage from synthesis to GDS with
+both ECO rounds, ran `signoff run signoff/sfe.toml --record`, the project's
+checks and `make views`, from 16:27 to 20:16 UTC on 2026-12-26. The sign-off
+run gave `SIGNOFF PASS` (29 checks passed), `scripts/signoff.sh` 9 of 9 and
+the views 16 of 16. Then `signoff run signoff/sfe.toml --release` in the
+same clone gave `SIGNOFF PASS` with 30 checks passed under the release
+bars, its record check included.
 
 Contents: the RTL and testbench, constraints of the `func` and `shift`
-modes, the flow from synthesis to GDS with the ECO, signoff/, the hand-off
-views built by `make views` (GDS, LEF, Liberty at SS, TT and FF, netlists,
-SPEF, SDC per mode and corner; not kept in the repository), the
-specification, interface and integration notes, and the run records.
+modes, the flow from synthesis to GDS with both ECO rounds, signoff/, the
+hand-off views built by `make views` (GDS, LEF, late and early Liberty
+models at SS, TT and FF, netlists, SPEF, SDC per mode and corner; not kept
+in the repository), the specification, interface and integration notes, and
+the run records.
 
-Open items of release 1.0, both closed on layout B since:
+Open items: none. signoff/pending is empty, and every project check passed.
 
-| item | figure in 1.0 | cause | now |
-|---|---|---|---|
-| clock skew | 86.7 ps at SS over every clock pin, against 80 | the reset synchronizer's first stage on a trunk net at 255.1 ps and bank 2 macro b's pins at 250.2 ps | 72.0 ps |
-| register-file lead | bank 4 macro a, hold lead -1.5 ps at FF against +2 | the ECO trimmed the drivers by the mean lead at SS only | least 5.0 ps |
+Weaknesses and what was not run:
 
-## After release 1.0
+- The first ECO round judges the nets that its clock step and its repairs
+  change on placement estimates, which read 32 ps more setup slack and 16 ps
+  more hold slack than the routed wires on the worst paths of the closure
+  layout (runs/clock_balance_eco.rst, probe). The second round repairs what
+  the first leaves.
+- The first round predicted 12.5 ps of hold lead for bank 7 macro a, whose
+  tree-stage `BUFx2` it removed, against 5.0 ps measured. The tree stage's
+  passes over the register-file drivers do not converge.
+- Each ECO round routes every net again along the kept global routes; an
+  incremental detailed route of the changes alone was not used.
+- DRC ran on 80 of the 400 windows in the sign-off run and on at least 270
+  over eight draws; the rest were never checked.
+- The Liberty models cover the functional mode at one output load (4 fF) and
+  carry no derate. In the views' shift-mode constraints OpenSTA leaves 29,126
+  endpoints untimed, since it passes no clock edge through a clock gate whose
+  SE is held at 1; with SE set to 0 on the 115 gates none is left
+  (runs/views.rst, `scripts/views_shift_gates.tcl`).
+- Figures through the register files rest on their typical-only model and
+  are estimates (doc/integration.rst, Estimates).
 
-The flow of commit e93baec closes both items on layout B, which passes
-sign-off and every project check. What is still open:
-
-- One `make signoff` in one go from a clean checkout of the flow with the
-  second ECO round, and then `signoff run signoff/sfe.toml --release`. Run A
-  was the last such run, of the flow without it, and failed sign-off by the
-  margins given above; its stages take about 3 h at 8 threads, and the
-  second round adds about 40 min.
-- The first ECO round's repairs misjudge the nets that its clock step
-  changed: estimated wires from placement made placement the source of every
-  net's wires in the repairs, and one slow net went unseen (a likely cause,
-  not checked). The second round repairs what the first leaves; the cause
-  is not confirmed.
-- The first round's prediction for bank 7 macro a, whose tree-stage
-  ``BUFx2`` it removed, was 12.5 ps of hold lead against 5.0 ps measured.
-
-Not run or not done: `make signoff` of commit e93baec in one go; the
-`--release` sign-off; an incremental detailed route of the ECO's changes
-(each round routes every net again along the kept global routes); DRC on
-the other 320 of the 400 windows; the Liberty model's output hold, which
-carries the late clock-to-output delay only. In the views' shift-mode
-constraints OpenSTA leaves 29,126 endpoints untimed, since it passes no
-clock edge through a clock gate whose SE is held at 1; with SE set to 0 on
-the 115 gates none is left (runs/views.rst, `scripts/views_shift_gates.tcl`).
+An earlier record of release 1.0, at commit 0497c2e, came from a layout
+built in two passes in one folder and failed the project's clock report
+(skew 86.7 ps at SS, bank 4 macro a's hold lead -1.5 ps at FF); it is
+replaced by the release above (runs/signoff_closure.rst).
 
 ## Tools
 
@@ -191,7 +181,7 @@ doc/integration.rst.
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/sfe.toml --record`, the project's own checks on the final layout (`scripts/signoff.sh`) and the hand-off views |
-| `make views` | the hand-off views of the final layout (GDS, LEF, Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/sfe/views`, each read back and checked |
+| `make views` | the hand-off views of the final layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/sfe/views`, each read back and checked |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |
 | `make clock-report` | clock insertion, skew and register-file lead per corner and per macro, and the mean insertion at the registers |

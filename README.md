@@ -56,6 +56,20 @@ run. Its layout is layout B of runs/signoff_balance.rst, repeated exactly.
 | power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | same run |
 | hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | `make views` in the same run, runs/views.rst |
 
+Update latency per bank, port to the write of macro a with no other
+traffic, from `scripts/update_latency.sh` in the release run on the RTL and
+on the final netlist (gate level, with the project's register-file model;
+runs/update_latency.txt):
+
+| bank | 0 | 1 | 2 | 3 | 4 | 5 | 6 | 7 |
+|---|---|---|---|---|---|---|---|---|
+| RTL (cycles) | 8 | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+| final netlist (cycles) | 8 | 8 | 8 | 8 | 8 | 8 | 8 | 8 |
+
+The clock insertion at each register-file clock pin at SS, TT and FF, and
+the mean insertion at the port registers, are tabled in doc/integration.rst
+(Port timing) from the same run.
+
 The RTL is frozen at commit 9a735a2. The outline that 52% starting
 utilization gives is fixed with it: a 240.192 x 150.120 um die (1.6:1)
 around a 230.310 x 143.640 um core, sized so that the 12,619 um2 of

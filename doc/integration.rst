@@ -433,7 +433,10 @@ early one for hold, for example at FF::
 The early file differs only in the clock-to-output tables of the outputs,
 which lie up to about 100 ps earlier (``lane_ready`` at FF). Read alone, the
 late file overstates hold slack at the outputs by that much. Both files are
-checked port by port against flat timing of the netlist at their corner
+checked port by port against flat timing of the netlist at their corner, at
+the 4 fF output load, and agree within 0.5 ps. At 20 fF on every output
+they stay within 2 ps, and at 60 fF the model reads up to 6.6 ps more setup
+slack than the netlist, so time heavier loads from the netlist and SPEF
 (runs/views.rst).
 
 Estimates

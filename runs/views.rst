@@ -456,3 +456,38 @@ Seen to fail: the late file renamed in place of ``sfe_fast_early.lib`` gave
 ``worst difference 96.06 ps at fast`` and ``90 port checks differ by more
 than 2.0 ps``, and the check failed.
 
+
+Output load probe
+-----------------
+
+The check compares the models with flat timing at the 4 fF output load of
+the constraints. A probe on the release run's views, with the check run by
+hand from a copy of ``scripts/`` whose comparison constraints set a larger
+load on every output, measured how the output arcs hold up beyond it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - corner
+     - worst difference, outputs (ps)
+     - result against the 2 ps bound
+   * - 20 fF
+     - SS
+     - 1.82
+     - within
+   * - 20 fF
+     - FF
+     - 1.80 (setup), 1.55 (hold)
+     - within
+   * - 60 fF
+     - FF
+     - 6.60 (setup), 6.39 (hold)
+     - over at 180 output checks
+
+At every load the model gives the outputs a clock-to-output delay that is a
+little shorter than flat timing's late arrival and a little longer than its
+early one, so it reads more setup slack and less hold slack at the chip's
+receiving registers. Up to 20 fF the error stays under 2 ps. Time heavier
+output loads from the netlist and SPEF. The input arcs did not move with the
+output load.

@@ -156,8 +156,10 @@ Weaknesses and what was not run:
   incremental detailed route of the changes alone was not used.
 - DRC ran on 80 of the 400 windows in the sign-off run and on at least 270
   over eight draws; the rest were never checked.
-- The Liberty models cover the functional mode and carry no derate, and
-  were checked against flat timing at a 4 fF output load only. In the views' shift-mode constraints OpenSTA leaves 29,126
+- The Liberty models cover the functional mode and carry no derate. They
+  agree with flat timing within 0.48 ps at the 4 fF output load of the
+  constraints and within 1.82 ps at 20 fF, but read up to 6.6 ps more setup
+  slack at 60 fF (probe in runs/views.rst). In the views' shift-mode constraints OpenSTA leaves 29,126
   endpoints untimed, since it passes no clock edge through a clock gate whose
   SE is held at 1; with SE set to 0 on the 115 gates none is left
   (runs/views.rst, `scripts/views_shift_gates.tcl`).

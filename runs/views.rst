@@ -485,9 +485,9 @@ load on every output, measured how the output arcs hold up beyond it:
      - 6.60 (setup), 6.39 (hold)
      - over at 180 output checks
 
-At every load the model gives the outputs a clock-to-output delay that is a
-little shorter than flat timing's late arrival and a little longer than its
-early one, so it reads more setup slack and less hold slack at the chip's
-receiving registers. Up to 20 fF the error stays under 2 ps. Time heavier
+At every load the models' clock-to-output delays are a little shorter than
+flat timing's, late and early alike, so the chip reads slightly more setup
+slack (optimistic) and slightly less hold slack (safe) at its receiving
+registers. Up to 20 fF the error stays under 2 ps. Time heavier
 output loads from the netlist and SPEF. The input arcs did not move with the
 output load.

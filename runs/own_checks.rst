@@ -84,8 +84,11 @@ fail.
        out): ``is off the die edge``, exit status 1
    * - ``scripts/check_views.sh``
      - reads back every hand-off view (runs/views.rst)
-     - 16 of 16 checks pass on the first pass's final layout
-     - a bad copy of each view: each check fails, exit status 1
+     - 16 of 16 checks pass on the first pass's final layout, and on the
+       release run's with the early timing models
+     - a bad copy of each view: each check fails, exit status 1; the late
+       model renamed in place of the early one: 90 output checks over the
+       bound, exit status 1
    * - ``scripts/scan_shift.sh``
      - every scan flop on one of 16 chains traced from ``scan_in[i]`` to
        ``scan_out[i]``, and a shift in Icarus that shows each chain's pattern

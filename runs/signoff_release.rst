@@ -158,12 +158,13 @@ Sampled DRC
 -----------
 
 The sign-off's DRC check runs the deck on 80 of the die's 400 windows.
-Seven more draws (``signoff run signoff/sfe.toml --only drc --seed N`` for N
-from 1 to 7, at 4 or 6 threads, on layout B in a clean clone of commit
+Eleven more draws (``signoff run signoff/sfe.toml --only drc --seed N`` for N
+from 1 to 11, at 4 or 6 threads, on layout B in a clean clone of commit
 062eecc) passed, each on 80 windows, with 39,269 to 42,679 markers in the
-rules that stock blocks break too. The eight draws together covered at
-least 270 different windows of the 400. The windows were told apart by the
-bounding box of their M2 shapes in the clipped GDS files that each run
-keeps, with a short Python script of KLayout's module that is not part of
-the project; 4 clips without M2 were not placed, so up to 130 windows were
-never checked.
+rules that stock blocks break too. The twelve draws together covered at
+least 286 different windows of the 400; the draws are not uniform, since
+twelve uniform draws of 80 would be expected to reach about 370. The windows
+were told apart by the bounding box of their M2 shapes in the clipped GDS
+files that each run keeps, with a short Python script of KLayout's module
+that is not part of the project; 4 clips without M2 were not placed, so up
+to 114 windows were never checked.

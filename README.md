@@ -47,7 +47,7 @@ run. Its layout is layout B of runs/signoff_balance.rst, repeated exactly.
 | register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same run |
 | hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | `scripts/hold_buffers.tcl` |
 | static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | sign-off run |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 270 windows over eight draws; LVS by tracing, register files as black boxes | same run; the other draws in runs/signoff_release.rst |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | same run; the other draws in runs/signoff_release.rst |
 | scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | `scripts/scan_shift.sh` on the final netlist |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run |
 | coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run (also in CI) |
@@ -154,8 +154,8 @@ Weaknesses and what was not run:
   passes over the register-file drivers do not converge.
 - Each ECO round routes every net again along the kept global routes; an
   incremental detailed route of the changes alone was not used.
-- DRC ran on 80 of the 400 windows in the sign-off run and on at least 270
-  over eight draws; the rest were never checked.
+- DRC ran on 80 of the 400 windows in the sign-off run and on at least 286
+  over twelve draws; the rest were never checked.
 - The Liberty models cover the functional mode and carry no derate. They
   agree with flat timing within 0.48 ps at the 4 fF output load of the
   constraints and within 1.82 ps at 20 fF, but read up to 6.6 ps more setup

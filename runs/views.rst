@@ -48,7 +48,7 @@ All files are in ``$(BUILD)/views``.
    * - ``sfe_func_<corner>.sdc``, ``sfe_shift_<corner>.sdc``
      - constraints of each mode at each corner, without the helper
      - ``write_sdc`` after reading the project SDC, one session per mode
-       and corner
+       and corner, and in shift mode ``SE`` held at 0 on the clock gates
 
 ASAP7 has one extraction rule set, so the three SPEF files are one
 extraction written once and copied. They are identical, and they match
@@ -97,7 +97,9 @@ own PASS line, so a check that cannot read its input fails.
      - each of the six SDC files read by OpenSTA onto ``sfe.v`` with the
        corner's libraries and SPEF, without the helper
      - no warning when read, ``check_setup`` as with the project SDC, worst
-       slacks equal to the project SDC's (table below)
+       slacks equal to the project SDC's (table below). The check now also
+       fails on any unconstrained endpoint (see Shift mode and the clock
+       gates)
    * - liberty
      - each model read by OpenSTA in a wrapper, against the flat netlist at
        the same corner
@@ -112,8 +114,10 @@ Constraints
 -----------
 
 The reference figures come from the project SDC read in the build session
-with the final database, propagated clocks and the same SPEF. The written
-files give the same worst slacks to within 0.01 ps.
+with the final database, propagated clocks and the same SPEF, and in shift
+mode now also with the clock gate case of the written file. The written
+files give the same worst slacks to within 0.01 ps. The shift rows below
+predate that case.
 
 .. list-table::
    :header-rows: 1
@@ -163,66 +167,145 @@ files give the same worst slacks to within 0.01 ps.
 
 The functional figures round to those of the sign-off run. The shift
 figures do not (the sign-off has +56.1 ps setup at SS and -1.4 ps hold at
-FF), and this run does not explain the difference.
+FF). They leave out the registers behind the clock gates, which OpenSTA did
+not time with these files (next section) and sign-off's timing does.
 
-In shift mode the project's own SDC leaves 29,126 endpoints unconstrained
-in OpenSTA. A separate OpenSTA session on ``sfe_shift_slow.sdc`` sorted
-them into 16,328 ``SI`` and 12,626 ``D`` pins of the scan flip-flops, the
-72 ``feature_data`` and 16 ``scan_out`` outputs, and 84 read-address pins
-of the register files. For the one flip-flop traced there,
-``gen_bank[0].u_bank.b0_word[16]``, the clock reaches its ``CLK`` pin
-through the bank's clock gate, yet OpenSTA finds no path launched from it,
-with the project SDC as with the written one. The written files reproduce
-the same list, so the check requires ``check_setup`` to print exactly what it
-prints for the project SDC rather than nothing.
+Shift mode and the clock gates
+------------------------------
 
-Cause, found later: in shift mode ``scan_en`` is 1, and so is the ``SE`` pin
-of every ``ICGx*`` clock gate. OpenSTA passes no clock edge through an ICG
-whose ``SE`` (or ``ENA``) is held at 1, so the registers behind the 115
-gates are neither launched nor captured; sign-off's own timing does time
-them. ``scripts/views_shift_gates.tcl`` reads the views with the written
-shift constraints, counts the unconstrained endpoints, then sets ``SE`` to 0
-on the 115 gates alone (``ENA`` stays unknown, so each gate passes the clock
-as it does in the circuit with ``SE`` at 1) and counts again. On the closure
-layout's views (``build/sfe/views`` of the clean run of commit 8cd6bbd, run
-with ``sta`` at 2 threads):
+In shift mode ``scan_en`` is held at 1, and so is the ``SE`` pin of each of
+the 115 clock gates (18 ``ICGx1`` and 97 ``ICGx2``, SLVT). An ASAP7 ICG
+cell has three ``CLK`` to ``GCLK`` arcs in the installed Liberty files:
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - constraints
-     - unconstrained endpoints
-     - setup (ps)
-     - hold (ps)
-   * - SS
-     - as written
-     - 29,126
-     - +59.40
-     - +35.65
-   * - SS
-     - ``SE`` at 0 on the gates
-     - 0
-     - +59.40
-     - +15.72
-   * - FF
-     - as written
-     - 29,126
-     - +183.45
-     - +12.22
-   * - FF
-     - ``SE`` at 0 on the gates
-     - 0
-     - +183.45
-     - +1.90
+   * - arc
+     - edges
+     - condition
+   * - enabled gate
+     - fall
+     - ``(ENA) + (!ENA * SE)``
+   * - disabled gate
+     - fall
+     - ``(!ENA * !SE)``
+   * - unconditional
+     - rise and fall
+     - none
 
-Besides the count, each run with ``SE`` at 0 prints one STA-1521 warning
-per gate (the case value differs from the constant 1 that ``scan_en``
-propagates), 115 in all, which the script counts apart. So the shift-mode
-timing of the chains in OpenSTA needs the gates' ``SE`` set to 0 by the
-reader; the written constraints are left as the block was timed. Hold in
-shift mode at FF is then +1.90 ps in flat OpenSTA without the sign-off's
-on-chip variation, the one figure of this table that is close to zero.
+With ``SE`` at 1 the first condition is true whatever ``ENA`` is. OpenSTA
+then disables the unconditional arc, because it lets a true conditional arc
+between the same pins replace the unconditional one, and that arc is the
+only one with a rising edge. No rising edge reaches ``GCLK``, and the
+registers behind the gates are neither launched nor captured. An earlier
+version of this record put the untimed endpoints down to OpenSTA passing no
+clock through any ICG whose ``SE`` is 1, with sign-off timing them all the
+same. The cause is narrower. The installed ``signoff`` command times with
+its own copy of the SEQ Liberty files, which differs from the installed
+files only in leaving this condition out of the ten ICG cells' falling arcs
+(compared with ``diff`` for the nine SS, TT and FF files of the three
+threshold-voltage flavours, ten lines each). With the condition gone the
+enabled-gate arc is unconditional, nothing disables the other one, and
+every register is timed.
+
+Confirmed in a stock OpenSTA session (``sta`` 3.1.0, 4 threads) on the
+release run's ``sfe.v`` and SPEF (runs/signoff_release.rst), with the
+installed cell libraries and then with a copy of the nine SEQ files edited
+to leave the condition out, kept in the build folder only. The count is
+that of ``check_setup -unconstrained_endpoints``, out of 35,668 endpoints.
+"Release" is the release run's written SDC, "new" the one written now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - release, installed
+     - release, condition removed
+     - new, installed
+     - new, condition removed
+   * - func
+     - SS, TT, FF
+     - 0
+     - 0
+     - 0
+     - 0
+   * - shift
+     - SS
+     - 29,126
+     - 0
+     - 0
+     - 0
+   * - shift
+     - TT
+     - 29,126
+     - 0
+     - 0
+     - 0
+   * - shift
+     - FF
+     - 29,126
+     - 0
+     - 0
+     - 0
+
+The functional files are unchanged, byte for byte. The shift setup slack
+stays at +48.94 ps (SS), +136.77 ps (TT) and +178.01 ps (FF) in every case,
+since its worst path is the reset bound. Hold in shift mode with the
+registers behind the gates included is +7.77 ps (SS), +5.33 ps (TT) and
++2.56 ps (FF), against +29.97, +18.50 and +10.49 ps with them left out. The
+worst is the ``SI`` pin of ``gen_lane[1].u_lane.l0_word[38]`` at FF. Every
+timed case also leaves 773 endpoints without a required time (774 for
+hold), the same in both modes and with either Liberty set. They are the
+outputs of the clock tree's 757 dummy loads, which have no net, the 16
+register file ``wclk`` pins, and for hold the reset synchronizer's first
+stage, whose hold is a false path. The untimed shift case left 33,775
+without one.
+
+The fix is in ``flow/views_sdc.tcl``. In the shift session it finds every
+``ICG*`` instance whose ``SE`` is at 1 and appends to the written file a
+block named ``Clock gates`` that gives the reason and holds ``SE`` at 0 on
+those 115 pins with ``set_case_analysis``. The session applies the same
+case before it records the check's reference figures. ``ENA`` stays
+unknown, so OpenSTA disables none of the three arcs. In silicon ``SE`` at 1
+sets the gate's latch while ``CLK`` is low, so ``GCLK`` follows ``CLK``.
+The rising edge, which clocks every register behind the gates, takes the
+unconditional arc with ``SE`` at 0 just as it does with ``SE`` at 1 in the
+Liberty without the condition. The ``ENA`` setup and hold checks take their
+``!SE`` tables instead of the unconditional ones, and the two are equal in
+every ICG cell of the kit. Only the falling ``GCLK`` edge differs, since it
+may also take the disabled-gate arc. In the ``ICGx1`` and ``ICGx2`` SLVT
+tables that arc is up to 10.5 ps faster and 0.6 ps slower than the enabled
+one, which equals the unconditional arc's fall. Every register behind the
+gates captures on the rising edge, and the setup and hold slack of all
+35,668 endpoints was identical at every corner between the installed files
+with ``SE`` at 0 and the edited copy with ``SE`` at 1. Apart from the
+appended block the written shift files are byte for byte the release's.
+
+OpenSTA warns once per pin that the case value differs from the 1 that
+``scan_en`` propagates (warning 1521), 115 times in all. The read-back
+check expects exactly the warnings of the build session.
+``scripts/views_shift_gates.tcl`` reads the written shift files, counts the
+unconstrained endpoints, then removes the case so that ``SE`` takes the 1
+from ``scan_en`` and counts again. It gave 0 and 29,126 at SS and at FF,
+so this OpenSTA still needs the case.
+
+The read-back check now counts the unconstrained endpoints of each written
+SDC with the installed cell libraries, in both modes at every corner, and
+fails when there is any. It parses every line of ``check_setup
+-verbose -unconstrained_endpoints``, which must be the count or one of the
+endpoints it lists. It then compares the full ``check_setup`` report with
+the build session's, after writing OpenROAD's warning prefix as OpenSTA's.
+Run once with the release run's views and build session reports, the
+inputs on which the old check passed::
+
+    check_views sdc: func at slow, 0 of 35668 endpoints unconstrained
+    check_views sdc: shift at slow, 29126 of 35668 endpoints unconstrained
+    check_views sdc: FAIL: 29126 endpoints unconstrained in shift mode at slow
+    check_views: FAIL, 3 passed, failed: sdc_shift_slow sdc_shift_typical sdc_shift_fast
+
+With the new files every SDC check passed (Release layout with the clock
+gate case below).
 
 Timing model against the flat netlist
 -------------------------------------
@@ -343,6 +426,11 @@ Each check was run once on a bad copy of its input, by hand with
    * - liberty
      - ``sfe_slow.lib`` in place of ``sfe_fast.lib``
      - FAIL, worst difference 228.92 ps, 456 port checks over the bound
+   * - sdc
+     - the release run's ``sfe_shift_<corner>.sdc``, without the clock gate
+       case, with that run's build session reports
+     - FAIL at every corner, 29,126 of 35,668 endpoints unconstrained (the
+       functional files of the same run pass)
    * - make
      - a build folder without ``6_final.odb``
      - stops at once with ``6_final.odb is missing, build it with make
@@ -355,8 +443,9 @@ The GDS is compared as a copy and not read back or run through DRC. The LEF
 check compares each pin's layer and edge but not its exact shape, and the
 obstructions by layer but not by extent. The netlist check compares
 connectivity by name, and no formal equivalence was run. The shift-mode SDC
-files are not clean under ``check_setup`` in OpenSTA, for the cause given
-above. The timing
+files time the falling edge of the gated clocks with the disabled-gate arc
+as well, and the clock gates' minimum pulse width checks were not compared
+between the two Liberty sets. The timing
 model covers the functional mode at a 4 fF load only. Before commit
 b4a9990 it carried no early clock-to-output delay, so output hold was not
 modelled (see Early timing model below). The views were built from a copy of the final layout in
@@ -380,8 +469,8 @@ final layout (runs/signoff_closure.rst), at 8 threads, in ``build/sfe``. All
     check_views liberty: output hold not modelled, the model's one clock-to-output delay is up to 89.10 ps later than the early arrival
 
 The shift-mode constraints read back with the same untimed endpoints as the
-project's own (the check requires the same ``check_setup`` output); the
-cause is OpenSTA's handling of a clock gate with ``SE`` held at 1, as above.
+project's own (the check required the same ``check_setup`` output). The
+cause is given in Shift mode and the clock gates.
 
 Run A and layout B
 ------------------
@@ -491,3 +580,26 @@ slack (optimistic) and slightly less hold slack (safe) at its receiving
 registers. Up to 20 fF the error stays under 2 ps. Time heavier
 output loads from the netlist and SPEF. The input arcs did not move with the
 output load.
+
+
+Release layout with the clock gate case
+---------------------------------------
+
+``make views BUILD=<folder> THREADS=4`` ran on copies of the release run's
+``6_final.odb``, ``6_final.gds``, ``6_final.def``, ``6_final.v`` and
+``6_final.spef`` in a separate build folder, with the new shift constraints
+and read-back check. All 16 checks passed in 22 min 35 s, of which the ten
+OpenROAD sessions took 806 s. Every view is byte for byte the release run's
+except the shift SDC files, which gain the ``Clock gates`` block, and the
+SPEF date line. Lines from the run::
+
+    views: wrote sfe_shift_slow.sdc, SE held at 0 on 115 clock gates
+    check_views sdc: shift at slow, 0 of 35668 endpoints unconstrained
+    check_views sdc: check_setup gives 115 lines, 115 of them case value warnings (1521), the build session 115
+    check_views sdc: shift at slow, setup 48.94 ps (build session 48.94), hold 7.77 ps (build session 7.77)
+    check_views sdc: shift at fast, setup 178.01 ps (build session 178.01), hold 2.56 ps (build session 2.56)
+    check_views liberty: worst difference 0.48 ps at slow, limit 2.0 ps
+    check_views: PASS, 16 checks
+
+The functional checks gave 0 unconstrained endpoints and the release run's
+slacks at every corner (SS setup +10.43 ps, FF hold +4.29 ps).

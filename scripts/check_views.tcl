@@ -302,10 +302,40 @@ proc check_spef {} {
     puts "check_views spef: PASS"
 }
 
+# Lines of a check_setup report, with OpenROAD's and OpenSTA's warning
+# prefixes written alike
+proc setup_lines {text} {
+    set lines {}
+    foreach line [split [string trim $text] \n] {
+        regsub {^\[WARNING STA-(\d+)\] } $line {Warning \1: } line
+        lappend lines $line
+    }
+    return [lsort $lines]
+}
+
+# Count the endpoints that check_setup finds unconstrained. Every line must be
+# the count or one of the endpoints it lists, so that an unread report fails.
+proc unconstrained_endpoints {} {
+    set lines [split [string trim [captured { check_setup -verbose -unconstrained_endpoints }]] \n]
+    set count 0
+    set listed 0
+    foreach line $lines {
+        if {$line eq ""} continue
+        if {[regexp {^Warning: There (?:are|is) (\d+) unconstrained endpoints?\.$} $line -> found]} {
+            incr count $found
+        } elseif {[regexp {^  \S+$} $line]} {
+            incr listed
+        } else {
+            fail "unread check_setup line: $line"
+        }
+    }
+    if {$listed != $count} { fail "check_setup counts $count unconstrained endpoints and lists $listed" }
+    return $count
+}
+
 # Read a written SDC onto the netlist without the helper and expect no warning.
-# check_setup must find what it finds with the project constraints at the same
-# corner, which is nothing in the functional mode, and the worst slacks must
-# match.
+# Every endpoint must be timed with the installed cell libraries, and
+# check_setup and the worst slacks must match those of the build session.
 proc check_sdc {} {
     global corner mode views_dir report_dir
     read_netlist $corner
@@ -322,27 +352,36 @@ proc check_sdc {} {
     }
     puts "check_views sdc: sfe_${mode}_$corner.sdc read without warnings"
 
-    # Compare check_setup with the project constraints'
-    set found [lsort [split [string trim [captured { check_setup -verbose }]] \n]]
+    # Run check_setup once, which also propagates the case values
+    set found [setup_lines [captured { check_setup -verbose }]]
+    set conflicts [llength [lsearch -all -glob $found {Warning 1521: *}]]
+
+    # Count the untimed endpoints
+    set endpoints [sta::endpoint_count]
+    if {!$endpoints} { fail "no endpoints" }
+    set untimed [unconstrained_endpoints]
+    puts "check_views sdc: $mode at $corner, $untimed of $endpoints endpoints unconstrained"
+    if {$untimed} { fail "$untimed endpoints unconstrained in $mode mode at $corner" }
+
+    # Compare check_setup with the build session's
     set reference [open [need $report_dir/views_${mode}_$corner.check_setup.rpt]]
-    set expected [lsort [split [string trim [read $reference]] \n]]
+    set expected [setup_lines [read $reference]]
     close $reference
-    set summary [expr {[llength $found] ? [string trim [lindex [lsearch -all -inline $found {Warning*}] 0]] : "clean"}]
-    puts "check_views sdc: check_setup: $summary ([llength $found] lines, the project constraints give [llength $expected])"
+    puts "check_views sdc: check_setup gives [llength $found] lines, $conflicts of them case value warnings (1521), the build session [llength $expected]"
     if {$found ne $expected} {
         puts [string range [join $found \n] 0 3000]
-        fail "check_setup differs from the project constraints'"
+        fail "check_setup differs from the build session's"
     }
 
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
     set reference [open [need $report_dir/views_${mode}_$corner.slack]]
-    set project [dict create {*}[read $reference]]
+    set session [dict create {*}[read $reference]]
     close $reference
-    puts [format "check_views sdc: %s at %s, setup %.2f ps (project %.2f), hold %.2f ps (project %.2f)" \
-        $mode $corner $setup [dict get $project setup] $hold [dict get $project hold]]
-    if {abs($setup - [dict get $project setup]) > 0.01 || abs($hold - [dict get $project hold]) > 0.01} {
-        fail "worst slacks differ from the project constraints'"
+    puts [format "check_views sdc: %s at %s, setup %.2f ps (build session %.2f), hold %.2f ps (build session %.2f)" \
+        $mode $corner $setup [dict get $session setup] $hold [dict get $session hold]]
+    if {abs($setup - [dict get $session setup]) > 0.01 || abs($hold - [dict get $session hold]) > 0.01} {
+        fail "worst slacks differ from the build session's"
     }
     puts "check_views sdc: PASS"
 }

@@ -1,4 +1,4 @@
-# Shift-mode timing of the views with open clock gates
+# Shift-mode timing of the views with and without the clock gate case
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow"}]
@@ -58,15 +58,17 @@ foreach cell [get_cells *] {
     if {[string match ICG* [get_property $cell ref_name]]} { lappend gates [get_pins [get_full_name $cell]/SE] }
 }
 if {![llength $gates]} { fail "no clock gates found" }
+set held [llength [lsearch -all [lmap pin $gates { sta::pin_case_logic_value $pin }] 0]]
+if {$held != [llength $gates]} { fail "sfe_shift_$corner.sdc holds SE at 0 on $held of [llength $gates] clock gates" }
 
-puts [format "views_shift_gates: %s, sfe_shift_%s.sdc as written: %d unconstrained endpoints, %s" \
-    $corner $corner [unconstrained] [slacks]]
-# Open the gates for OpenSTA, which passes no clock edge through an ICG
-# whose SE is held at 1. With ENA unknown the clock then passes as in the
-# circuit, and every other scan_en pin stays at 1.
-set_case_analysis 0 $gates
 set count [unconstrained]
-puts [format "views_shift_gates: %s, with SE at 0 on the %d clock gates: %d unconstrained endpoints (%d case conflicts at SE), %s" \
-    $corner [llength $gates] $count $conflicts [slacks]]
+puts [format "views_shift_gates: %s, sfe_shift_%s.sdc as written, SE at 0 on %d clock gates: %d unconstrained endpoints (%d case conflicts at SE), %s" \
+    $corner $corner $held $count $conflicts [slacks]]
 report_checks -path_delay min -group_path_count 3 -format end
 report_checks -path_delay max -group_path_count 3 -format end
+
+# Leave SE to the 1 that scan_en propagates, as in silicon, to see whether
+# this OpenSTA still drops the gates' rising edge
+unset_case_analysis $gates
+puts [format "views_shift_gates: %s, with SE at 1 from scan_en: %d unconstrained endpoints, %s" \
+    $corner [unconstrained] [slacks]]

@@ -240,6 +240,25 @@ longer in its crossbar queue.
      - 8
      - 8
 
+Feature words
+-------------
+
+Release 1.1 changes only the shower-maximum field, which is now taken from the
+layers above ``LENGTH_THRESHOLD`` alone (Danville-SFE specification, Readout).
+The sorter receives every other field, and every word in the same cycle, as
+from release 1.0.
+
+Only the words of clusters that have energy but no layer above a non-zero
+``LENGTH_THRESHOLD`` can change. They read a shower length of 0 in both
+releases, and their shower maximum, the layer with the largest energy in
+release 1.0, now reads 0. With ``LENGTH_THRESHOLD`` at its default of 0 both
+releases send the same words.
+
+In release 1.1 the sorter can rely on the shower length and the shower maximum
+agreeing. A word with a non-zero length has its maximum between the first and
+the last layer that the length counts, both included, and a word with length 0
+has maximum 0.
+
 Reset
 -----
 

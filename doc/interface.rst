@@ -7,7 +7,7 @@ cluster to the sorter. Every port is synchronous to ``clk`` except ``rst_n``.
 The lane and feature ports are registered at the edge of the die, and
 ``lane_ready`` and ``feature_valid`` each come from a register through one
 gate that holds them low in reset, so no output depends combinationally on an
-input.
+input. This description is of release 1.1.
 
 Ports
 -----
@@ -152,8 +152,8 @@ Configuration registers
      - ``LENGTH_THRESHOLD``
      - 15
      - 0
-     - a layer counts towards the shower length when its energy is above
-       this value
+     - a layer counts towards the shower length and the shower maximum when
+       its energy is above this value
    * - 33
      - ``CORE_LAST_LAYER``
      - 5
@@ -184,7 +184,9 @@ Configuration words are accepted only while ``lane_ready`` is high, which is
 only while an event is open. A configuration word applies to every event whose
 end-of-event word is transferred in the same cycle or later, so you can send
 the configuration for an event among its own words. A value never changes
-during a readout.
+during a readout. The shower length and the shower maximum of an event are
+taken with the same ``LENGTH_THRESHOLD``, the value written last in or before
+the transfer cycle of its end-of-event word.
 
 Feature output
 --------------
@@ -236,6 +238,13 @@ leave after ``lane_ready`` has risen for the next event.
 Every field is defined to the bit by the Feature arithmetic section of the
 Danville-SFE specification, from the cluster quantities of its Readout section.
 An empty cluster reads 0 in every field but the cluster index.
+
+The shower maximum is the layer with the largest energy among the layers above
+``LENGTH_THRESHOLD``, the lowest such layer on a tie, and 0 if no layer is
+above it. A word with a non-zero shower length therefore has its maximum
+between the first and the last layer that the length counts, both included,
+and a word with length 0 has maximum 0. This rule is new in release 1.1
+(Danville-SFE specification, Changes from release 1.0).
 
 The block is built to the following targets. Cycles are counted as in the
 Latency and throughput section of the specification.

@@ -11,10 +11,10 @@ instances, one per 60-degree sector, and each instance receives one event every
 
 The block is one flat ASAP7 design clocked at 1.06 GHz (0.943 ns), with sixteen
 ``fakeregfile_128x64`` register-file macros and about 50,000 standard cells.
-The top module is ``sfe``. This document is the plan that the RTL, the reference
-model, the testbench and the physical flow are built from. The port-level
-behaviour is repeated in the interface description, which is the reference for
-verification.
+The top module is ``sfe``. This document describes release 1.1 and is the plan
+that the RTL, the reference model, the testbench and the physical flow are
+built from. The port-level behaviour is repeated in the interface description,
+which is the reference for verification.
 
 Normal operation
 ----------------
@@ -162,7 +162,7 @@ Configuration registers
      - ``LENGTH_THRESHOLD``
      - 15
      - 0
-     - a layer counts towards the shower length when its energy is above this value
+     - a layer counts towards the shower length and the shower maximum when its energy is above this value
    * - 33
      - ``CORE_LAST_LAYER``
      - 5
@@ -173,7 +173,9 @@ A write to any other address is dropped. Two configuration words to one register
 in one transfer cycle write the value of the higher-numbered lane. Words to
 different registers in one cycle all take effect. A configuration word applies
 to every event whose end-of-event word is transferred in the same cycle or
-later.
+later. The shower length and the shower maximum of an event are therefore
+taken with one ``LENGTH_THRESHOLD``, the value written last in or before the
+transfer cycle of its end-of-event word.
 
 Per-cell products
 -----------------
@@ -303,9 +305,14 @@ per-layer energies. Over the four rows of a cluster it forms:
    * - first layer
      - lowest layer l whose energy is above ``THRESHOLD[l]``; 0 if none
    * - shower maximum
-     - layer with the largest energy, the lowest such layer on a tie; 0 for an empty cluster
+     - layer with the largest energy among the layers whose energy is above ``LENGTH_THRESHOLD``, the lowest such layer on a tie; 0 if none
    * - shower length
      - last minus first layer whose energy is above ``LENGTH_THRESHOLD``, plus 1; 0 if none
+
+The shower maximum is taken from the layers that the shower length counts, so
+that the two fields describe the same shower. A cluster with a non-zero length
+has its maximum between its first and last counted layers, both included, and
+a cluster with length 0 has maximum 0.
 
 Feature arithmetic
 ------------------
@@ -335,7 +342,9 @@ feature word is defined to the bit.
 10. Energy: ``min((E + 15) >> 4, 65534)``.
 11. If ``sat`` is set, the energy field reads 65535 and the core fraction, the
     means and the sigmas read 0. First layer, shower maximum and shower length
-    are given as usual.
+    are given as usual. A saturated layer is above every ``LENGTH_THRESHOLD``
+    value, so a saturated cluster has a non-zero length, and its shower
+    maximum is its lowest saturated layer.
 
 ``>>>`` is an arithmetic shift (floor division by a power of two).
 
@@ -593,6 +602,13 @@ sums from its west neighbour, inserts its two layer energies and passes the
 result east through one register. The east end forms the totals of each
 cluster over its four rows and compares each layer with its thresholds.
 
+The threshold stage registers the maximum of each row (the lowest layer on a
+tie) together with the OR of the row's length comparisons. The cluster stage
+starts each cluster from energy 0 and layer 0, and takes a row's maximum only
+when that OR is set and the maximum is larger than the one it holds. A row
+with a layer above ``LENGTH_THRESHOLD`` has its maximum above it as well, so
+the rule needs no comparator of its own.
+
 Feature pipeline
 ^^^^^^^^^^^^^^^^
 
@@ -768,3 +784,20 @@ skew, and of the choices within them takes the mean lead at the slow corner
 nearest 29.5 ps. The project's clock report measures the lead on the final
 wires, holds the hold lead to the bounds above and every clock pin to the
 80 ps skew.
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the shower maximum alone. Release 1.0 took it from every
+layer of the cluster, so a cluster with no layer above ``LENGTH_THRESHOLD``
+read a shower length of 0 and yet a shower maximum at a layer that the length
+did not count. Release 1.1 takes it only from the layers above
+``LENGTH_THRESHOLD`` and reads 0 when there is none, as given in the Readout
+section. When some layer is above the threshold, the layer with the largest
+energy is one of them, and both releases give the same maximum. At the reset
+value of ``LENGTH_THRESHOLD`` (0) every layer that has energy is above it, so
+both releases give the same words.
+
+Every other field, the timing of every word and the behaviour of every port
+are as in release 1.0. Release 1.1 is built as an ECO on the signed-off layout
+of release 1.0 and adds, removes or renames no register.

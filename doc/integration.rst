@@ -432,13 +432,24 @@ commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
      - constraints of each mode as the block was timed, self-contained
      - OpenSTA, worst slack against the project's constraints
 
-In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of every ``ICGx*``
-clock gate at 1, and OpenSTA then passes no clock edge through the gate:
-29,126 endpoints are left unconstrained. Set ``SE`` to 0 on the 115 gates
-alone (``set_case_analysis 0``) when you time the shift mode in OpenSTA;
-``ENA`` stays unknown, so each gate passes the clock as in the circuit, and
-no endpoint is left unconstrained (``scripts/views_shift_gates.tcl``,
-runs/views.rst).
+In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of each of the 115
+clock gates (``ICGx1`` and ``ICGx2``) at 1, so the gates are transparent and
+pass every clock pulse. With the installed ASAP7 Liberty files, OpenSTA then
+times no rising edge through a gate: the condition ``(ENA) + (!ENA * SE)`` on
+the gate's falling CLK to GCLK arc is true, and OpenSTA drops the
+unconditional arc, which is the only one with a rising edge. Shift files
+without a remedy leave 29,126 endpoints behind the gates unconstrained.
+Sign-off's timing reads a copy of the SEQ Liberty files without that
+condition, which is why it timed them. Each ``sfe_shift_<corner>.sdc``
+therefore ends with a ``Clock gates`` block that holds ``SE`` at 0 on the 115
+gates with ``set_case_analysis 0`` and leaves ``ENA`` unknown, so every
+endpoint is timed with the installed libraries. The rising edge that clocks
+the registers takes the same arc as with ``SE`` at 1. Only the falling edge
+of the gated clocks may also take the disabled-gate arc (up to 10.5 ps
+earlier), and no register uses that edge. OpenSTA prints one warning 1521 per
+gate for the case value, and you can ignore these. If your tool times these
+gates with ``SE`` at 1, you can remove the block. The figures and the
+comparison of the two Liberty sets are in runs/views.rst.
 
 The port delays of the written constraints are referred to one register
 whose clock arrival is nearest the mean at that corner, so take the file of

@@ -159,10 +159,10 @@ Weaknesses and what was not run:
 - The Liberty models cover the functional mode and carry no derate. They
   agree with flat timing within 0.48 ps at the 4 fF output load of the
   constraints and within 1.82 ps at 20 fF, but read up to 6.6 ps more setup
-  slack at 60 fF (probe in runs/views.rst). In the views' shift-mode constraints OpenSTA leaves 29,126
-  endpoints untimed, since it passes no clock edge through a clock gate whose
-  SE is held at 1; with SE set to 0 on the 115 gates none is left
-  (runs/views.rst, `scripts/views_shift_gates.tcl`).
+  slack at 60 fF (probe in runs/views.rst). In the release 1.0 views'
+  shift-mode constraints OpenSTA on the installed Liberty leaves 29,126
+  endpoints untimed behind the clock gates; the views of release 1.1 hold SE
+  at 0 on the 115 gates and leave none (runs/views.rst).
 - Figures through the register files rest on their typical-only model and
   are estimates (doc/integration.rst, Estimates).
 

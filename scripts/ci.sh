@@ -22,6 +22,12 @@ signoff_verdict() {
     esac
 }
 
+# Patch a copy of the sources for change 1 and check its bench
+change1_sources() {
+    eco/change1/sources.sh build/change1/src &&
+        signoff_verdict "$logs/change1.log" run signoff/sfe_change1.toml --only lock,design,bench -j 4 --out build/signoff/ci_change1
+}
+
 # Run one step in the background, its output to a log
 start_step() {
     local name="$1"
@@ -52,9 +58,10 @@ start_step function signoff_verdict "$logs/function.log" run signoff/sfe.toml --
 start_step flow make THREADS="$threads" place
 wait
 
-# Own checks of the sources
+# Own checks of the sources, and the sources of change 1 patched into a copy
 start_step latency scripts/update_latency.sh
 start_step xcheck scripts/reset_xcheck.sh
+start_step change1 change1_sources
 
 # Checks of the placed design
 if [ -f build/sfe/3_3_place.odb ]; then
@@ -63,7 +70,7 @@ if [ -f build/sfe/3_3_place.odb ]; then
 fi
 wait
 
-for name in function flow latency xcheck floorplan early; do
+for name in function flow latency xcheck change1 floorplan early; do
     count_step "$name"
 done
 

@@ -3,7 +3,8 @@
 set -eu -o pipefail
 cd "$(dirname "$0")/.."
 
-work=build/xcheck
+work=${XCHECK_WORK:-build/xcheck}
+design=${DESIGN_JSON:-design.json}
 mkdir -p "$work"
 kit_cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 [ -f "$kit_cells" ] || { echo "xcheck: missing $kit_cells"; exit 1; }
@@ -14,7 +15,7 @@ awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' "$kit_cells" | sed 's/ICGx1_ASAP
 awk '/^primitive altos_latch/,/^endprimitive/' "$kit_cells" > "$work/primitives.v"
 
 # Compile the RTL, the macro model and the bench
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 echo "xcheck: compiling"
 iverilog -g2012 -o "$work/xcheck.vvp" -s sfe_xcheck_tb \
     "$work/primitives.v" "$work/icg_lvt.v" macros/fakeregfile_128x64.v $files tests/xcheck/sfe_xcheck_tb.sv 2>&1 | tee "$work/compile.log"

@@ -5,8 +5,12 @@ cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
 build="${SFE_BUILD:-build/sfe}"
+config="${SIGNOFF_CONFIG:-signoff/sfe.toml}"
+design="${DESIGN_JSON:-design.json}"
+name=$(basename "$config" .toml)
 final="$build/6_final.odb"
-logs=build/signoff_logs
+logs="${SIGNOFF_LOGS:-build/signoff_logs}"
+work="${CHECK_WORK:-build}"
 mkdir -p "$logs"
 passed=0
 failed=0
@@ -30,15 +34,16 @@ check() {
 
 [ -f "$final" ] || { echo "signoff: missing $final"; echo "0 passed, 1 failed"; exit 1; }
 
-check signoff signoff run signoff/sfe.toml --record -j "$threads" --out build/signoff/sfe
+check signoff signoff run "$config" --record -j "$threads" --out "build/signoff/$name"
 check clock env CLOCK_LAYOUT="$final" INSERTION_LIMIT=350 SKEW_LIMIT=80 \
     openroad -threads "$threads" -no_init -exit scripts/clock_report.tcl
 check slvt env SFE_DB="$final" SLVT_LIMIT_PCT=35 openroad -threads "$threads" -no_init -exit scripts/vt_share.tcl
 check floorplan env SFE_DB="$final" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl
-check scan env SCAN_WORK=build/scan_final scripts/scan_shift.sh "$final"
-check xcheck scripts/reset_xcheck.sh
-check latency scripts/update_latency.sh
-check latency_netlist env NETLIST="$build/6_final.v" BUILD_DIR=build/latency_netlist scripts/update_latency.sh
+check scan env SCAN_WORK="$work/scan_final" scripts/scan_shift.sh "$final"
+check xcheck env DESIGN_JSON="$design" XCHECK_WORK="$work/xcheck" scripts/reset_xcheck.sh
+check latency env DESIGN_JSON="$design" BUILD_DIR="$work/latency" scripts/update_latency.sh
+check latency_netlist env DESIGN_JSON="$design" NETLIST="$build/6_final.v" BUILD_DIR="$work/latency_netlist" \
+    scripts/update_latency.sh
 check hold_buffers env SFE_DB="$final" HOLD_REPORT="$build/reports/6_final.hold_buffers.rpt" \
     openroad -threads "$threads" -no_init -exit scripts/hold_buffers.tcl
 

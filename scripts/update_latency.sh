@@ -5,6 +5,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 netlist=${NETLIST:-}
+design=${DESIGN_JSON:-design.json}
+model=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["model"])' "$design")
 banks=${NUM_BANKS:-8}
 jobs=3
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -29,8 +31,8 @@ if [ -z "$netlist" ]; then
   } | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/' > "$build/icg_lvt.v"
   grep -q "module ICGx1_ASAP7_75t_L" "$build/icg_lvt.v" || fail "no clock-gate model in $build/icg_lvt.v"
 
-  # List the RTL of design.json
-  mapfile -t rtl < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  # List the RTL of the design file
+  mapfile -t rtl < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
   sources=("$build/icg_lvt.v" "${rtl[@]}")
   defines=()
   options=()
@@ -86,7 +88,7 @@ fi
 # Build the bench
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j "$jobs" \
   --top-module latency_tb -GNUM_BANKS="$banks" -Mdir "$build/obj" -o latency "${defines[@]}" "${options[@]}" \
-  model/sfe_model.sv macros/fakeregfile_128x64.v "${sources[@]}" tb/latency_tb.sv \
+  "$model" macros/fakeregfile_128x64.v "${sources[@]}" tb/latency_tb.sv \
   > "$build/build.log" 2>&1 || {
     grep -m 5 "%Error" "$build/build.log" || tail -n 5 "$build/build.log"
     fail "the build stopped, see $build/build.log"

@@ -150,12 +150,19 @@ xcheck:
 
 M9_PITCH ?= 10.8
 
-# The whole flow to GDS, then the full sign-off and the project's own checks
-signoff: final
+# The whole flow to GDS for release 1.0 and the change 1 ECO on it, then
+# the full sign-off and the project's own checks on both layouts, and the
+# views of the change 1 layout
+signoff: final change1
 	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
+	SFE_DB=$(CHANGE1)/6_final.odb FEEDS_OUT=$(CHANGE1)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
+	    $(OPENROAD) scripts/feed_points.tcl
 	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh; status=$$?; \
-	$(MAKE) views BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	THREADS=$(THREADS) SFE_BUILD=$(CHANGE1) SIGNOFF_CONFIG=signoff/sfe_change1.toml \
+	    DESIGN_JSON=$(CHANGE1)/src/design.json CHECK_WORK=$(CHANGE1)/checks \
+	    SIGNOFF_LOGS=build/signoff_logs/sfe_change1 scripts/signoff.sh || status=1; \
+	$(MAKE) views VIEWS_BUILD=$(CHANGE1) THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 # Pin table of the integration notes, written from the final layout into the
@@ -182,6 +189,76 @@ check-floorplan: place
 
 early: place
 	signoff run signoff/sfe.toml --early $(BUILD)/3_3_place.odb -j $(THREADS) --out build/signoff/early
+
+
+# ---- change 1: functional ECO on release 1.0 --------------------------------
+
+CHANGE1 ?= build/change1
+ECO1 := env SFE_BUILD=$(CHANGE1) ECO_OUT=$(CHANGE1) ECO_CONE=$(CHANGE1)/cone.txt
+ECO1_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui -no_splash -exit
+
+.PHONY: change1-sources change1-synth change1-cone change1-patch change1-route change1-extract \
+	change1-repair change1-reroute change1
+
+# Patched copy of the sources under build/, never in the checkout
+change1-sources:
+	eco/change1/sources.sh $(CHANGE1)/src
+
+# Synthesis of the patched copy with the release's settings
+change1-synth: change1-sources
+	$(MAKE) synth BUILD=$(CHANGE1) THREADS=$(THREADS) RTL="$$(echo $(CHANGE1)/src/rtl/*.sv)"
+
+# Fan-in cones of the changed registers in the patched netlist
+change1-cone: change1-synth
+	@STAGE_INPUTS="$(CHANGE1)/1_synth.v eco/change1/cone.tcl $(SETTINGS)" \
+	$(STAGE) change1_cone $(CHANGE1)/cone.txt env SFE_BUILD=$(CHANGE1) CONE_NETLIST=$(CHANGE1)/1_synth.v \
+	    CONE_OUTPUT=$(CHANGE1)/cone.txt $(OPENROAD) eco/change1/cone.tcl
+
+# The cones copied into the routed release database and placed
+change1-patch: change1-cone final
+	@STAGE_INPUTS="$(BUILD)/6_final.odb $(CHANGE1)/cone.txt eco/change1/patch.tcl eco/change1/edit.tcl $(SETTINGS)" \
+	$(STAGE) change1_patch $(CHANGE1)/patch_placed.def $(ECO1) ECO_START=$(BUILD)/6_final.odb $(OPENROAD) eco/change1/patch.tcl
+
+# Each round routes its changed nets in a scratch session beside the held
+# wiring of every other net, and splices the new wiring into its DEF
+define eco1_route
+	@STAGE_INPUTS="$(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_changed_nets.txt eco/change1/route.tcl eco/change1/splice.py eco/change1/finish.tcl $(SETTINGS)" \
+	$(STAGE) change1_$(1)_route $(CHANGE1)/$(1)_routed.odb sh -c '\
+	    $(ECO1) ECO_ROUND=$(1) $(OPENROAD) eco/change1/route.tcl && \
+	    python3 eco/change1/splice.py $(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_routed.def \
+	        $(CHANGE1)/$(1)_rerouted_nets.txt $(CHANGE1)/$(1)_spliced.def && \
+	    $(ECO1) ECO_ROUND=$(1) $(OPENROAD) eco/change1/finish.tcl'
+endef
+
+change1-route: change1-patch
+	$(call eco1_route,patch)
+
+change1-extract: change1-route
+	@STAGE_INPUTS="$(CHANGE1)/patch_routed.odb flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) change1_extract $(CHANGE1)/patch_routed.spef env SFE_BUILD=$(CHANGE1) EXTRACT_INPUT=$(CHANGE1)/patch_routed.odb \
+	    EXTRACT_SPEF=$(CHANGE1)/patch_routed.spef EXTRACT_REPORT=patch_routed $(EXTRACT)
+
+# Repair of the changed cone alone on its extracted wires, then its route
+change1-repair: change1-extract
+	@STAGE_INPUTS="$(CHANGE1)/patch_routed.odb $(CHANGE1)/patch_routed.spef $(CHANGE1)/patch_changed_nets.txt eco/change1/repair.tcl eco/change1/edit.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) change1_repair $(CHANGE1)/repair_placed.def $(ECO1) $(OPENROAD) eco/change1/repair.tcl
+
+change1-reroute: change1-repair
+	$(call eco1_route,repair)
+
+# Final views, extraction, the cone's slack before and after, and pictures
+change1: change1-reroute
+	@STAGE_INPUTS="$(CHANGE1)/repair_routed.odb $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change1/cone_timing.tcl eco/change1/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) change1_final $(CHANGE1)/6_final.gds sh -c '\
+	    env SFE_BUILD=$(CHANGE1) FINAL_INPUT=$(CHANGE1)/repair_routed.odb $(OPENROAD) flow/final.tcl && \
+	    env SFE_BUILD=$(CHANGE1) EXTRACT_INPUT=$(CHANGE1)/6_final.odb EXTRACT_SPEF=$(CHANGE1)/6_final.spef \
+	        EXTRACT_REPORT=6_final $(EXTRACT) && \
+	    $(ECO1) TIMING_DB=$(BUILD)/6_final.odb TIMING_SPEF=$(BUILD)/6_final.spef \
+	        TIMING_REPORT=$(CHANGE1)/reports/cone_before $(OPENROAD) eco/change1/cone_timing.tcl && \
+	    $(ECO1) TIMING_DB=$(CHANGE1)/6_final.odb TIMING_SPEF=$(CHANGE1)/6_final.spef \
+	        TIMING_REPORT=$(CHANGE1)/reports/cone_after $(OPENROAD) eco/change1/cone_timing.tcl && \
+	    env SFE_BUILD=$(CHANGE1) PICTURE_STAGE=6_final $(PICTURE) && \
+	    $(ECO1) $(ECO1_PICTURE) eco/change1/picture.tcl'
 
 # ---- hand-off views ---------------------------------------------------------
 

@@ -13,6 +13,7 @@ module sfe_tb;
   localparam int SWEEP_ADDRESSES = 128;
   localparam int MAX_ERRORS = 5;
   localparam int STALL_LIMIT = 1500;
+  localparam int NUM_BANKS = 8;
 
   // Rise of lane_ready from the Readout and Reset sections of the Danville-SFE
   // specification: edges after the one that puts the first feature word of an
@@ -24,6 +25,11 @@ module sfe_tb;
   localparam int STEP_ENERGY = 131072;
   localparam int STEP_SEARCH = 131071;
   localparam int STEP_WINDOW = 8;
+
+  // Two-cell energies whose reciprocal hangs on the partial remainder of the
+  // fourth quotient stage to within 256 units
+  localparam int DIVIDER_SPLITS [8][2] = '{'{8246, 19900}, '{24767, 23615}, '{9472, 1049}, '{14075, 364},
+                                          '{15443, 18460}, '{527, 19340}, '{19757, 4434}, '{6581, 536}};
 
   localparam int PACK_FULL = 0;
   localparam int PACK_RANDOM = 1;
@@ -123,6 +129,19 @@ module sfe_tb;
   int latency_max;
   real ratio_sum;
   int ratio_count;
+
+  // Crossbar model
+  bit crossbar_known;
+  bit crossbar_open;
+  bit crossbar_advance;
+  bit [3:0] crossbar_l0_cell;
+  bit [3:0] crossbar_l1_valid;
+  bit [3:0] crossbar_l2_valid;
+  int crossbar_l0_bank [4];
+  int crossbar_l1_bank [4];
+  int crossbar_l2_bank [4];
+  int crossbar_occupancy [4][NUM_BANKS];
+  int crossbar_last_served [NUM_BANKS];
 
   // Random numbers, independent of the simulator's seed
   function automatic int unsigned next_random();
@@ -379,7 +398,97 @@ module sfe_tb;
       if (lane_ready && lane_valid != 0)
         record_transfer();
     end
+    check_crossbar();
     ready_previous = lane_ready;
+  endtask
+
+  task automatic crossbar_reset();
+    crossbar_known = 1;
+    crossbar_open = 0;
+    crossbar_advance = 0;
+    crossbar_l0_cell = '0;
+    crossbar_l1_valid = '0;
+    crossbar_l2_valid = '0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int bank = 0; bank < NUM_BANKS; bank++)
+        crossbar_occupancy[lane][bank] = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      crossbar_last_served[bank] = 3;
+  endtask
+
+  // Step the queues, arbiters and advance enable of the Crossbar section.
+  // The ready register loads the same enable while an event is open, so
+  // lane_ready is high only with the enable, and with it once the event has
+  // opened, until the end-of-event transfer.
+  task automatic check_crossbar();
+    int occupancy_next [4][NUM_BANKS];
+    bit advance_next;
+    bit end_transfer;
+    if (block_in_reset) begin
+      crossbar_reset();
+      return;
+    end
+    if (!crossbar_known)
+      return;
+
+    // compare lane_ready with the enable
+    if (lane_ready && !crossbar_advance)
+      fail("lane_ready high in a cycle in which the crossbar queues do not advance");
+    if (crossbar_open && crossbar_advance && !lane_ready)
+      fail("lane_ready low in an open event while the crossbar queues advance");
+
+    // push the L2 words
+    occupancy_next = crossbar_occupancy;
+    for (int lane = 0; lane < 4; lane++)
+      if (crossbar_advance && crossbar_l2_valid[lane])
+        occupancy_next[lane][crossbar_l2_bank[lane]]++;
+
+    // pop one queue a bank, the lane after the last one served first
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int offset = 1; offset <= 4; offset++) begin
+        int lane;
+        lane = (crossbar_last_served[bank] + offset) % 4;
+        if (crossbar_occupancy[lane][bank] != 0) begin
+          occupancy_next[lane][bank]--;
+          crossbar_last_served[bank] = lane;
+          break;
+        end
+      end
+    end
+
+    // advance when the word that L2 will hold has room in every lane
+    advance_next = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      bit next_valid;
+      int next_bank;
+      next_valid = crossbar_advance ? crossbar_l1_valid[lane] : crossbar_l2_valid[lane];
+      next_bank = crossbar_advance ? crossbar_l1_bank[lane] : crossbar_l2_bank[lane];
+      if (next_valid && occupancy_next[lane][next_bank] == 2)
+        advance_next = 0;
+    end
+    crossbar_occupancy = occupancy_next;
+
+    // move the lane stages
+    end_transfer = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [40:0] word;
+      word = lane_data[41 * lane +: 41];
+      if (lane_ready && lane_valid[lane] && word[40:38] == TYPE_END)
+        end_transfer = 1;
+      if (crossbar_advance) begin
+        crossbar_l2_valid[lane] = crossbar_l1_valid[lane];
+        crossbar_l2_bank[lane] = crossbar_l1_bank[lane];
+        crossbar_l1_valid[lane] = crossbar_l0_cell[lane];
+        crossbar_l1_bank[lane] = crossbar_l0_bank[lane];
+        crossbar_l0_cell[lane] = lane_ready && lane_valid[lane] && word[40:38] == TYPE_CELL;
+        crossbar_l0_bank[lane] = int'(word[32:28]) % NUM_BANKS;
+      end
+    end
+    crossbar_advance = advance_next;
+    if (lane_ready)
+      crossbar_open = 1;
+    if (end_transfer)
+      crossbar_open = 0;
   endtask
 
   // lane_ready stays low up to its due cycle and is high in it
@@ -837,7 +946,15 @@ module sfe_tb;
 
   // Limits of the feature arithmetic
   task automatic test_limits();
-    // Event 0: default configuration
+    // Event 0: default configuration. It opens with clusters whose core
+    // fraction, mean or sigma reads one LSB off when the fourth quotient stage
+    // of the reciprocal keeps a remainder 256 off. They go out as full beats,
+    // which draw no random numbers, so the rest of the run does not depend on them.
+    for (int i = 0; i < 8; i += 2)
+      queue_beat(4'b1111, cell_word(16 + i, 2 * i, DIVIDER_SPLITS[i][0], 1, -32, 31),
+                 cell_word(16 + i, 2 * i + 1, DIVIDER_SPLITS[i][1], 0, 31, -32),
+                 cell_word(17 + i, 2 * i + 2, DIVIDER_SPLITS[i + 1][0], 1, -32, 31),
+                 cell_word(17 + i, 2 * i + 3, DIVIDER_SPLITS[i + 1][1], 0, 31, -32));
     stage.push_back(cell_word(0, 0, 100, 0, 3, 0));
     repeat (9) stage.push_back(cell_word(1, 5, 32767, 1, 31, -32));
     stage.push_back(cell_word(2, 4, 3, 1, 0, 0));
@@ -1229,6 +1346,7 @@ module sfe_tb;
     latency_max = 0;
     ratio_sum = 0.0;
     ratio_count = 0;
+    crossbar_known = 0;
     model = new();
 
     if (!$value$plusargs("test=%s", test_name))

@@ -1,6 +1,6 @@
 --- a/tb/sfe_tb.sv
 +++ b/tb/sfe_tb.sv
-@@ -1184,6 +1184,150 @@
+@@ -1301,6 +1301,150 @@
      wait_quiet();
    endtask
  
@@ -151,7 +151,7 @@
    initial begin
      clk = 0;
      rst_n = 0;
-@@ -1262,6 +1406,7 @@
+@@ -1380,6 +1524,7 @@
        "reset_traffic": test_reset_traffic();
        "reset_event": test_reset_event();
        "random": test_random();

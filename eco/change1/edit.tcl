@@ -106,6 +106,10 @@ proc place_new_cells {block new_cells fill_prefix} {
             $inst setPlacementStatus PLACED
         }
     }
+    # Connect the supplies again, since a database read from DEF has lost
+    # the grid's connection rules
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect
     check_placement
     puts "change1: $refilled fill cells put back, $dropped under new cells removed, $gap_fill single-site fill cells added"

@@ -16,7 +16,10 @@ set ::clock_tree_built 1
 read_flow_constraints
 note_start $block
 
-# Leave only the patch's own nets and cells open to the repair
+# Leave only the patch's own nets open to the repair. The cells stay free,
+# because the repair stops (RSZ-3006) where a buffer would go ahead of a
+# dont_touch register's data pin, and a cell whose nets are all dont_touch is
+# never changed.
 proc read_list {file} {
     set channel [open $file]
     set names [split [read -nonewline $channel] \n]
@@ -25,21 +28,18 @@ proc read_list {file} {
 }
 set cone_nets {}
 foreach name [read_list $out/patch_changed_nets.txt] { dict set cone_nets $name 1 }
-set cone_cells {}
-foreach name [read_list $out/patch_logic_added.txt] { dict set cone_cells $name 1 }
 foreach net [$block getNets] { $net setDoNotTouch [expr {![dict exists $cone_nets [$net getName]]}] }
-foreach inst [$block getInsts] { $inst setDoNotTouch [expr {![dict exists $cone_cells [$inst getName]]}] }
 
 set register_pins {}
 foreach name [dict keys $cone_registers] { lappend register_pins {*}[get_pins $name/D] }
+# Take each slack at once, since the next path search frees the path ends
 proc cone_summary {} {
     global register_pins
-    set setup [find_timing_paths -to $register_pins -path_delay max -group_path_count 1]
-    set hold [find_timing_paths -to $register_pins -path_delay min -group_path_count 1]
-    return [format "cone setup %.1f ps, cone hold %.1f ps, design setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses" \
-        [sta::time_sta_ui [[lindex $setup 0] slack]] [sta::time_sta_ui [[lindex $hold 0] slack]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+    set setup [sta::time_sta_ui [[lindex [find_timing_paths -to $register_pins -path_delay max -scenes slow] 0] slack]]
+    set hold [sta::time_sta_ui [[lindex [find_timing_paths -to $register_pins -path_delay min -scenes fast] 0] slack]]
+    return [format "cone setup %.1f ps at SS, cone hold %.1f ps at FF, design setup %.1f ps, hold %.1f ps, %d slew misses" \
+        $setup $hold [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+        [sta::max_slew_violation_count]]
 }
 puts "change1: extracted, before repair, [cone_summary]"
 
@@ -55,7 +55,6 @@ repair_timing -hold -hold_margin 0
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 puts "change1: after timing repair, [cone_summary]"
 foreach net [$block getNets] { $net setDoNotTouch 0 }
-foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
 
 # Legalize the new and resized cells and write the round
 set changed_cells {}

@@ -2,8 +2,10 @@ Danville-SFE design review
 ==========================
 
 The plan of Danville-SFE was reviewed before design work by working concrete
-cases through it. Rows R1 to R11 come from the review of the architecture, and
-rows S1 and S2 from a second pass over the reset. Every row was fixed in the
+cases through it. Rows R1 to R11 come from the review of the architecture,
+rows S1 and S2 from a second pass over the reset, and rows C1 to C3 from the
+review of change 1 (release 1.1), whose function held in every case tried and
+whose faults lay in the ECO flow and the cone. Every row was fixed in the
 plan, and the specification describes the fixed design. A covering item
 marked in place is part of the project, and one marked planned comes later.
 Bench runs are named by their test and seed.
@@ -169,3 +171,44 @@ Bench runs are named by their test and seed.
        as the Reset section of the Danville-SFE integration notes requires.
      - ``test=reset_event,seed=4``, with a reset in mid-event
      - in place
+   * - C1
+     - The ECO destroys the changed nets' wires and runs ``detailed_route``
+       with every other wire held. The router then stops at DRT-1231 on
+       untouched scan flops' SE and SI pins, and a second route keeps 64 to
+       427 violations (runs/eco_routing.rst). Falling back to a reroute of
+       every signal net along the kept guides makes ``nets_rerouted`` about
+       every net and moved hold by up to 16 ps.
+     - high
+     - The changed nets are routed in a scratch session read from the DEF,
+       with every held net made special with its shapes, and the new wiring
+       is spliced back. Nets whose M1 or M2 wires run over a new cell are
+       routed with them.
+     - the change 1 ECO record (runs/change1_eco.rst), sign-off ``frozen``
+       figure ``nets_rerouted`` against its goal
+     - in place: see runs/change1_eco.rst
+   * - C2
+     - Repairing as the release's ECO rounds do adds and removes clock delay
+       buffers, splits leaves and swaps register-file clock drivers, which
+       fails the frozen clock tree, and repairs the whole design to 6 ps of
+       margin where the release signed off at +4.3 ps of hold at FF, so hold
+       buffers land on endpoints that the patch never touched.
+     - medium
+     - Only the changed cone is repaired: no clock change, every net outside
+       the cone dont_touch, and margins that the release already meets
+       (setup and hold to 0 ps).
+     - sign-off ``frozen`` (clock tree kept) and the goals on
+       ``cells_added`` and ``cells_moved``, the cone's slack before and after
+       in runs/change1_eco.rst
+     - in place: see runs/change1_eco.rst
+   * - C3
+     - Selecting a row by a new ``threshold_max_energy > length_threshold``
+       comparison puts an 18-bit comparator in series on the start row's
+       data path and its select, adds 20 to 40 cells and loads each of the 15
+       threshold nets, which then become changed nets.
+     - low
+     - A row is taken when the registered ``row_long_found`` (the OR of
+       ``threshold_long``, the same strict comparison) is set.
+     - the ECO's cone size in runs/change1_eco.rst, ``test=shower_max,seed=7``
+       on the patched RTL and the ECO netlist
+     - in place: the patch adds no comparator, and the cone's fan-in holds
+       no threshold net

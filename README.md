@@ -196,16 +196,20 @@ doc/integration.rst.
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/sfe.toml --record`, the project's own checks on the final layout (`scripts/signoff.sh`) and the hand-off views |
-| `make views` | the hand-off views of the final layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/sfe/views`, each read back and checked |
+| `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
+| `make change1` | the change 1 ECO on the routed release 1.0 database: synthesis of the patched copy, the cone copied in and placed, the changed nets routed beside held wiring, the cone repaired on extracted wires, final views and GDS in `build/change1/` (runs/change1_eco.rst) |
+| `make signoff` | the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts (`scripts/signoff.sh`) and the hand-off views of release 1.1 |
+| `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0 |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |
 | `make clock-report` | clock insertion, skew and register-file lead per corner and per macro, and the mean insertion at the registers |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 
-Each flow stage keeps its database in `build/sfe/` and is rerun only when the
-contents of its inputs change. Before a long run, link `build/` to a folder
+Each flow stage keeps its database in `build/sfe/` (release 1.0) or
+`build/change1/` (change 1) and is rerun only when the contents of its inputs
+change. The RTL in rtl/ is release 1.0's and is locked; change 1 exists only
+as the patches in eco/change1/, applied to a copy under `build/`. Before a long run, link `build/` to a folder
 under `/var/cache`.
 
 ## Documents

@@ -222,8 +222,9 @@ change1-patch: change1-cone final
 # Each round routes its changed nets in a scratch session beside the held
 # wiring of every other net, and splices the new wiring into its DEF
 define eco1_route
-	@STAGE_INPUTS="$(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_changed_nets.txt eco/change1/route.tcl eco/change1/splice.py eco/change1/finish.tcl $(SETTINGS)" \
+	@STAGE_INPUTS="$(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_changed_nets.txt eco/change1/route.tcl eco/change1/patches.py eco/change1/splice.py eco/change1/finish.tcl eco/change1/edit.tcl $(SETTINGS)" \
 	$(STAGE) change1_$(1)_route $(CHANGE1)/$(1)_routed.odb sh -c '\
+	    python3 eco/change1/patches.py $(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_patches.txt && \
 	    $(ECO1) ECO_ROUND=$(1) $(OPENROAD) eco/change1/route.tcl && \
 	    python3 eco/change1/splice.py $(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_routed.def \
 	        $(CHANGE1)/$(1)_rerouted_nets.txt $(CHANGE1)/$(1)_spliced.def && \

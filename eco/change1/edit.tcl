@@ -35,10 +35,11 @@ proc note_start {block} {
 
 # Legalize the new cells among the locked rest. The fill in a window around
 # them is freed first, so that legalization can use its sites, and the fill
-# that no new cell overlaps goes back afterwards with its own name. The free
-# sites of the rest get single-site fill of its flavour, since the placer's
-# own filler placement would not see the fill put back here.
-proc place_new_cells {block new_cells fill_prefix} {
+# that no new cell overlaps goes back afterwards with its own name. The
+# sites left empty, beside new cells and where removed gates stood, are
+# filled once the round is routed, in a session of its own, because the
+# placer's filler placement here would not see the fill put back.
+proc place_new_cells {block new_cells} {
     global fillers
     set db [ord::get_db]
     set xs {}
@@ -74,45 +75,32 @@ proc place_new_cells {block new_cells fill_prefix} {
 
     # Put the fill back
     set boxes [lmap inst $new_cells { cell_box $inst }]
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set refilled 0
     set dropped 0
-    set gap_fill 0
     foreach entry $freed {
         lassign $entry name master_name x y orient
         set master [$db findMaster $master_name]
         set box [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
-        set covers {}
-        foreach cell $boxes { if {[boxes_overlap $box $cell]} { lappend covers $cell } }
-        if {![llength $covers]} {
-            set inst [odb::dbInst_create $block $master $name]
-            $inst setOrient $orient
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            incr refilled
+        set covered 0
+        foreach cell $boxes { if {[boxes_overlap $box $cell]} { set covered 1; break } }
+        if {$covered} {
+            incr dropped
             continue
         }
-        incr dropped
-        regexp {_([A-Z]+)$} $master_name -> flavour
-        set single [$db findMaster FILLERxp5_ASAP7_75t_$flavour]
-        for {set site $x} {$site < [lindex $box 2]} {incr site $site_width} {
-            set site_box [list $site $y [expr {$site + $site_width}] [lindex $box 3]]
-            set taken 0
-            foreach cell $covers { if {[boxes_overlap $site_box $cell]} { set taken 1 } }
-            if {$taken} continue
-            set inst [odb::dbInst_create $block $single ${fill_prefix}[incr gap_fill]]
-            $inst setOrient $orient
-            $inst setLocation $site $y
-            $inst setPlacementStatus PLACED
-        }
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr refilled
     }
+
     # Connect the supplies again, since a database read from DEF has lost
     # the grid's connection rules
     add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect
     check_placement
-    puts "change1: $refilled fill cells put back, $dropped under new cells removed, $gap_fill single-site fill cells added"
+    puts "change1: $refilled fill cells put back, $dropped under new cells removed"
 }
 
 # Compare the cells and nets with the round's start, destroy the wires of

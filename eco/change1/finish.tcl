@@ -18,8 +18,16 @@ foreach net [$block getNets] {
     if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
 }
 if {[llength $unrouted]} { error "change1: [llength $unrouted] signal nets without wires, first [lindex $unrouted 0]" }
-check_placement
 check_antennas
+
+# Fill the empty sites of the round, beside its new cells and where removed
+# gates stood, so that every row stays filled as the release's are
+source [file join [file dirname [info script]] edit.tcl]
+filler_placement -prefix CHANGE1_[string toupper $round]_FILLER_ $fillers
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+check_placement
 
 write_db $out/${round}_routed.odb
 puts "change1: every signal net has wires, wrote $out/${round}_routed.odb"

@@ -158,5 +158,5 @@ dict for {name inst} $new_cells {
 }
 
 # Legalize the new cells and write the round
-place_new_cells $block [dict values $new_cells] CHANGE1_FILLER_
+place_new_cells $block [dict values $new_cells]
 write_round $block $out patch

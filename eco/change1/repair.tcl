@@ -66,5 +66,5 @@ foreach inst [$block getInsts] {
     }
 }
 puts "change1: repair added or resized [llength $changed_cells] cells"
-if {[llength $changed_cells]} { place_new_cells $block $changed_cells CHANGE1_REPAIR_FILLER_ }
+if {[llength $changed_cells]} { place_new_cells $block $changed_cells }
 write_round $block $out repair

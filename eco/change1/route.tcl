@@ -30,6 +30,20 @@ if {![dict size $changed]} {
     exit
 }
 
+# Read the routing patches (RECT) of every net, which the wire's path
+# iterator leaves out. Held without them, the router placed new wires at
+# corner and end-of-line spacing from the held wires' outlines alone, and
+# 166 such markers stood against the patches in sign-off.
+set tech_layers {}
+foreach layer [$tech getLayers] { dict set tech_layers [$layer getName] $layer }
+set patches {}
+set channel [open $out/${round}_patches.txt]
+while {[gets $channel line] >= 0} {
+    lassign $line name layer x0 y0 x1 y1
+    dict lappend patches $name [list $layer $x0 $y0 $x1 $y1]
+}
+close $channel
+
 # Note the new cells' outlines, widened by a little over two M2 tracks
 set reach [expr {[$block getDbUnitsPerMicron] / 10}]
 set cell_boxes {}
@@ -94,6 +108,17 @@ foreach net [$block getNets] {
         }
     }
     odb::delete_dbWirePathItr $walk
+    if {[dict exists $patches [$net getName]]} {
+        foreach patch [dict get $patches [$net getName]] {
+            lassign $patch layer x0 y0 x1 y1
+            lappend boxes [list wire [dict get $tech_layers $layer] $x0 $y0 $x1 $y1]
+            if {!$blocks_cell && $layer in {M1 M2} && [boxes_overlap [list $x0 $y0 $x1 $y1] $area]} {
+                foreach box $cell_boxes {
+                    if {[boxes_overlap [list $x0 $y0 $x1 $y1] $box]} { set blocks_cell 1; break }
+                }
+            }
+        }
+    }
     odb::dbWire_destroy $wire
     if {$blocks_cell} {
         dict set freed [$net getName] 1

@@ -207,3 +207,25 @@ repaired. Each run has its record beside this table.
      - 104,262 placed
      - 59.7%
      - Release run: one clean make signoff with both ECO rounds
+   * - change 1 ECO, run 1 (``make change1`` on the release run's build folder)
+     - 9a735a2 with eco/change1/rtl.patch
+     - change 1 ``6_final``, full sign-off, own checks, views
+     - +9.2 (sign-off, SS)
+     - 0
+     - +4.3 (sign-off, FF)
+     - 0
+     - 166 routing markers, 117 DRC markers, 7 n-wells without tap
+     - 104,285 placed
+     - 59.7%
+     - Change 1 ECO
+   * - change 1 ECO, run 2 (patches held, empty sites filled)
+     - 9a735a2 with eco/change1/rtl.patch
+     - change 1 ``6_final``, full sign-off, recorded, own checks, views
+     - +9.2 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - 0
+     - 140 routing markers, 48 DRC markers (sampled)
+     - 104,285 placed
+     - 59.7%
+     - Change 1 ECO

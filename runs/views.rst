@@ -603,3 +603,21 @@ SPEF date line. Lines from the run::
 
 The functional checks gave 0 unconstrained endpoints and the release run's
 slacks at every corner (SS setup +10.43 ps, FF hold +4.29 ps).
+
+Change 1 layout
+---------------
+
+``make views VIEWS_BUILD=build/change1 THREADS=4`` on run 2 of the change 1
+ECO (runs/change1_eco.rst) passed all 16 read-back checks. Every SDC check
+found 0 of 35,668 endpoints unconstrained in both modes at SS, TT and FF, and
+the Liberty models agreed with flat timing within 0.33 ps at every corner.
+Lines from the run::
+
+    views: sfe_func_slow.sdc gives setup 13.27 ps, hold 12.42 ps
+    views: sfe_func_fast.sdc gives setup 183.29 ps, hold 3.95 ps
+    check_views sdc: shift at fast, setup 185.37 ps (build session 185.37), hold 3.92 ps (build session 3.92)
+    check_views liberty: worst difference 0.33 ps at fast, limit 2.0 ps
+    check_views: PASS, 16 checks
+
+These are the views of a layout that is not signed off (routing and DRC
+markers, README, Change 1).

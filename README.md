@@ -9,14 +9,18 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
 ![Final layout, filled (register files dark)](runs/sfe_final.png)
 
-Status: **signed off.** One `make signoff THREADS=8` from a clean checkout
-of commit b4a9990 (RTL frozen at 9a735a2), synthesis to hand-off views in
-one go, gave `SIGNOFF PASS` with 29 checks passed, lock included, and every
-project check passed: the clock report, SLVT share, floorplan, scan shift,
-four-state reset, update latency on the RTL and the final netlist, the
-hold-buffer census and the 16 read-back checks of the views
-(runs/signoff_release.rst). signoff/pending is empty. Release 1.0 is
-recorded from that run below.
+Status: release 1.0 is **signed off**; change 1 (release 1.1) is **not
+signed off**. One `make signoff THREADS=8` from a clean checkout of commit
+b4a9990 (RTL frozen at 9a735a2), synthesis to hand-off views in one go, gave
+`SIGNOFF PASS` with 29 checks passed, lock included, and every project check
+passed: the clock report, SLVT share, floorplan, scan shift, four-state
+reset, update latency on the RTL and the final netlist, the hold-buffer
+census and the 16 read-back checks of the views (runs/signoff_release.rst).
+Release 1.0 is recorded from that run below. Change 1, an ECO on that
+layout, fails sign-off's routing and DRC checks on spacing markers beside the
+nets that it routed again; those two misses and the clean run of both
+configurations stand in signoff/pending (section Change 1 below). The table
+below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -165,6 +169,78 @@ Weaknesses and what was not run:
   at 0 on the 115 gates and leave none (runs/views.rst).
 - Figures through the register files rest on their typical-only model and
   are estimates (doc/integration.rst, Estimates).
+
+## Change 1 (release 1.1, not yet released)
+
+Change 1 makes the shower maximum the layer with the largest energy among
+the layers above `LENGTH_THRESHOLD` (the lowest on a tie, 0 if none), so that
+a shower length of 0 always reads maximum 0 and a non-zero length has its
+maximum between its first and last counted layers. Every other field, the
+timing of every word and every port behaviour stay as in release 1.0, and at
+`LENGTH_THRESHOLD` = 0 both releases give the same words (doc/specification.rst,
+Changes from release 1.0; doc/integration.rst, Feature words).
+
+It is made as an ECO on the signed-off layout. rtl/ stays release 1.0's and
+is locked; the change is the patches in eco/change1/ (RTL, reference model,
+bench and design file), which `make change1-sources` applies to a copy under
+`build/change1/src`. `make change1` synthesizes that copy with the release's
+settings, copies the fan-in cones of `u_readout`'s `max_energy` and
+`max_layer` registers into the routed release database, places them with
+every other cell locked, routes the changed nets beside the held wiring of
+every other net in a scratch session and splices the wiring back, repairs the
+cone alone on its extracted wires, routes the repair the same way and writes
+the GDS (runs/change1_eco.rst). Its sign-off configuration is
+`signoff/sfe_change1.toml`, with the same locked limits, a `[frozen]` table on
+the release database (ports, pins, pin order, outline, clock tree) and goals
+on the cells and nets that the ECO may change.
+
+State: a development run of `make change1` on the release run's build folder
+(run 2 of runs/change1_eco.rst), then `signoff run signoff/sfe_change1.toml
+--record`, the project's checks on the change 1 layout and `make views`.
+It gave `SIGNOFF FAIL`: 28 checks passed, and routing (140 corner-spacing and end-of-line markers between nets that the ECO routed again and held nets) and DRC (48 markers of the same kind) failed; the `[frozen]` checks and the ECO's goals passed. The project's checks passed 8 of 8 on the change 1 layout and the views 16 of 16. Change 1 is therefore not signed off. The clean `make signoff` that builds release 1.0 and change 1 in
+one run, and the release of 1.1 from it, have not been run yet; they are
+listed in signoff/pending.
+
+| figure | release 1.0 (release run) | change 1 (run 2) |
+|---|---|---|
+| setup, func SS (sign-off) | +10.4 ps | +9.2 ps |
+| hold, FF (sign-off) | +4.3 ps | +4.2 ps |
+| slew, capacitance, clock-pin slew, port skew | pass; 53.3 ps; 12.0 ps | pass; 53.3 ps; 11.9 ps |
+| frozen ports, pins, pin order, outline, clock tree | not applicable | 0 changes |
+| cells added, removed, resized, moved (goals) | not applicable | 175, 152, 0, 0 (at most 400, 800, none, 100) |
+| nets rerouted (goal) | not applicable | 666 (at most 1000) |
+| cone setup at SS, hold at FF | +56.1 ps, +6.3 ps | +58.2 ps, +8.9 ps |
+| routing and DRC | clean | 140 routing markers, 48 DRC markers (pending) |
+| LVS, IR drop, power | pass; 2.51 / 2.80%; 154.7 mW | pass; 2.51 / 2.80%; 154.7 mW |
+| clock skew, insertion (project's report) | 72.0 ps, 335.6 ps | 75.9 ps, 338.8 ps |
+| update latency, RTL and netlist | 8 cycles every bank | 8 cycles every bank |
+| bench, coverage, mutants | 10 runs; 99.6% / 97.5%; 30/30, 20/20 | 11 runs; 99.6% / 97.6%; 30/30, 20/20 |
+| views read back | 16 of 16 | 16 of 16, every endpoint timed in both modes |
+
+Bench: the new run `test=shower_max,seed=7` fails on the 1.0 RTL against the
+patched model and passes on the patched RTL (runs/change1_bench.rst); the
+patched copy's 11 runs pass on the RTL, and sign-off's gate-level simulation
+runs them on the synthesized and the ECO netlist. Coverage and mutants on the
+patched RTL meet the same bars as 1.0 (99.6% lines, 97.6% branches, 30 of 30
+and 20 of 20 mutants). A second mutant draw (`--seed 2`) left five survivors
+on both releases; the bench now catches the two that the ports can show, and
+the other three were shown to be unobservable at the ports
+(runs/change1_bench.rst).
+
+Weaknesses of change 1:
+
+- The scratch route holds every other net as special shapes taken from the
+  wire's path iterator and the DEF's patches; a shape that neither gives
+  would not be held. Run 1 showed that the patches had been missing.
+- The repair of the cone estimates the nets that it changes with a 20% slew
+  and capacitance margin, and only the route and extraction that follow show
+  the result.
+- The design's worst setup slack fell from +10.4 to +9.2 ps on a bank 0
+  path outside the cone; the nets routed again beside the new cells are the
+  likely cause, not checked path by path.
+- DRC ran on the sign-off's window draw only.
+- Skew and insertion read 3.9 and 3.2 ps above release 1.0's on a frozen
+  tree; the cause was not looked into.
 
 An earlier record of release 1.0, at commit 0497c2e, came from a layout
 built in two passes in one folder and failed the project's clock report

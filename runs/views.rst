@@ -613,8 +613,8 @@ found 0 of 35,668 endpoints unconstrained in both modes at SS, TT and FF, and
 the Liberty models agreed with flat timing within 0.33 ps at every corner.
 Lines from the run::
 
-    views: sfe_func_slow.sdc gives setup 13.27 ps, hold 12.42 ps
-    views: sfe_func_fast.sdc gives setup 183.29 ps, hold 3.95 ps
+    views: sfe_func_slow.sdc gives setup 13.27 ps, hold 12.48 ps
+    views: sfe_func_fast.sdc gives setup 183.30 ps, hold 3.92 ps
     check_views sdc: shift at fast, setup 185.37 ps (build session 185.37), hold 3.92 ps (build session 3.92)
     check_views liberty: worst difference 0.33 ps at fast, limit 2.0 ps
     check_views: PASS, 16 checks

@@ -198,7 +198,7 @@ ECO1 := env SFE_BUILD=$(CHANGE1) ECO_OUT=$(CHANGE1) ECO_CONE=$(CHANGE1)/cone.txt
 ECO1_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui -no_splash -exit
 
 .PHONY: change1-sources change1-synth change1-cone change1-patch change1-route change1-extract \
-	change1-repair change1-reroute change1
+	change1-repair change1-reroute change1-clean change1
 
 # Patched copy of the sources under build/, never in the checkout
 change1-sources:
@@ -222,7 +222,7 @@ change1-patch: change1-cone final
 # Each round routes its changed nets in a scratch session beside the held
 # wiring of every other net, and splices the new wiring into its DEF
 define eco1_route
-	@STAGE_INPUTS="$(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_changed_nets.txt eco/change1/route.tcl eco/change1/patches.py eco/change1/splice.py eco/change1/finish.tcl eco/change1/edit.tcl $(SETTINGS)" \
+	@STAGE_INPUTS="$(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_changed_nets.txt $(2) eco/change1/route.tcl eco/change1/patches.py eco/change1/splice.py eco/change1/finish.tcl eco/change1/edit.tcl $(SETTINGS)" \
 	$(STAGE) change1_$(1)_route $(CHANGE1)/$(1)_routed.odb sh -c '\
 	    python3 eco/change1/patches.py $(CHANGE1)/$(1)_placed.def $(CHANGE1)/$(1)_patches.txt && \
 	    $(ECO1) ECO_ROUND=$(1) $(OPENROAD) eco/change1/route.tcl && \
@@ -241,17 +241,37 @@ change1-extract: change1-route
 
 # Repair of the changed cone alone on its extracted wires, then its route
 change1-repair: change1-extract
-	@STAGE_INPUTS="$(CHANGE1)/patch_routed.odb $(CHANGE1)/patch_routed.spef $(CHANGE1)/patch_changed_nets.txt eco/change1/repair.tcl eco/change1/edit.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	@STAGE_INPUTS="$(CHANGE1)/patch_routed.odb $(CHANGE1)/patch_routed.spef $(CHANGE1)/patch_changed_nets.txt $(CHANGE1)/patch_rerouted_nets.txt eco/change1/repair.tcl eco/change1/edit.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) change1_repair $(CHANGE1)/repair_placed.def $(ECO1) $(OPENROAD) eco/change1/repair.tcl
 
 change1-reroute: change1-repair
 	$(call eco1_route,repair)
 
+# Spacing clean-up in two rounds. Each runs the router's rule check, routes
+# again the nets of every marker that the start database does not have, and
+# keeps their new routes off the marked places.
+define eco1_clean
+	@STAGE_INPUTS="$(CHANGE1)/$(2)_routed.odb $(CHANGE1)/start_drc.rpt $(4) $(foreach round,$(3),$(CHANGE1)/$(round)_rerouted_nets.txt) eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change1_$(1)_check $(CHANGE1)/$(1)_placed.def $(ECO1) ECO_ROUND=$(1) ECO_PREVIOUS=$(2) ECO_EARLIER="$(3)" \
+	    $(OPENROAD) eco/change1/clean.tcl
+	$(call eco1_route,$(1),$(CHANGE1)/$(1)_keepouts.txt)
+endef
+
+change1-clean: change1-reroute
+	@STAGE_INPUTS="$(BUILD)/6_final.odb eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change1_start_check $(CHANGE1)/start_drc.rpt $(ECO1) ECO_ROUND=start ECO_START=$(BUILD)/6_final.odb \
+	    $(OPENROAD) eco/change1/clean.tcl
+	$(call eco1_clean,clean1,repair,patch repair)
+	$(call eco1_clean,clean2,clean1,patch repair clean1,$(CHANGE1)/clean1_keepouts.txt)
+	@STAGE_INPUTS="$(CHANGE1)/clean2_routed.odb $(CHANGE1)/start_drc.rpt eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change1_clean_check $(CHANGE1)/clean_markers.txt $(ECO1) ECO_ROUND=last ECO_PREVIOUS=clean2 \
+	    $(OPENROAD) eco/change1/clean.tcl
+
 # Final views, extraction, the cone's slack before and after, and pictures
-change1: change1-reroute
-	@STAGE_INPUTS="$(CHANGE1)/repair_routed.odb $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change1/cone_timing.tcl eco/change1/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
+change1: change1-clean
+	@STAGE_INPUTS="$(CHANGE1)/clean2_routed.odb $(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change1/cone_timing.tcl eco/change1/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) change1_final $(CHANGE1)/6_final.gds sh -c '\
-	    env SFE_BUILD=$(CHANGE1) FINAL_INPUT=$(CHANGE1)/repair_routed.odb $(OPENROAD) flow/final.tcl && \
+	    env SFE_BUILD=$(CHANGE1) FINAL_INPUT=$(CHANGE1)/clean2_routed.odb $(OPENROAD) flow/final.tcl && \
 	    env SFE_BUILD=$(CHANGE1) EXTRACT_INPUT=$(CHANGE1)/6_final.odb EXTRACT_SPEF=$(CHANGE1)/6_final.spef \
 	        EXTRACT_REPORT=6_final $(EXTRACT) && \
 	    $(ECO1) TIMING_DB=$(BUILD)/6_final.odb TIMING_SPEF=$(BUILD)/6_final.spef \

@@ -49,6 +49,20 @@ puts "change1: extracted, before repair, [cone_summary]"
 # hold are repaired to zero margin, which the release already meets.
 repair_design -slew_margin 20 -cap_margin 20
 puts "change1: after repair_design, [cone_summary]"
+
+# Open the release's nets that the patch round routed again beside the new
+# cells, and repair them without margin, since their wires are extracted.
+# In a trial one broadcast bus net came out of that route 2.2 ps over the
+# slew limit at its far load.
+set rerouted 0
+foreach name [read_list $out/patch_rerouted_nets.txt] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isDoNotTouch]} continue
+    $net setDoNotTouch 0
+    incr rerouted
+}
+repair_design -slew_margin 0 -cap_margin 0
+puts "change1: after repair_design of $rerouted rerouted nets, [cone_summary]"
 repair_timing -setup -setup_margin 0 -skip_buffer_removal
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin 0

@@ -22,6 +22,16 @@ proc read_list {file} {
 set changed {}
 foreach name [read_list $out/${round}_changed_nets.txt] { dict set changed $name 1 }
 
+# Keep the clean-up rounds' routes off the places of earlier markers
+set keepouts 0
+if {[file exists $out/${round}_keepouts.txt]} {
+    foreach line [read_list $out/${round}_keepouts.txt] {
+        lassign $line layer x0 y0 x1 y1
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        incr keepouts
+    }
+}
+
 # Keep the placed round as it is when it changed no net
 if {![dict size $changed]} {
     file copy -force $out/${round}_placed.def $out/${round}_routed.def
@@ -125,7 +135,12 @@ foreach net [$block getNets] {
         continue
     }
     set special [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes { odb::dbSBox_create $special {*}[lrange $box 1 end] NONE }
+    # Give the shapes a wire type other than NONE. The router reads a special
+    # shape of type NONE as a path with extended ends and lengthens it by
+    # half its width at both ends. The held wires' line ends then stood 9 nm
+    # past their real place, and the router placed new line ends beside them
+    # that sign-off found at corner and end-of-line spacing (140 markers).
+    foreach box $boxes { odb::dbSBox_create $special {*}[lrange $box 1 end] COREWIRE }
     incr shapes [llength $boxes]
     $net setSpecial
     incr held
@@ -134,7 +149,7 @@ set channel [open $out/${round}_rerouted_nets.txt w]
 puts $channel [join [concat [dict keys $changed] [dict keys $freed]] \n]
 close $channel
 puts "change1: [dict size $freed] nets over the new cells routed again"
-puts "change1: $held nets held with $shapes shapes, [dict size $changed] changed nets to route"
+puts "change1: $held nets held with $shapes shapes, [dict size $changed] changed nets to route, $keepouts keep-outs"
 
 # Route the changed nets globally and in detail
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer

@@ -182,14 +182,17 @@ Bench runs are named by their test and seed.
      - The changed nets are routed in a scratch session read from the DEF,
        with every held net made special with its shapes, and the new wiring
        is spliced back. Nets whose M1 or M2 wires run over a new cell are
-       routed with them.
+       routed with them. The held shapes are read by the router at their
+       drawn size, and the nets of any spacing marker that the router's
+       check finds and the start database lacks are routed again.
      - the change 1 ECO record (runs/change1_eco.rst), sign-off ``frozen``
-       figure ``nets_rerouted`` against its goal
-     - in place, not signed off: the router reached 0 violations in both
-       rounds and ``nets_rerouted`` is 666 against a goal of at most 1,000,
-       but sign-off's routing check finds 140 spacing markers between
-       rerouted and held nets, which stand in signoff/pending
-       (runs/change1_eco.rst, run 2)
+       figure ``nets_rerouted`` against its goal, sign-off ``routing`` and
+       ``drc``
+     - in place: in run 3 of runs/change1_eco.rst the router reached 0
+       violations in every round, the clean-up left no new marker,
+       sign-off's routing and DRC checks pass and ``nets_rerouted`` is 689
+       against a goal of at most 1,000; the clean run of both releases is
+       still to come (signoff/pending)
    * - C2
      - Repairing as the release's ECO rounds do adds and removes clock delay
        buffers, splits leaves and swaps register-file clock drivers, which
@@ -203,10 +206,10 @@ Bench runs are named by their test and seed.
      - sign-off ``frozen`` (clock tree kept) and the goals on
        ``cells_added`` and ``cells_moved``, the cone's slack before and after
        in runs/change1_eco.rst
-     - in place: the frozen clock tree passes, 175 cells added, 152
+     - in place: the frozen clock tree passes, 177 cells added, 152
        removed, none of the release's resized or moved, and the cone's slack
-       went from +56.1 to +58.2 ps of setup at SS and from +6.3 to +8.9 ps
-       of hold at FF (runs/change1_eco.rst, run 2)
+       went from +56.1 to +46.6 ps of setup at SS and from +6.3 to +8.6 ps
+       of hold at FF (runs/change1_eco.rst, run 3)
    * - C3
      - Selecting a row by a new ``threshold_max_energy > length_threshold``
        comparison puts an 18-bit comparator in series on the start row's

@@ -229,3 +229,14 @@ repaired. Each run has its record beside this table.
      - 104,285 placed
      - 59.7%
      - Change 1 ECO
+   * - change 1 ECO, run 3 (held shapes at drawn size, spacing clean-up, repair of rerouted nets)
+     - 9a735a2 with eco/change1/rtl.patch
+     - change 1 ``6_final``, full sign-off, recorded, own checks, views
+     - +9.1 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 routing markers, DRC clean (sampled)
+     - 104,287 placed
+     - 59.7%
+     - Change 1 ECO

@@ -18,16 +18,16 @@ sfe,wire_length_um,641923
 sfe_change1,bench_cells_per_cycle,3.889
 sfe_change1,bench_last_feature_cycles,166
 sfe_change1,bench_slot_cycles,381
-sfe_change1,cell_area_um2,15095.5
+sfe_change1,cell_area_um2,15095.9
 sfe_change1,core_area_um2,33081.7
 sfe_change1,die_area_um2,36057.6
 sfe_change1,excepted_endpoints,4
 sfe_change1,exceptions,3
-sfe_change1,hold_slack_ns,0.004226
+sfe_change1,hold_slack_ns,0.004109
 sfe_change1,max_delays_ns,0.4
 sfe_change1,period_ns,0.943
-sfe_change1,power_mw,154.707
-sfe_change1,setup_slack_ns,0.00923
+sfe_change1,power_mw,154.709
+sfe_change1,setup_slack_ns,0.009112
 sfe_change1,synth_cells,99289
 sfe_change1,timed_endpoints,69790
-sfe_change1,wire_length_um,644092
+sfe_change1,wire_length_um,644140

@@ -607,17 +607,19 @@ slacks at every corner (SS setup +10.43 ps, FF hold +4.29 ps).
 Change 1 layout
 ---------------
 
-``make views VIEWS_BUILD=build/change1 THREADS=4`` on run 2 of the change 1
+``make views VIEWS_BUILD=build/change1 THREADS=8`` on run 3 of the change 1
 ECO (runs/change1_eco.rst) passed all 16 read-back checks. Every SDC check
 found 0 of 35,668 endpoints unconstrained in both modes at SS, TT and FF, and
 the Liberty models agreed with flat timing within 0.33 ps at every corner.
 Lines from the run::
 
-    views: sfe_func_slow.sdc gives setup 13.27 ps, hold 12.48 ps
-    views: sfe_func_fast.sdc gives setup 183.30 ps, hold 3.92 ps
-    check_views sdc: shift at fast, setup 185.37 ps (build session 185.37), hold 3.92 ps (build session 3.92)
+    views: sfe_func_slow.sdc gives setup 13.14 ps, hold 11.26 ps
+    views: sfe_func_fast.sdc gives setup 183.56 ps, hold 3.80 ps
+    check_views sdc: shift at fast, setup 185.32 ps (build session 185.32), hold 3.80 ps (build session 3.80)
     check_views liberty: worst difference 0.33 ps at fast, limit 2.0 ps
     check_views: PASS, 16 checks
 
-These are the views of a layout that is not signed off (routing and DRC
-markers, README, Change 1).
+Run 3's layout passes sign-off (runs/change1_eco.rst), but these are not yet
+the views of a released 1.1, since the clean run of both configurations is
+still to come (README, Change 1). Run 2's views had passed the same 16
+checks.

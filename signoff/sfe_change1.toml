@@ -52,8 +52,9 @@ reason = "change 1 rewires only the next-state logic of u_readout's max_energy a
 
 # Bounds of the ECO, from its cone: 159 gates replace 152 in the patched
 # netlist, with up to 100 repair buffers and the single-site fill beside
-# them; fill under new cells is removed; nets of the cone and nets whose M1
-# or M2 wires cross a new cell are routed again
+# them; fill under new cells is removed; nets of the cone, nets whose M1
+# or M2 wires cross a new cell and the nets of the clean-up's spacing
+# markers are routed again
 [[goal]]
 figure = "cells_added"
 max = 400

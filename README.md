@@ -17,10 +17,11 @@ passed: the clock report, SLVT share, floorplan, scan shift, four-state
 reset, update latency on the RTL and the final netlist, the hold-buffer
 census and the 16 read-back checks of the views (runs/signoff_release.rst).
 Release 1.0 is recorded from that run below. Change 1, an ECO on that
-layout, fails sign-off's routing and DRC checks on spacing markers beside the
-nets that it routed again; those two misses and the clean run of both
-configurations stand in signoff/pending (section Change 1 below). The table
-below gives release 1.0's figures.
+layout, passes sign-off in a development run of the ECO on the release run's
+build folder (run 3 of runs/change1_eco.rst); the clean `make signoff` of
+both configurations and the release of 1.1 are still to come, as
+signoff/pending states (section Change 1 below). The table below gives
+release 1.0's figures.
 
 ## Targets and measured results
 
@@ -188,31 +189,45 @@ settings, copies the fan-in cones of `u_readout`'s `max_energy` and
 `max_layer` registers into the routed release database, places them with
 every other cell locked, routes the changed nets beside the held wiring of
 every other net in a scratch session and splices the wiring back, repairs the
-cone alone on its extracted wires, routes the repair the same way and writes
+cone and the release nets that it routed again on their extracted wires,
+routes the repair the same way, routes again the nets of any spacing marker
+that the router's own check finds and the start database lacks, and writes
 the GDS (runs/change1_eco.rst). Its sign-off configuration is
 `signoff/sfe_change1.toml`, with the same locked limits, a `[frozen]` table on
 the release database (ports, pins, pin order, outline, clock tree) and goals
 on the cells and nets that the ECO may change.
 
-State: a development run of `make change1` on the release run's build folder
-(run 2 of runs/change1_eco.rst), then `signoff run signoff/sfe_change1.toml
---record`, the project's checks on the change 1 layout and `make views`.
-It gave `SIGNOFF FAIL`: 28 checks passed, and routing (140 corner-spacing and end-of-line markers between nets that the ECO routed again and held nets) and DRC (48 markers of the same kind) failed; the `[frozen]` checks and the ECO's goals passed. The project's checks passed 8 of 8 on the change 1 layout and the views 16 of 16. Change 1 is therefore not signed off. The clean `make signoff` that builds release 1.0 and change 1 in
-one run, and the release of 1.1 from it, have not been run yet; they are
-listed in signoff/pending.
+State: a development run of `make change1` at commit ec90fdb on the release
+run's build folder (run 3 of runs/change1_eco.rst), then `signoff run
+signoff/sfe_change1.toml --record -j 8`, the project's checks on the change 1
+layout and `make views`. The sign-off run gave `SIGNOFF PASS`, the project's
+checks passed 8 of 8 and the views 16 of 16. Runs 1 and 2 had failed
+sign-off's routing and DRC checks on corner and end-of-line spacing beside
+the nets that they routed again; the cause was the scratch session's reading
+of the held shapes, which made every held wire half its width longer at both
+ends. Release 1.1 is not yet signed off: that takes one clean `make signoff`
+that builds release 1.0 and change 1 and signs off both, which has not been
+run in one go (signoff/pending). In a clean clone of commit b0d3807, `make
+signoff THREADS=8` rebuilt release 1.0's stages with a `6_final.odb` equal
+byte for byte to the release run's and was stopped before the ECO; updated
+to ec90fdb, `make change1 THREADS=8` in that clone wrote a change 1
+`6_final.odb` equal byte for byte to run 3's, which signed off. No sign-off
+ran in that clone.
 
-| figure | release 1.0 (release run) | change 1 (run 2) |
+| figure | release 1.0 (release run) | change 1 (run 3) |
 |---|---|---|
-| setup, func SS (sign-off) | +10.4 ps | +9.2 ps |
-| hold, FF (sign-off) | +4.3 ps | +4.2 ps |
-| slew, capacitance, clock-pin slew, port skew | pass; 53.3 ps; 12.0 ps | pass; 53.3 ps; 11.9 ps |
+| sign-off verdict | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
+| setup, func SS (sign-off) | +10.4 ps | +9.1 ps |
+| hold, FF (sign-off) | +4.3 ps | +4.1 ps |
+| slew, capacitance, clock-pin slew, port skew | pass; 53.3 ps; 12.0 ps | pass, worst slew 317.8 ps of 320; 53.3 ps; 12.2 ps |
 | frozen ports, pins, pin order, outline, clock tree | not applicable | 0 changes |
-| cells added, removed, resized, moved (goals) | not applicable | 175, 152, 0, 0 (at most 400, 800, none, 100) |
-| nets rerouted (goal) | not applicable | 666 (at most 1000) |
-| cone setup at SS, hold at FF | +56.1 ps, +6.3 ps | +58.2 ps, +8.9 ps |
-| routing and DRC | clean | 140 routing markers, 48 DRC markers (pending) |
+| cells added, removed, moved (goals) | not applicable | 177, 152, 0 (at most 400, 800, 100) |
+| nets rerouted (goal) | not applicable | 689 (at most 1000) |
+| cone setup at SS, hold at FF | +56.1 ps, +6.3 ps | +46.6 ps, +8.6 ps |
+| routing and DRC | clean | clean: 0 router markers, no open or short; deck clean on 80 of 400 windows |
 | LVS, IR drop, power | pass; 2.51 / 2.80%; 154.7 mW | pass; 2.51 / 2.80%; 154.7 mW |
-| clock skew, insertion (project's report) | 72.0 ps, 335.6 ps | 75.9 ps, 338.8 ps |
+| clock skew, insertion (project's report) | 72.0 ps, 335.6 ps | 75.5 ps, 338.5 ps |
+| SLVT share, hold buffers | 17.3%, 2,094 | 17.3%, 2,080 |
 | update latency, RTL and netlist | 8 cycles every bank | 8 cycles every bank |
 | bench, coverage, mutants | 10 runs; 99.6% / 97.5%; 30/30, 20/20 | 11 runs; 99.6% / 97.6%; 30/30, 20/20 |
 | views read back | 16 of 16 | 16 of 16, every endpoint timed in both modes |
@@ -224,22 +239,26 @@ runs them on the synthesized and the ECO netlist. Coverage and mutants on the
 patched RTL meet the same bars as 1.0 (99.6% lines, 97.6% branches, 30 of 30
 and 20 of 20 mutants). A second mutant draw (`--seed 2`) left five survivors
 on both releases; the bench now catches the two that the ports can show, and
-the other three were shown to be unobservable at the ports
+the other three are argued to be unobservable at the ports
 (runs/change1_bench.rst).
 
 Weaknesses of change 1:
 
 - The scratch route holds every other net as special shapes taken from the
   wire's path iterator and the DEF's patches; a shape that neither gives
-  would not be held. Run 1 showed that the patches had been missing.
+  would not be held. Run 1 showed that the patches had been missing, and
+  run 2 that the shapes' wire type changes their size in the router.
+- The router's own check still finds a few spacing markers beside the new
+  routes (43 in run 3), which the clean-up routes again. The clean-up
+  judges only markers that the start database lacks, by type, layer and box.
 - The repair of the cone estimates the nets that it changes with a 20% slew
   and capacitance margin, and only the route and extraction that follow show
   the result.
-- The design's worst setup slack fell from +10.4 to +9.2 ps on a bank 0
-  path outside the cone; the nets routed again beside the new cells are the
-  likely cause, not checked path by path.
+- The design's worst setup slack fell from +10.4 to +9.1 ps on a bank 0
+  path outside the cone (`b1_select_read` to `s_sum[63]`); the nets routed
+  again beside the new cells are the likely cause, not checked path by path.
 - DRC ran on the sign-off's window draw only.
-- Skew and insertion read 3.9 and 3.2 ps above release 1.0's on a frozen
+- Skew and insertion read 3.5 and 2.9 ps above release 1.0's on a frozen
   tree; the cause was not looked into.
 
 An earlier record of release 1.0, at commit 0497c2e, came from a layout
@@ -273,7 +292,7 @@ doc/integration.rst.
 | `make place` | synthesis, floorplan, power grid, taps, scan swap, global placement, scan chains, detailed placement and repair |
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
-| `make change1` | the change 1 ECO on the routed release 1.0 database: synthesis of the patched copy, the cone copied in and placed, the changed nets routed beside held wiring, the cone repaired on extracted wires, final views and GDS in `build/change1/` (runs/change1_eco.rst) |
+| `make change1` | the change 1 ECO on the routed release 1.0 database: synthesis of the patched copy, the cone copied in and placed, the changed nets routed beside held wiring, the cone and the rerouted release nets repaired on extracted wires, two spacing clean-up rounds, final views and GDS in `build/change1/` (runs/change1_eco.rst) |
 | `make signoff` | the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts (`scripts/signoff.sh`) and the hand-off views of release 1.1 |
 | `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0 |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |

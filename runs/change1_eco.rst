@@ -465,9 +465,13 @@ report (skew 75.5 ps at SS, 67.6 TT, 63.4 FF over every clock pin, flops
 within 56.8 ps, insertion at most 338.5 ps), SLVT 17.3% (18,004 of 104,287
 cells), floorplan 14 of 14, scan shift over 16 chains, the four-state reset,
 update latency 8 cycles to every bank on the patched RTL and on the ECO
-netlist, and 2,080 hold buffers. The clock tree is frozen, yet skew and
-insertion read 3.5 and 2.9 ps above release 1.0's (72.0 and 335.6 ps); the
-cause was not looked into.
+netlist, and 2,080 hold buffers. Skew and insertion read 3.5 and 2.9 ps
+above release 1.0's (72.0 and 335.6 ps). The tree's cells and connections
+are frozen, but 31 clock nets are among the nets routed again because their
+M1 or M2 wires crossed new cells. ``report_clock_latency`` at SS on both
+layouts puts the latest clock pin at ``u_readout.max_energy[8]`` (335.6 and
+338.5 ps), whose leaf net ``clknet_leaf_0_u_readout.total_clk`` is one of
+them.
 ``make views VIEWS_BUILD=build/change1`` on the same layout passed its 16
 read-back checks, with no unconstrained endpoint in either mode at any
 corner (runs/views.rst).

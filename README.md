@@ -258,8 +258,11 @@ Weaknesses of change 1:
   path outside the cone (`b1_select_read` to `s_sum[63]`); the nets routed
   again beside the new cells are the likely cause, not checked path by path.
 - DRC ran on the sign-off's window draw only.
-- Skew and insertion read 3.5 and 2.9 ps above release 1.0's on a frozen
-  tree; the cause was not looked into.
+- Skew and insertion read 3.5 and 2.9 ps above release 1.0's. The tree's
+  cells and connections are frozen, but 31 clock nets whose M1 or M2 wires
+  crossed new cells were routed again, among them
+  `clknet_leaf_0_u_readout.total_clk`, which clocks the latest pin
+  (`u_readout.max_energy[8]`, 335.6 to 338.5 ps at SS).
 
 An earlier record of release 1.0, at commit 0497c2e, came from a layout
 built in two passes in one folder and failed the project's clock report

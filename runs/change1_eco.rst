@@ -459,6 +459,50 @@ release nets whose wiring changed, 177 new nets and 152 removed nets, 691 in
 all; the rounds routed 558 different nets, of which 19 came out as before.
 The difference of two from sign-off's count was not identified.
 
+Worst setup path
+----------------
+
+The worst setup path is the same in both layouts, from bank 0's
+``b1_select_read`` register to ``s_sum[63]``, at +10.4 ps in release 1.0 and
++9.1 ps in change 1 (func, SS). Set side by side, stage by stage, the two
+sign-off reports of the path (``timing/func/SS/setup.rpt`` of each run)
+differ in three places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - load (fF), 1.0 to change 1
+     - delay (ps), 1.0 to change 1
+   * - ``b1_select_read$_DFF_P_/QN`` (net ``_016220_``)
+     - 13.619 to 13.768
+     - 137.1 to 137.8
+   * - ``_126832_/Y`` (inverter after it, slower input slew)
+     - 17.731 to 17.731
+     - 108.4 to 108.9
+   * - ``place5819/Y``
+     - 31.422 to 31.557
+     - 85.2 to 85.4
+
+The clock port's net reads 0.18 fF less, which makes both the launch and the
+capture clock 0.6 ps earlier; the two cancel. The data path is 1.3 ps
+longer. Net ``_016220_`` is not among the nets that the ECO routed again, so
+its wires are those of the release; its load rose through a neighbour.
+``scripts/near_wires.py`` lists the nets of the rounds' lists whose wires
+run on the same layer within 100 nm of a net's wires. On the change 1
+layout it finds one, ``net5175``, a broadcast bus net into the
+``newer_word[50]`` registers of four banks' queues, which the repair round
+routed again because a wire of it crossed a new buffer::
+
+    near_wires: _016220_ has 13 wire shapes; 558 nets listed
+    net5175: M6 32 nm apart over 2576 nm; M6 96 nm apart over 9968 nm
+    near_wires: 1 listed nets within 100 nm of _016220_
+
+On the release 1.0 layout, with the same lists, it finds none. The repair
+round's own routes come after its repair, so the coupling that they add to
+untouched nets is first read by the final extraction, and nothing repairs
+it; here it cost 1.3 ps of the design's slack, which stays positive.
+
 The project's checks (``scripts/signoff.sh`` without its sign-off step, on
 the change 1 layout and the patched design file) passed 8 of 8: the clock
 report (skew 75.5 ps at SS, 67.6 TT, 63.4 FF over every clock pin, flops

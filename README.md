@@ -255,8 +255,17 @@ Weaknesses of change 1:
   and capacitance margin, and only the route and extraction that follow show
   the result.
 - The design's worst setup slack fell from +10.4 to +9.1 ps on a bank 0
-  path outside the cone (`b1_select_read` to `s_sum[63]`); the nets routed
-  again beside the new cells are the likely cause, not checked path by path.
+  path outside the cone (`b1_select_read` to `s_sum[63]`), the worst path of
+  both layouts. Compared stage by stage in the two sign-off reports, the
+  1.3 ps come from the register's output net `_016220_`, which the ECO did
+  not route again: its load rose from 13.619 to 13.768 fF, which cost 0.7 ps
+  at the register and 0.5 ps at the inverter after it. The broadcast bus net
+  `net5175`, routed again in the repair round because its M1 or M2 wire
+  crossed a new buffer, now runs beside it on M6, 32 nm apart over 2.6 um and
+  96 nm apart over 10.0 um; in release 1.0 no net that the ECO routed again
+  ran within 100 nm of it (`scripts/near_wires.py`, runs/change1_eco.rst).
+  The ECO does not judge the coupling that its new routes add to untouched
+  nets before the extraction after the route.
 - DRC ran on the sign-off's window draw only.
 - Skew and insertion read 3.5 and 2.9 ps above release 1.0's. The tree's
   cells and connections are frozen, but 31 clock nets whose M1 or M2 wires

@@ -415,7 +415,13 @@ dict for {net iterms} $leaves {
         lappend emptied $net
     }
 }
-foreach net [lsort -unique $emptied] { remove_empty_leaf $net }
+# Remove the emptied leaves in the order in which they were emptied. Sorted
+# handles would follow the objects' memory addresses, which change from run
+# to run, and the database ids that the next new nets take would change with
+# them, and with the ids the order of routing.
+set order {}
+foreach net $emptied { if {$net ni $order} { lappend order $net } }
+foreach net $order { remove_empty_leaf $net }
 detailed_placement
 estimate_parasitics -placement
 set leaves [flop_leaves $block]

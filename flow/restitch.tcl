@@ -136,6 +136,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         $tail connect $previous
         lappend old_nets $tail_net
     }
-    foreach net [lsort -unique $old_nets] { remove_dead_buffers $net }
+    # In the order of the chain, not of the handles, which follow memory
+    # addresses and change from run to run
+    set order {}
+    foreach net $old_nets { if {$net ni $order} { lappend order $net } }
+    foreach net $order { remove_dead_buffers $net }
 }
 puts "restitch: $scan_chains chains restitched, links between leaves $crossing_before before and $crossing_after after, $restitch_removed buffers removed"

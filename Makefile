@@ -152,17 +152,30 @@ M9_PITCH ?= 10.8
 
 # The whole flow to GDS for release 1.0 and the change 1 ECO on it, then
 # the full sign-off and the project's own checks on both layouts, and the
-# views of the change 1 layout
-signoff: final change1
+# views of the change 1 layout. Release 1.0's sign-off and checks run beside
+# the ECO, and change 1's beside its views, each pair with THREADS threads:
+# neither of a pair reads what the other writes, and the two --record runs
+# come one after the other. A background job's output goes to its log under
+# build/signoff_logs and is printed when it ends.
+signoff: final
 	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
+	@mkdir -p build/signoff_logs; status=0; \
+	echo "signoff: release 1.0's sign-off and checks beside make change1, log in build/signoff_logs/sfe_all.log"; \
+	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh > build/signoff_logs/sfe_all.log 2>&1 & base=$$!; \
+	eco=0; $(MAKE) change1 THREADS=$(THREADS) || eco=1; \
+	wait $$base || status=1; \
+	echo "signoff: === release 1.0"; cat build/signoff_logs/sfe_all.log; \
+	[ $$eco = 0 ] || { echo "signoff: make change1 failed, so change 1 is not signed off"; exit 1; }; \
 	SFE_DB=$(CHANGE1)/6_final.odb FEEDS_OUT=$(CHANGE1)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
-	    $(OPENROAD) scripts/feed_points.tcl
-	THREADS=$(THREADS) SFE_BUILD=$(BUILD) scripts/signoff.sh; status=$$?; \
+	    $(OPENROAD) scripts/feed_points.tcl || exit 1; \
+	echo "signoff: change 1's views beside its sign-off and checks, log in build/signoff_logs/views_change1.log"; \
+	$(MAKE) views VIEWS_BUILD=$(CHANGE1) THREADS=$(THREADS) > build/signoff_logs/views_change1.log 2>&1 & views=$$!; \
 	THREADS=$(THREADS) SFE_BUILD=$(CHANGE1) SIGNOFF_CONFIG=signoff/sfe_change1.toml \
 	    DESIGN_JSON=$(CHANGE1)/src/design.json CHECK_WORK=$(CHANGE1)/checks \
 	    SIGNOFF_LOGS=build/signoff_logs/sfe_change1 scripts/signoff.sh || status=1; \
-	$(MAKE) views VIEWS_BUILD=$(CHANGE1) THREADS=$(THREADS) || status=1; \
+	wait $$views || status=1; \
+	echo "signoff: === views of change 1"; cat build/signoff_logs/views_change1.log; \
 	exit $$status
 
 # Pin table of the integration notes, written from the final layout into the

@@ -191,8 +191,11 @@ Bench runs are named by their test and seed.
      - in place: in run 3 of runs/change1_eco.rst the router reached 0
        violations in every round, the clean-up left no new marker,
        sign-off's routing and DRC checks pass and ``nets_rerouted`` is 689
-       against a goal of at most 1,000; the clean run of both releases is
-       still to come (signoff/pending)
+       against a goal of at most 1,000; a clean clone built in three
+       invocations signed the same layouts off (runs/change1_eco.rst,
+       Sign-off in a clean clone); on a second layout of release 1.0 the
+       clean-up left 8 markers on M2 (runs/rebuild_order.rst); the one
+       clean run of both releases is still to come (signoff/pending)
    * - C2
      - Repairing as the release's ECO rounds do adds and removes clock delay
        buffers, splits leaves and swaps register-file clock drivers, which

@@ -536,3 +536,39 @@ Not run or not checked
   settings.
 - No DRC or LVS other than sign-off's own was run on the ECO layout, and the
   clean-up's check is the router's rule check, not the DRC deck.
+
+Sign-off in a clean clone
+-------------------------
+
+A clean clone beside the project's checkout, with ``build/`` linked to an
+empty folder under /var/cache, built the layouts in three invocations, each
+stage once from committed files:
+
+- ``make signoff THREADS=8`` at commit b0d3807 built release 1.0 from
+  synthesis to GDS; its ``6_final.odb`` equals the release 1.0 run's byte
+  for byte. It was stopped before the ECO.
+- ``make change1 THREADS=8`` at commit ec90fdb built the ECO on it; its
+  ``6_final.odb`` equals run 3's byte for byte.
+- ``make signoff THREADS=8`` at commit 6f890c0 (12:32 to 14:48 UTC,
+  2026-12-27) kept every stage, since no input's content had changed, and
+  ran both sign-offs, the project's checks on both layouts and the views.
+
+Results of the last invocation: ``signoff run signoff/sfe.toml --record``
+gave ``SIGNOFF PASS`` with 29 checks and ``signoff run
+signoff/sfe_change1.toml --record`` ``SIGNOFF PASS`` with 30 checks, each
+with the figures of the release run and of run 3, so runs/signoff.csv was
+left unchanged; ``scripts/signoff.sh`` passed 9 of 9 on each layout; the
+views passed their 16 read-back checks, with 0 of 35,668 endpoints
+unconstrained in either mode at SS, TT and FF and the Liberty models within
+0.33 ps of flat timing. A trial of the release bars on the same build,
+``signoff run signoff/sfe_change1.toml --release -j 8`` (14:49 to 15:07),
+with signoff/pending emptied in the clone and not in the repository, gave::
+
+    PASS  frozen       5 of 5 items passed, 356 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfe_change1: 31 passed; not applicable: antenna, levels, faults
+
+These are not the one clean run that releases 1.1. The one clean run of
+commit 6f890c0 did not rebuild release 1.0's layout, for the cause given in
+runs/rebuild_order.rst, fixed by commit 279f3f8.

@@ -240,3 +240,14 @@ repaired. Each run has its record beside this table.
      - 104,287 placed
      - 59.7%
      - Change 1 ECO
+   * - clean run of commit 6f890c0 (the run meant for release 1.1), stopped after release 1.0's checks
+     - 9a735a2
+     - ``6_final``, full sign-off, own checks; change 1 ``6_final``
+     - +8.9 (sign-off, SS)
+     - 0
+     - +3.6 (sign-off, FF)
+     - 0
+     - 0 router violations, DRC clean (sampled); change 1: 8 markers left by the clean-up
+     - 104,277 placed
+     - 59.7%
+     - Rebuilding release 1.0: the order of removed clock leaves

@@ -17,11 +17,14 @@ passed: the clock report, SLVT share, floorplan, scan shift, four-state
 reset, update latency on the RTL and the final netlist, the hold-buffer
 census and the 16 read-back checks of the views (runs/signoff_release.rst).
 Release 1.0 is recorded from that run below. Change 1, an ECO on that
-layout, passes sign-off in a development run of the ECO on the release run's
-build folder (run 3 of runs/change1_eco.rst); the clean `make signoff` of
-both configurations and the release of 1.1 are still to come, as
-signoff/pending states (section Change 1 below). The table below gives
-release 1.0's figures.
+layout, passes sign-off on layouts equal byte for byte to release 1.0's and
+to the ECO's development run 3 (section Change 1 below), but the one clean
+`make signoff` of both configurations that releases 1.1 has not yet run to
+its end: the first, at commit 6f890c0, built a second layout of release 1.0,
+because the clock tree stage gave out database ids in an order that followed
+memory addresses (runs/rebuild_order.rst). Commit 279f3f8 fixes the order,
+and a clean run of it rebuilt release 1.0's stages byte for byte
+(through detailed routing, in a run whose ECO rounds were still running when this was written). The table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -170,6 +173,12 @@ Weaknesses and what was not run:
   at 0 on the 115 gates and leave none (runs/views.rst).
 - Figures through the register files rest on their typical-only model and
   are estimates (doc/integration.rst, Estimates).
+- Commit b4a9990 rebuilds release 1.0's layout only when its clock tree
+  stage removes two emptied leaves in the release run's order, which
+  followed memory addresses; a clean run of commit 6f890c0, whose flow is
+  the same, built a second layout that also signs off (setup +8.9 ps, hold
+  +3.6 ps). From commit 279f3f8 the order follows the database
+  (runs/rebuild_order.rst).
 
 ## Change 1 (release 1.1, not yet released)
 
@@ -200,19 +209,29 @@ on the cells and nets that the ECO may change.
 State: a development run of `make change1` at commit ec90fdb on the release
 run's build folder (run 3 of runs/change1_eco.rst), then `signoff run
 signoff/sfe_change1.toml --record -j 8`, the project's checks on the change 1
-layout and `make views`. The sign-off run gave `SIGNOFF PASS`, the project's
-checks passed 8 of 8 and the views 16 of 16. Runs 1 and 2 had failed
-sign-off's routing and DRC checks on corner and end-of-line spacing beside
-the nets that they routed again; the cause was the scratch session's reading
-of the held shapes, which made every held wire half its width longer at both
-ends. Release 1.1 is not yet signed off: that takes one clean `make signoff`
-that builds release 1.0 and change 1 and signs off both, which has not been
-run in one go (signoff/pending). In a clean clone of commit b0d3807, `make
-signoff THREADS=8` rebuilt release 1.0's stages with a `6_final.odb` equal
-byte for byte to the release run's and was stopped before the ECO; updated
-to ec90fdb, `make change1 THREADS=8` in that clone wrote a change 1
-`6_final.odb` equal byte for byte to run 3's, which signed off. No sign-off
-ran in that clone.
+layout and `make views`, gave `SIGNOFF PASS`, the project's checks 8 of 8
+and the views 16 of 16. Runs 1 and 2 had failed sign-off's routing and DRC
+checks on corner and end-of-line spacing beside the nets that they routed
+again; the cause was the scratch session's reading of the held shapes, which
+made every held wire half its width longer at both ends.
+
+In a clean clone, `make signoff THREADS=8` at commit b0d3807 rebuilt
+release 1.0's stages from an empty folder with a `6_final.odb` equal byte for
+byte to the release run's, `make change1 THREADS=8` at ec90fdb wrote a
+change 1 `6_final.odb` equal byte for byte to run 3's, and `make signoff
+THREADS=8` at 6f890c0, which kept those stages by their inputs' contents,
+signed both off (12:32 to 14:48 UTC, 2026-12-27): `SIGNOFF PASS` for
+`signoff/sfe.toml` (29 checks) and for `signoff/sfe_change1.toml` (30 checks,
+frozen and goals included), runs/signoff.csv unchanged, the project's checks
+9 of 9 on each layout, and the views 16 of 16 with 0 of 35,668 endpoints
+unconstrained in both modes. A trial of `signoff run signoff/sfe_change1.toml
+--release` on that build, with signoff/pending emptied in the clone only,
+gave `SIGNOFF PASS` with 31 checks, its record check included
+(runs/change1_eco.rst, Sign-off in a clean clone). These runs were made in
+three invocations, so they are not the one clean run that releases 1.1, and
+release 1.1 is not recorded (signoff/pending). With the flow fix of commit
+279f3f8, the next clean `make signoff` is expected to rebuild both layouts
+byte for byte; its clean run had matched release 1.0 through detailed routing when this was written.
 
 | figure | release 1.0 (release run) | change 1 (run 3) |
 |---|---|---|
@@ -267,6 +286,11 @@ Weaknesses of change 1:
   The ECO does not judge the coupling that its new routes add to untouched
   nets before the extraction after the route.
 - DRC ran on the sign-off's window draw only.
+- On a second layout of release 1.0 (runs/rebuild_order.rst) the ECO's
+  clean-up left 8 markers at two places on M2 after both rounds: a marker
+  between a rerouted net and a fixed shape on M2 is not removed by routing
+  the net again without a keep-out. The ECO is signed off only on release
+  1.0's own layout.
 - Skew and insertion read 3.5 and 2.9 ps above release 1.0's. The tree's
   cells and connections are frozen, but 31 clock nets whose M1 or M2 wires
   crossed new cells were routed again, among them
@@ -305,7 +329,7 @@ doc/integration.rst.
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
 | `make change1` | the change 1 ECO on the routed release 1.0 database: synthesis of the patched copy, the cone copied in and placed, the changed nets routed beside held wiring, the cone and the rerouted release nets repaired on extracted wires, two spacing clean-up rounds, final views and GDS in `build/change1/` (runs/change1_eco.rst) |
-| `make signoff` | the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts (`scripts/signoff.sh`) and the hand-off views of release 1.1 |
+| `make signoff` | the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts (`scripts/signoff.sh`) and the hand-off views of release 1.1; release 1.0's sign-off and checks run beside the ECO and change 1's beside its views, each pair at `THREADS` threads (logs in `build/signoff_logs/`) |
 | `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0 |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |

@@ -94,10 +94,17 @@ byte to release 1.0's:
      - equal
    * - ``5_1_grt.odb``, ``5_2_route.odb``
      - equal
-   * - ``5_3_eco.odb``, ``5_4_eco2.odb``, ``6_final.odb``
-     - not yet compared: the ECO rounds were running when this was written
+   * - ``5_3_eco.odb``, ``5_4_eco2.odb``
+     - equal
+   * - ``6_final.odb``, ``6_final.def``, ``6_final.v``
+     - equal
+   * - ``6_final.spef``
+     - differs only in its ``*DATE`` line
+   * - ``6_final.gds``
+     - differs only in its date records (1 ``BGNLIB`` and 172 ``BGNSTR`` of
+       16,962,359 records, compared record by record)
    * - change 1's ``6_final.odb`` against run 3's
-     - not yet reached
+     - the ECO stages were still running when this was written
 
 The second layout
 -----------------

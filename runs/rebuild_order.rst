@@ -80,8 +80,10 @@ memory. Run on the clean run's ``3_3_place.odb``, the clock tree stage then
 wrote a ``4_1_cts.odb`` equal byte for byte to release 1.0's.
 
 A clean run of commit 279f3f8 from an empty folder (``make signoff
-THREADS=8``, started 16:18) gave, stage by stage, outputs equal byte for
-byte to release 1.0's:
+THREADS=8``, started 16:18; release 1.0's GDS at 18:21, change 1's at 19:02)
+gave, stage by stage, outputs equal byte for byte to release 1.0's and to
+run 3's of runs/change1_eco.rst. Its sign-offs had not ended when this was
+written, and their results are not part of this record:
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +105,16 @@ byte to release 1.0's:
    * - ``6_final.gds``
      - differs only in its date records (1 ``BGNLIB`` and 172 ``BGNSTR`` of
        16,962,359 records, compared record by record)
-   * - change 1's ``6_final.odb`` against run 3's
-     - the ECO stages were still running when this was written
+   * - change 1's ``patch_routed.odb`` to ``clean2_routed.odb``, against
+       run 3's
+     - equal (the first clean-up round again found 43 markers that the
+       start database lacks, on 14 nets)
+   * - change 1's ``6_final.odb``, ``6_final.def``, ``6_final.v``, against
+       run 3's
+     - equal
+   * - change 1's ``6_final.spef``, ``6_final.gds``
+     - differ only in the date line and in the date records (1 ``BGNLIB``
+       and 173 ``BGNSTR`` of 17,054,215 records)
 
 The second layout
 -----------------

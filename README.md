@@ -25,7 +25,8 @@ because the clock tree stage gave out database ids in an order that followed
 memory addresses (runs/rebuild_order.rst). Commit 279f3f8 fixes the order,
 and a clean run of it rebuilt release 1.0's layout exactly: every stage's
 database, the final DEF and netlist byte for byte, the SPEF and GDS but for
-their dates (the ECO stages of that run were still running when this was written). The table below gives release 1.0's figures.
+their dates, and then change 1's layout equal to run 3's in the same way
+(its sign-offs had not ended when this was written). The table below gives release 1.0's figures.
 
 ## Targets and measured results
 
@@ -232,8 +233,8 @@ gave `SIGNOFF PASS` with 31 checks, its record check included
 three invocations, so they are not the one clean run that releases 1.1, and
 release 1.1 is not recorded (signoff/pending). With the flow fix of commit
 279f3f8, the next clean `make signoff` is expected to rebuild both layouts
-byte for byte; its clean run rebuilt release 1.0's layout exactly
-(runs/rebuild_order.rst).
+byte for byte; its clean run rebuilt release 1.0's layout and run 3's
+exactly (runs/rebuild_order.rst).
 
 | figure | release 1.0 (release run) | change 1 (run 3) |
 |---|---|---|

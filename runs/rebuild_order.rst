@@ -80,7 +80,7 @@ memory. Run on the clean run's ``3_3_place.odb``, the clock tree stage then
 wrote a ``4_1_cts.odb`` equal byte for byte to release 1.0's.
 
 A clean run of commit 279f3f8 from an empty folder (``make signoff
-THREADS=8``, started 16:18; release 1.0's GDS at 18:21, change 1's at 19:02)
+THREADS=8``, started 16:18; release 1.0's GDS written at 18:20, change 1's at 18:56)
 gave, stage by stage, outputs equal byte for byte to release 1.0's and to
 run 3's of runs/change1_eco.rst. Its sign-offs had not ended when this was
 written, and their results are not part of this record:

@@ -82,8 +82,11 @@ wrote a ``4_1_cts.odb`` equal byte for byte to release 1.0's.
 A clean run of commit 279f3f8 from an empty folder (``make signoff
 THREADS=8``, started 16:18; release 1.0's GDS written at 18:20, change 1's at 18:56)
 gave, stage by stage, outputs equal byte for byte to release 1.0's and to
-run 3's of runs/change1_eco.rst. Its sign-offs had not ended when this was
-written, and their results are not part of this record:
+run 3's of runs/change1_eco.rst. Release 1.0's sign-off in that run
+(``signoff run signoff/sfe.toml --record``) gave ``SIGNOFF PASS`` with 29
+checks and left runs/signoff.csv unchanged, and ``scripts/signoff.sh`` passed
+9 of 9 on that layout; change 1's sign-off had not ended when this was
+written, and its result is not part of this record:
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,9 @@ memory addresses (runs/rebuild_order.rst). Commit 279f3f8 fixes the order,
 and a clean run of it rebuilt release 1.0's layout exactly: every stage's
 database, the final DEF and netlist byte for byte, the SPEF and GDS but for
 their dates, and then change 1's layout equal to run 3's in the same way
-(its sign-offs had not ended when this was written). The table below gives release 1.0's figures.
+(release 1.0's sign-off in that run passed, 29 checks, with runs/signoff.csv
+unchanged and the project's checks 9 of 9; change 1's had not ended when
+this was written). The table below gives release 1.0's figures.
 
 ## Targets and measured results
 

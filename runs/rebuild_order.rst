@@ -85,8 +85,10 @@ gave, stage by stage, outputs equal byte for byte to release 1.0's and to
 run 3's of runs/change1_eco.rst. Release 1.0's sign-off in that run
 (``signoff run signoff/sfe.toml --record``) gave ``SIGNOFF PASS`` with 29
 checks and left runs/signoff.csv unchanged, and ``scripts/signoff.sh`` passed
-9 of 9 on that layout; change 1's sign-off had not ended when this was
-written, and its result is not part of this record:
+9 of 9 on that layout; change 1's (``signoff run signoff/sfe_change1.toml
+--record``) gave ``SIGNOFF PASS`` with 30 checks, frozen and goals included,
+runs/signoff.csv still unchanged. Change 1's project checks and views had not
+ended when this was written:
 
 .. list-table::
    :header-rows: 1

@@ -27,8 +27,9 @@ and a clean run of it rebuilt release 1.0's layout exactly: every stage's
 database, the final DEF and netlist byte for byte, the SPEF and GDS but for
 their dates, and then change 1's layout equal to run 3's in the same way
 (release 1.0's sign-off in that run passed, 29 checks, with runs/signoff.csv
-unchanged and the project's checks 9 of 9; change 1's had not ended when
-this was written). The table below gives release 1.0's figures.
+unchanged and the project's checks 9 of 9, and change 1's passed, 30
+checks, with the file still unchanged; change 1's project checks and views
+had not ended when this was written). The table below gives release 1.0's figures.
 
 ## Targets and measured results
 

@@ -188,14 +188,13 @@ Bench runs are named by their test and seed.
      - the change 1 ECO record (runs/change1_eco.rst), sign-off ``frozen``
        figure ``nets_rerouted`` against its goal, sign-off ``routing`` and
        ``drc``
-     - in place: in run 3 of runs/change1_eco.rst the router reached 0
-       violations in every round, the clean-up left no new marker,
-       sign-off's routing and DRC checks pass and ``nets_rerouted`` is 689
-       against a goal of at most 1,000; a clean clone built in three
-       invocations signed the same layouts off (runs/change1_eco.rst,
-       Sign-off in a clean clone); on a second layout of release 1.0 the
-       clean-up left 8 markers on M2 (runs/rebuild_order.rst); the one
-       clean run of both releases is still to come (signoff/pending)
+     - in place: in the release 1.1 run (runs/signoff_release_1_1.rst),
+       whose change 1 layout equals run 3's of runs/change1_eco.rst byte for
+       byte, the router reached 0 violations in every round, the clean-up
+       left no new marker, sign-off's routing and DRC checks pass and
+       ``nets_rerouted`` is 689 against a goal of at most 1,000; on a second
+       layout of release 1.0 the clean-up left 8 markers on M2
+       (runs/rebuild_order.rst), a weakness listed in the README
    * - C2
      - Repairing as the release's ECO rounds do adds and removes clock delay
        buffers, splits leaves and swaps register-file clock drivers, which
@@ -212,7 +211,9 @@ Bench runs are named by their test and seed.
      - in place: the frozen clock tree passes, 177 cells added, 152
        removed, none of the release's resized or moved, and the cone's slack
        went from +56.1 to +46.6 ps of setup at SS and from +6.3 to +8.6 ps
-       of hold at FF (runs/change1_eco.rst, run 3)
+       of hold at FF (runs/change1_eco.rst, run 3; the release 1.1 run,
+       runs/signoff_release_1_1.rst, built the same layout and passed the
+       same checks)
    * - C3
      - Selecting a row by a new ``threshold_max_energy > length_threshold``
        comparison puts an 18-bit comparator in series on the start row's

@@ -1,16 +1,17 @@
 Change 1 ECO
 ============
 
-Change 1 rewrites the next-state logic of ``u_readout``'s ``max_energy``
-(18 bits) and ``max_layer`` (5 bits) registers, so that the shower maximum
+Change 1 rewrites the next-state logic of ``u_readout``'s ``max_energy`` (18
+bits) and ``max_layer`` (5 bits) registers, so that the shower maximum
 counts only the layers above ``LENGTH_THRESHOLD``. ``make change1`` makes it
 on the routed database of release 1.0 as make rebuilds it
 (``build/sfe/6_final.odb``) and leaves release 1.0 as it is. This record
 comes from development runs of ``make change1`` at 8 threads on the release
 run's build folder (the layout of commit b4a9990). The figures are from the
 last run, run 3, whose scripts are those of commit ec90fdb. Runs 1 and 2
-differed in the points that their sign-off found, described below. None is
-yet the clean run that signs off release 1.1.
+differed in the points that their sign-off found, described below. The
+release 1.1 run (runs/signoff_release_1_1.rst) rebuilt run 3's layout byte
+for byte from a clean checkout and signed it off.
 
 Stages
 ------

@@ -251,3 +251,14 @@ repaired. Each run has its record beside this table.
      - 104,277 placed
      - 59.7%
      - Rebuilding release 1.0: the order of removed clock leaves
+   * - release 1.1 run, clean run of commit da6759f in one go (release 1.0, then change 1)
+     - 9a735a2 with eco/change1/rtl.patch
+     - release 1.0 and change 1 ``6_final``, full sign-off of both, recorded, own checks, views, release sign-off
+     - +9.1 (sign-off, SS)
+     - 0
+     - +4.1 (sign-off, FF)
+     - 0
+     - 0 routing markers, DRC clean (sampled)
+     - 104,287 placed
+     - 59.7%
+     - Release 1.1 run: one clean make signoff of release 1.0 and change 1

@@ -619,7 +619,8 @@ Lines from the run::
     check_views liberty: worst difference 0.33 ps at fast, limit 2.0 ps
     check_views: PASS, 16 checks
 
-Run 3's layout passes sign-off (runs/change1_eco.rst), but these are not yet
-the views of a released 1.1, since the clean run of both configurations is
-still to come (README, Change 1). Run 2's views had passed the same 16
+The release 1.1 run (runs/signoff_release_1_1.rst) built the same layout and
+its ``make views`` passed the same 16 checks with the same figures (within
+0.33 ps at every corner, 0 of 35,668 endpoints unconstrained in both modes);
+those are the views of release 1.1. Run 2's views had passed the same 16
 checks.

@@ -9,65 +9,67 @@ clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
 ![Final layout, filled (register files dark)](runs/sfe_final.png)
 
-Status: release 1.0 is **signed off**; change 1 (release 1.1) is **not
-signed off**. One `make signoff THREADS=8` from a clean checkout of commit
-b4a9990 (RTL frozen at 9a735a2), synthesis to hand-off views in one go, gave
-`SIGNOFF PASS` with 29 checks passed, lock included, and every project check
-passed: the clock report, SLVT share, floorplan, scan shift, four-state
-reset, update latency on the RTL and the final netlist, the hold-buffer
-census and the 16 read-back checks of the views (runs/signoff_release.rst).
-Release 1.0 is recorded from that run below. Change 1, an ECO on that
-layout, passes sign-off on layouts equal byte for byte to release 1.0's and
-to the ECO's development run 3 (section Change 1 below), but the one clean
-`make signoff` of both configurations that releases 1.1 has not yet run to
-its end: the first, at commit 6f890c0, built a second layout of release 1.0,
-because the clock tree stage gave out database ids in an order that followed
-memory addresses (runs/rebuild_order.rst). Commit 279f3f8 fixes the order,
-and a clean run of it rebuilt release 1.0's layout exactly: every stage's
-database, the final DEF and netlist byte for byte, the SPEF and GDS but for
-their dates, and then change 1's layout equal to run 3's in the same way
-(release 1.0's sign-off in that run passed, 29 checks, with runs/signoff.csv
-unchanged and the project's checks 9 of 9, and change 1's passed, 30
-checks, with the file still unchanged; change 1's project checks and views
-had not ended when this was written). The table below gives release 1.0's figures.
+Status: release 1.0 and release 1.1 are **signed off**. Release 1.1 is
+release 1.0 with change 1, a functional ECO on release 1.0's routed layout
+(section Release 1.1 below). One `make signoff THREADS=8` from a clean
+checkout of commit da6759f, with `build/` linked to an empty folder, built
+release 1.0 from synthesis to GDS, then the change 1 ECO on that layout, and
+signed off both in one go (runs/signoff_release_1_1.rst): `SIGNOFF PASS` for
+`signoff/sfe.toml` (29 checks, runs/signoff.csv left unchanged) and for
+`signoff/sfe_change1.toml` (30 checks, the frozen checks and the ECO's goals
+among them); the project's checks passed 9 of 9 on each layout (the sign-off
+run, the clock report, SLVT share, floorplan, scan shift, four-state reset,
+update latency on the RTL and the final netlist and the hold-buffer census),
+and the views of release 1.1 passed their 16 read-back checks with every
+endpoint timed in both modes. `signoff run signoff/sfe_change1.toml
+--release` on that build then gave `SIGNOFF PASS` (31 checks) under the
+release bars. Release 1.0 stays as recorded from its own release run
+(runs/signoff_release.rst), whose layout the clean run rebuilt byte for
+byte.
 
 ## Targets and measured results
 
-Figures come from the release run (runs/signoff_release.rst): `make
-signoff THREADS=8` in a clean clone of commit b4a9990, whose sign-off run
-`signoff run signoff/sfe.toml --record` wrote runs/signoff.csv, followed by
-the project's checks of `scripts/signoff.sh` and `make views` in the same
-run. Its layout is layout B of runs/signoff_balance.rst, repeated exactly.
+Release 1.0's figures come from its release run (runs/signoff_release.rst):
+`make signoff THREADS=8` in a clean clone of commit b4a9990, whose sign-off
+run `signoff run signoff/sfe.toml --record` wrote runs/signoff.csv, followed
+by the project's checks of `scripts/signoff.sh` and `make views` in the same
+run. Release 1.1's figures come from the release 1.1 run
+(runs/signoff_release_1_1.rst): `make signoff THREADS=8` in a clean clone of
+commit da6759f, whose `signoff run signoff/sfe_change1.toml --record`
+wrote the `sfe_change1` rows of runs/signoff.csv (equal to those committed),
+followed by the project's checks on the change 1 layout and `make views`.
+Where the two agree the figure is written once.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| sustained cells per cycle, random layers | at least 3.0 | 3.889 | bench `test=workload,seed=1`, sign-off run |
-| slot for a 900-cell event | at most 477 cycles | 381 | same run |
-| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | sign-off run, all ten bench runs |
-| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | `scripts/update_latency.sh` in the same run, runs/update_latency.txt |
-| same entry updated on consecutive cycles | every bank | passes | bench `test=forwarding` |
-| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | sign-off run |
-| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | same run |
-| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | same run |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | same run |
-| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | same run |
-| starting utilization | 52% | 52.0% | `scripts/check_floorplan.tcl` on the final layout |
-| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | same check; sign-off goal `die_area_um2` |
-| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | sign-off run (placement) |
-| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | `scripts/vt_share.tcl` on the final layout |
-| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | `scripts/clock_report.tcl` on the final layout, runs/clock_final.txt |
-| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | same run |
-| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same run |
-| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | `scripts/hold_buffers.tcl` |
-| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | sign-off run |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | same run; the other draws in runs/signoff_release.rst |
-| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | `scripts/scan_shift.sh` on the final netlist |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off run |
-| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | same run (also in CI) |
-| no control output unknown after reset | four-state simulation | passes | `scripts/reset_xcheck.sh` |
-| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | sign-off run |
-| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | same run |
-| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | `make views` in the same run, runs/views.rst |
+| target | limit | release 1.0 | release 1.1 | from |
+|---|---|---|---|---|
+| sustained cells per cycle, random layers | at least 3.0 | 3.889 | 3.889 | bench `test=workload,seed=1`, sign-off runs |
+| slot for a 900-cell event | at most 477 cycles | 381 | 381 | same runs |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | 179 (contention run) | sign-off runs, all ten bench runs (1.0), all eleven (1.1) |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | 8 for every bank, on the patched RTL and on the ECO netlist | `scripts/update_latency.sh` in each run, runs/update_latency.txt (1.0) |
+| same entry updated on consecutive cycles | every bank | passes | passes | bench `test=forwarding` |
+| shower maximum over the layers above `LENGTH_THRESHOLD` | change 1 (doc/specification.rst) | not in 1.0 | passes; `test=shower_max,seed=7` fails on the 1.0 RTL | bench, runs/change1_bench.rst |
+| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | +9.1 ps (func SS); shift SS +40.8, TT +130.6, FF +174.0 | sign-off runs |
+| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | +4.1 ps (FF, both modes); SS +10.7, TT +7.5 | same runs |
+| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | 53.3 ps | same runs |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 317.8 ps of 320 at SS, worst load 20.4 fF of 23.0 | same runs |
+| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | 12.2 ps (SS) | same runs |
+| starting utilization | 52% | 52.0% | 52.0% (outline of 1.0; the patched copy synthesizes to 52.3%) | `scripts/check_floorplan.tcl` on each final layout |
+| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | the same, unchanged (sign-off's frozen check) | same check; sign-off goal `die_area_um2` |
+| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | 59.7% (104,287 placed cells, 15,096 um2 of cells) | sign-off runs (placement) |
+| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | 17.3% (18,004 of 104,287) | `scripts/vt_share.tcl` on each final layout |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | 338.5 ps (SS) | `scripts/clock_report.tcl` on each final layout, runs/clock_final.txt (1.0) |
+| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | 75.5 ps SS, 67.6 TT, 63.4 FF (flops alone 56.8 at SS) | same runs |
+| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same runs |
+| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | 2,080 (2.0%), 374 scan, none at a register file, 170 port, 1,536 functional | `scripts/hold_buffers.tcl` |
+| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | VSS 2.80%, VDD 2.51% (estimate) | sign-off runs |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | 0 router violations, no open or short, 644,140 um of wire; DRC deck clean on 80 of 400 windows (40,333 markers in the 15 rules that stock blocks break too); LVS by tracing | sign-off runs; 1.0's other draws in runs/signoff_release.rst |
+| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | the same chains, shift passes | `scripts/scan_shift.sh` on each final netlist |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off runs |
+| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | 99.6% lines, 97.6% branches | same runs (1.0's also in CI) |
+| no control output unknown after reset | four-state simulation | passes | passes | `scripts/reset_xcheck.sh` |
+| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | 22 of 22 runs (11 on each netlist); the ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL | sign-off runs |
+| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | 154.7 mW at TT | same runs |
+| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; late and early Liberty models within 0.33 ps of flat timing at every port, setup and hold, at SS, TT and FF | `make views` in each run, runs/views.rst |
 
 Update latency per bank, port to the write of macro a with no other
 traffic, from `scripts/update_latency.sh` in the release run on the RTL and
@@ -185,7 +187,7 @@ Weaknesses and what was not run:
   +3.6 ps). From commit 279f3f8 the order follows the database
   (runs/rebuild_order.rst).
 
-## Change 1 (release 1.1, not yet released)
+## Release 1.1 (change 1)
 
 Change 1 makes the shower maximum the layer with the largest energy among
 the layers above `LENGTH_THRESHOLD` (the lowest on a tie, 0 if none), so that
@@ -211,42 +213,30 @@ the GDS (runs/change1_eco.rst). Its sign-off configuration is
 the release database (ports, pins, pin order, outline, clock tree) and goals
 on the cells and nets that the ECO may change.
 
-State: a development run of `make change1` at commit ec90fdb on the release
-run's build folder (run 3 of runs/change1_eco.rst), then `signoff run
-signoff/sfe_change1.toml --record -j 8`, the project's checks on the change 1
-layout and `make views`, gave `SIGNOFF PASS`, the project's checks 8 of 8
-and the views 16 of 16. Runs 1 and 2 had failed sign-off's routing and DRC
-checks on corner and end-of-line spacing beside the nets that they routed
-again; the cause was the scratch session's reading of the held shapes, which
-made every held wire half its width longer at both ends.
+Release 1.1 is commit da6759f, at which the release 1.1 run was made
+(runs/signoff_release_1_1.rst). That commit emptied signoff/pending, whose one
+row had waited for this run; the commits after it add records only.
 
-In a clean clone, `make signoff THREADS=8` at commit b0d3807 rebuilt
-release 1.0's stages from an empty folder with a `6_final.odb` equal byte for
-byte to the release run's, `make change1 THREADS=8` at ec90fdb wrote a
-change 1 `6_final.odb` equal byte for byte to run 3's, and `make signoff
-THREADS=8` at 6f890c0, which kept those stages by their inputs' contents,
-signed both off (12:32 to 14:48 UTC, 2026-12-27): `SIGNOFF PASS` for
-`signoff/sfe.toml` (29 checks) and for `signoff/sfe_change1.toml` (30 checks,
-frozen and goals included), runs/signoff.csv unchanged, the project's checks
-9 of 9 on each layout, and the views 16 of 16 with 0 of 35,668 endpoints
-unconstrained in both modes. A trial of `signoff run signoff/sfe_change1.toml
---release` on that build, with signoff/pending emptied in the clone only,
-gave `SIGNOFF PASS` with 31 checks, its record check included
-(runs/change1_eco.rst, Sign-off in a clean clone). These runs were made in
-three invocations, so they are not the one clean run that releases 1.1, and
-release 1.1 is not recorded (signoff/pending). With the flow fix of commit
-279f3f8, the next clean `make signoff` is expected to rebuild both layouts
-byte for byte; its clean run rebuilt release 1.0's layout and run 3's
-exactly (runs/rebuild_order.rst).
+How it was run: a clean clone of commit da6759f beside the project's
+checkout, `build/` linked to an empty folder under /var/cache, and `make
+signoff THREADS=8`, from 20:18 on 2026-12-27 to 00:25 on 2026-12-28 UTC. It
+built release 1.0 from synthesis to GDS with both ECO rounds (its
+`6_final.odb` equal byte for byte to the release 1.0 run's), then `make
+change1` on that database (its `6_final.odb` equal byte for byte to run 3's
+of runs/change1_eco.rst), ran `signoff run --record` for both
+configurations, the project's checks on both layouts and `make views` of the
+change 1 layout. Then, on the same build, `signoff run
+signoff/sfe_change1.toml --release` gave `SIGNOFF PASS` with 31 checks
+passed under the release bars, its record check included (00:25 to 00:46).
 
-| figure | release 1.0 (release run) | change 1 (run 3) |
+| figure | release 1.0 (release run) | release 1.1 (release 1.1 run) |
 |---|---|---|
-| sign-off verdict | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks |
+| sign-off verdict | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks; 31 with `--release` |
 | setup, func SS (sign-off) | +10.4 ps | +9.1 ps |
 | hold, FF (sign-off) | +4.3 ps | +4.1 ps |
 | slew, capacitance, clock-pin slew, port skew | pass; 53.3 ps; 12.0 ps | pass, worst slew 317.8 ps of 320; 53.3 ps; 12.2 ps |
 | frozen ports, pins, pin order, outline, clock tree | not applicable | 0 changes |
-| cells added, removed, moved (goals) | not applicable | 177, 152, 0 (at most 400, 800, 100) |
+| cells added, removed, moved (goals) | not applicable | 177, 152, 0 (at most 400, 800, 100); 0 release cells resized |
 | nets rerouted (goal) | not applicable | 689 (at most 1000) |
 | cone setup at SS, hold at FF | +56.1 ps, +6.3 ps | +46.6 ps, +8.6 ps |
 | routing and DRC | clean | clean: 0 router markers, no open or short; deck clean on 80 of 400 windows |
@@ -256,6 +246,33 @@ exactly (runs/rebuild_order.rst).
 | update latency, RTL and netlist | 8 cycles every bank | 8 cycles every bank |
 | bench, coverage, mutants | 10 runs; 99.6% / 97.5%; 30/30, 20/20 | 11 runs; 99.6% / 97.6%; 30/30, 20/20 |
 | views read back | 16 of 16 | 16 of 16, every endpoint timed in both modes |
+
+The ECO's own figures (runs/change1_eco.rst, the same layout): the patch
+round added 159 cells and removed 152, the cone's repair added 18 buffers
+and resized 2 cells of the patch, no release cell moved or was resized; the
+rounds routed 558 different nets again (447 in the patch round, 130 in the
+repair round, 14 in the spacing clean-up), with 0 router violations at the
+end of each; the cone's worst setup slack at SS went from +56.1 ps on release
+1.0 to +8.1 ps after the patch round and +46.6 ps after the repair, and its
+worst hold slack at FF from +6.3 to +8.6 ps.
+
+Release notes:
+
+- Shower maximum: taken only over the layers above `LENGTH_THRESHOLD`; 0
+  when no layer is above it (doc/specification.rst, Changes from release
+  1.0). At `LENGTH_THRESHOLD` = 0 the words equal release 1.0's.
+- Ports, pins, pin order, outline and the clock tree's cells and
+  connections are those of release 1.0 (sign-off's frozen check).
+- The shift-mode constraints of the views hold SE at 0 on the 115 clock
+  gates, so that a stock OpenSTA session on the installed files times every
+  endpoint; the read-back check fails on an untimed endpoint in either mode
+  (runs/views.rst).
+- Timing: the worst setup slack is 1.3 ps and the worst hold slack 0.2 ps
+  below release 1.0's, both positive; clock skew and insertion are 3.5 and
+  2.9 ps above release 1.0's, within their limits.
+
+Open items: none. signoff/pending is empty, and every project check passed
+on both layouts.
 
 Bench: the new run `test=shower_max,seed=7` fails on the 1.0 RTL against the
 patched model and passes on the patched RTL (runs/change1_bench.rst); the
@@ -267,7 +284,7 @@ on both releases; the bench now catches the two that the ports can show, and
 the other three are argued to be unobservable at the ports
 (runs/change1_bench.rst).
 
-Weaknesses of change 1:
+Weaknesses of release 1.1:
 
 - The scratch route holds every other net as special shapes taken from the
   wire's path iterator and the DEF's patches; a shape that neither gives
@@ -302,6 +319,13 @@ Weaknesses of change 1:
   crossed new cells were routed again, among them
   `clknet_leaf_0_u_readout.total_clk`, which clocks the latest pin
   (`u_readout.max_energy[8]`, 335.6 to 338.5 ps at SS).
+- The placer's mirroring in the repair stage after the clock tree
+  (`optimize_mirroring`) varied between runs: in the release 1.1 run it
+  mirrored 29,452 cells against 29,453 in the release 1.0 run, and one
+  inverter (`_152720_`) stood R0 instead of MY in `4_2_repair.odb`. By the
+  end of the global route stage the cell stood R0 in both runs and every
+  later database was equal, so the layouts are the same, but an exact
+  rebuild also rests on that (runs/signoff_release_1_1.rst).
 
 An earlier record of release 1.0, at commit 0497c2e, came from a layout
 built in two passes in one folder and failed the project's clock report

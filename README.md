@@ -370,8 +370,14 @@ doc/integration.rst.
 Each flow stage keeps its database in `build/sfe/` (release 1.0) or
 `build/change1/` (change 1) and is rerun only when the contents of its inputs
 change. The RTL in rtl/ is release 1.0's and is locked; change 1 exists only
-as the patches in eco/change1/, applied to a copy under `build/`. Before a long run, link `build/` to a folder
-under `/var/cache`.
+as the patches in eco/change1/, applied to a copy under `build/`. Before a
+long run, link `build/` to a folder under `/var/cache`. From an empty folder,
+`make signoff THREADS=8` took 4 h 07 min (runs/signoff_release_1_1.rst).
+
+A release is signed off on that build with signoff/pending empty, under its
+own output folder so that the recorded run's folder is kept:
+`signoff run signoff/sfe_change1.toml --release -j 8 --out
+build/signoff/sfe_change1_release`.
 
 ## Documents
 

@@ -146,18 +146,18 @@ xcheck:
 
 # ---- sign-off ---------------------------------------------------------------
 
-.PHONY: signoff feed-points
+.PHONY: signoff signoff-1 feed-points
 
 M9_PITCH ?= 10.8
 
-# The whole flow to GDS for release 1.0 and the change 1 ECO on it, then
-# the full sign-off and the project's own checks on both layouts, and the
-# views of the change 1 layout. Release 1.0's sign-off and checks run beside
+# Release 1.0 and 1.1: the whole flow to GDS for release 1.0 and the
+# change 1 ECO on it, then the full sign-off and the project's own checks on
+# both layouts, and the views of the change 1 layout. Release 1.0's sign-off and checks run beside
 # the ECO, and change 1's beside its views, each pair with THREADS threads:
 # neither of a pair reads what the other writes, and the two --record runs
 # come one after the other. A background job's output goes to its log under
 # build/signoff_logs and is printed when it ends.
-signoff: final
+signoff-1: final
 	SFE_DB=$(BUILD)/6_final.odb FEEDS_OUT=$(BUILD)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
 	@mkdir -p build/signoff_logs; status=0; \
@@ -297,3 +297,114 @@ change1: change1-clean
 # ---- hand-off views ---------------------------------------------------------
 
 include flow/views.mk
+
+# ---- release 2.0 --------------------------------------------------------------
+
+R2 ?= build/r2
+
+.PHONY: r2-sources r2-synth r2-floorplan r2-pdn r2-taps r2-scan r2-gpl r2-chains r2-place
+
+R2_OPENROAD := env SFE_BUILD=$(R2) $(OPENROAD)
+R2_PICTURE := env SFE_BUILD=$(R2) $(PICTURE)
+FROZEN_DEF := signoff/sfe_r2.frozen_start.def
+
+# Release 1.1's sources with release 2.0's patches, copied under build/
+r2-sources:
+	rev2/sources.sh $(R2)/src
+
+r2-synth: r2-sources
+	$(MAKE) synth BUILD=$(R2) THREADS=$(THREADS) RTL="$$(echo $(R2)/src/rtl/*.sv)"
+
+# Release 1.0's outline, rows, macro places and pins, from the frozen start
+r2-floorplan: r2-synth
+	@STAGE_INPUTS="$(R2)/1_synth.v flow/r2/floorplan.tcl $(FROZEN_DEF) $(SETTINGS)" \
+	$(STAGE) floorplan $(R2)/2_1_floorplan.odb env FROZEN_DEF=$(FROZEN_DEF) $(R2_OPENROAD) flow/r2/floorplan.tcl
+
+r2-pdn: r2-floorplan
+	@STAGE_INPUTS="$(R2)/2_1_floorplan.odb flow/pdn.tcl $(SETTINGS)" \
+	$(STAGE) pdn $(R2)/2_2_pdn.odb $(R2_OPENROAD) flow/pdn.tcl
+
+r2-taps: r2-pdn
+	@STAGE_INPUTS="$(R2)/2_2_pdn.odb flow/taps.tcl $(SETTINGS)" \
+	$(STAGE) taps $(R2)/2_3_taps.odb $(R2_OPENROAD) flow/taps.tcl
+
+# The spares go in after the scan swap, which leaves them plain flip-flops,
+# and before global placement, which places around them
+r2-scan: r2-taps
+	@STAGE_INPUTS="$(R2)/2_3_taps.odb flow/scan.tcl flow/r2/spares.tcl $(SETTINGS)" \
+	$(STAGE) scan $(R2)/2_4_scan.odb sh -c '\
+	    $(R2_OPENROAD) flow/scan.tcl && $(R2_OPENROAD) flow/r2/spares.tcl'
+
+r2-gpl: r2-scan
+	@STAGE_INPUTS="$(R2)/2_4_scan.odb flow/gpl.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) gpl $(R2)/3_1_gpl.odb sh -c '\
+	    $(R2_OPENROAD) flow/gpl.tcl && PICTURE_STAGE=3_1_gpl $(R2_PICTURE)'
+
+r2-chains: r2-gpl
+	@STAGE_INPUTS="$(R2)/3_1_gpl.odb flow/chains.tcl $(SETTINGS)" \
+	$(STAGE) chains $(R2)/3_2_chains.odb $(R2_OPENROAD) flow/chains.tcl
+
+r2-place: r2-chains
+	@STAGE_INPUTS="$(R2)/3_2_chains.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) place $(R2)/3_3_place.odb sh -c '\
+	    $(R2_OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(R2_PICTURE)'
+
+.PHONY: r2-cts r2-cts-repair r2-grt r2-drt r2-eco r2-eco2 r2-final r2
+
+# Clock tree with the register-file gates hung on drivers of their own
+r2-cts: r2-place
+	@STAGE_INPUTS="$(R2)/3_3_place.odb flow/r2/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) cts $(R2)/4_1_cts.odb $(R2_OPENROAD) flow/r2/cts.tcl
+
+r2-cts-repair: r2-cts
+	@STAGE_INPUTS="$(R2)/4_1_cts.odb flow/cts_repair.tcl flow/restitch.tcl $(SETTINGS) $(CONSTRAINTS) $(REPORTS)" \
+	$(STAGE) cts_repair $(R2)/4_2_repair.odb $(R2_OPENROAD) flow/cts_repair.tcl
+
+r2-grt: r2-cts-repair
+	@STAGE_INPUTS="$(R2)/4_2_repair.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) grt $(R2)/5_1_grt.odb env ROUTE_STEP=global $(R2_OPENROAD) flow/route.tcl
+
+r2-drt: r2-grt
+	@STAGE_INPUTS="$(R2)/5_1_grt.odb flow/route.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) drt $(R2)/5_2_route.odb env ROUTE_STEP=detailed $(R2_OPENROAD) flow/route.tcl
+
+R2_EXTRACT := env SFE_BUILD=$(R2) $(OPENROAD) flow/extract.tcl
+
+r2-eco: r2-drt
+	@STAGE_INPUTS="$(R2)/5_2_route.odb flow/r2/eco.tcl flow/extract.tcl flow/spef_merge.py $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) eco $(R2)/5_3_eco.odb sh -c '\
+	    env EXTRACT_INPUT=$(R2)/5_2_route.odb EXTRACT_SPEF=$(R2)/5_3_eco.before.spef \
+	        EXTRACT_REPORT=5_3_eco.before $(R2_EXTRACT) && \
+	    $(R2_OPENROAD) flow/r2/eco.tcl'
+
+r2-eco2: r2-eco
+	@STAGE_INPUTS="$(R2)/5_3_eco.odb flow/r2/eco.tcl flow/extract.tcl flow/spef_merge.py $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) eco2 $(R2)/5_4_eco2.odb sh -c '\
+	    env EXTRACT_INPUT=$(R2)/5_3_eco.odb EXTRACT_SPEF=$(R2)/5_4_eco2.before.spef \
+	        EXTRACT_REPORT=5_4_eco2.before $(R2_EXTRACT) && \
+	    env ECO_INPUT=$(R2)/5_3_eco.odb ECO_NAME=5_4_eco2 ECO_CLOCK=0 $(R2_OPENROAD) flow/r2/eco.tcl'
+
+r2-final: r2-eco2
+	@STAGE_INPUTS="$(R2)/5_4_eco2.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) final $(R2)/6_final.gds sh -c '\
+	    env FINAL_INPUT=$(R2)/5_4_eco2.odb $(R2_OPENROAD) flow/final.tcl && \
+	    env EXTRACT_INPUT=$(R2)/6_final.odb EXTRACT_SPEF=$(R2)/6_final.spef \
+	        EXTRACT_REPORT=6_final $(R2_EXTRACT) && \
+	    PICTURE_STAGE=6_final $(R2_PICTURE)'
+
+r2: r2-final
+
+# Release 2.0 from synthesis to GDS, then its sign-off and the project's
+# checks beside its views, each with THREADS threads
+signoff: r2-final
+	SFE_DB=$(R2)/6_final.odb FEEDS_OUT=$(R2)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
+	    $(OPENROAD) scripts/feed_points.tcl
+	@mkdir -p build/signoff_logs; status=0; \
+	echo "signoff: release 2.0's views beside its sign-off and checks, log in build/signoff_logs/views_r2.log"; \
+	$(MAKE) views VIEWS_BUILD=$(R2) THREADS=$(THREADS) > build/signoff_logs/views_r2.log 2>&1 & views=$$!; \
+	THREADS=$(THREADS) SFE_BUILD=$(R2) SIGNOFF_CONFIG=signoff/sfe_r2.toml \
+	    DESIGN_JSON=$(R2)/src/design.json CHECK_WORK=$(R2)/checks SPARE_CENSUS=1 \
+	    SIGNOFF_LOGS=build/signoff_logs/sfe_r2 scripts/signoff.sh || status=1; \
+	wait $$views || status=1; \
+	echo "signoff: === views of release 2.0"; cat build/signoff_logs/views_r2.log; \
+	exit $$status

@@ -47,6 +47,12 @@ check latency_netlist env DESIGN_JSON="$design" NETLIST="$build/6_final.v" BUILD
 check hold_buffers env SFE_DB="$final" HOLD_REPORT="$build/reports/6_final.hold_buffers.rpt" \
     openroad -threads "$threads" -no_init -exit scripts/hold_buffers.tcl
 
+# Release 2.0's spare cells
+if [ -n "${SPARE_CENSUS:-}" ]; then
+    check spares env SFE_DB="$final" SPARE_CLUSTERS=56 SPARE_REPORT="$build/reports/6_final.spares.rpt" \
+        openroad -threads "$threads" -no_init -exit scripts/spare_census.tcl
+fi
+
 echo "signoff: failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -18,7 +18,8 @@ name = "shift"
 sdc = ["flow/sfe_shift.sdc"]
 
 # Register-file model of release 2.0, which detects a same-edge read and
-# write by the time of the two gated clocks' edges
+# write of one entry by the time of the two gated clocks' edges, or by the
+# other clock's level, whatever the order of their events
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["build/r2/src/macros/fakeregfile_128x64.v"]

@@ -28,6 +28,13 @@ change1_sources() {
         signoff_verdict "$logs/change1.log" run signoff/sfe_change1.toml --only lock,design,bench -j 4 --out build/signoff/ci_change1
 }
 
+# Patch a copy of the sources for release 2.0 and check its bench
+release2_sources() {
+    rev2/sources.sh build/r2/src &&
+        scripts/regfile_collision.sh build/r2/src/macros/fakeregfile_128x64.v &&
+        signoff_verdict "$logs/r2.log" run signoff/sfe_r2.toml --only lock,design,bench -j 4 --out build/signoff/ci_r2
+}
+
 # Run one step in the background, its output to a log
 start_step() {
     local name="$1"
@@ -62,6 +69,7 @@ wait
 start_step latency scripts/update_latency.sh
 start_step xcheck scripts/reset_xcheck.sh
 start_step change1 change1_sources
+start_step r2 release2_sources
 
 # Checks of the placed design
 if [ -f build/sfe/3_3_place.odb ]; then
@@ -70,7 +78,7 @@ if [ -f build/sfe/3_3_place.odb ]; then
 fi
 wait
 
-for name in function flow latency xcheck change1 floorplan early; do
+for name in function flow latency xcheck change1 r2 floorplan early; do
     count_step "$name"
 done
 

@@ -8,6 +8,7 @@ import sys
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDF")
+SPARE_FLOP = re.compile(r"^spare_c\d+_dff\d$")
 INVERTER = re.compile(r"^INV")
 BUFFER = re.compile(r"^(BUF|HB)")
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
@@ -253,19 +254,23 @@ def trace_command(arguments):
         problems.append(f"chain lengths range from {min(lengths)} to {max(lengths)}, more than one flop apart")
 
     # Check that every scan flop is on a chain, and that only the reset
-    # synchronizer stays off
+    # synchronizer and the spare flip-flops stay off. The spares carry no
+    # function until a metal fix takes one, so they are kept off the chains.
     scan_flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
     loose = [name for name in scan_flops if name not in owner]
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain, e.g. {loose[0]}")
     plain = sorted(name for name, (cell, _) in instances.items()
                    if SEQUENTIAL.match(cell) and not SCAN_FLOP.match(cell))
-    strays = [name for name in plain if not name.startswith("u_reset_sync.")]
+    spares = [name for name in plain if SPARE_FLOP.match(name)]
+    synchronizer = [name for name in plain if name.startswith("u_reset_sync.")]
+    strays = [name for name in plain if name not in spares and name not in synchronizer]
     if strays:
         problems.append(f"{len(strays)} flops without scan, e.g. {strays[0]}")
-    if len(plain) - len(strays) != 2:
-        problems.append(f"expected the two reset synchronizer flops off the chains, found {len(plain) - len(strays)}")
-    print(f"scan: {len(scan_flops)} scan flops, {len(owner)} on chains, off chains: {', '.join(plain) or 'none'}")
+    if len(synchronizer) != 2:
+        problems.append(f"expected the two reset synchronizer flops off the chains, found {len(synchronizer)}")
+    print(f"scan: {len(scan_flops)} scan flops, {len(owner)} on chains, off chains: "
+          f"{', '.join(synchronizer) or 'no synchronizer'} and {len(spares)} spare flip-flops")
 
     with open(arguments.out, "w") as handle:
         json.dump({"netlist": arguments.netlist, "scan_flops": len(scan_flops),

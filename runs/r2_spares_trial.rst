@@ -22,10 +22,8 @@ constraints on the placed design::
     PASS  sdc          20 of 20 items passed, 246 s
     figures: timed_endpoints=69854 exceptions=3 excepted_endpoints=4 max_delays_ns=0.4
 
-Release 1.0 timed 69,790 endpoints. The 64 more are the enable pins of the 32
-register-file gates and the 32 gated macro clock pins' checks. The spare
-flip-flops' D pins sit on a constant, so they are no endpoint to be
-constrained, and none is reported unconstrained.
+Release 1.0's sign-off timed 69,790 endpoints. The 64 more were not broken
+down by endpoint. No spare is reported unconstrained.
 
 A scratch copy of the configuration with ``files.odb`` pointed at the placed
 database ran the netlist checks::

@@ -226,3 +226,107 @@ Bench runs are named by their test and seed.
        on the patched RTL and the ECO netlist
      - in place: the patch adds no comparator, and the cone's fan-in holds
        no threshold net
+
+Review of release 2.0
+---------------------
+
+Rows D1 to D5 come from the review of release 2.0, which covered the gated
+register-file clocks, the spare cells, the frozen start and the register-file
+model. The status of each row gives what the flow does, and the results come
+with release 2.0's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - One clock gate per bank drives the same clock pin of both macros
+       across the 16 um channel, two 25 fF pins and the wire (53 fF). The
+       tree stage sizes gates by sink count and gives it an ``ICGx1``, with
+       about 307 ps of slew at TT against the 60 ps limit, so the
+       capacitance, slew and insertion checks fail.
+     - high
+     - One gate for each macro clock pin, 32 in all, each sized for its own
+       load. The tree stage makes every one an ``ICGx5_ASAP7_75t_SL``
+       (about 40 ps at TT into 27 fF) and sets it in the bank channel beside
+       its pin, just outside the halo.
+     - ``signoff run signoff/sfe_r2.toml --only timing`` (slew, capacitance
+       and clock-pin slew), clock insertion and skew script
+       (``scripts/clock_report.tcl``), at every corner
+     - in place in the clock-tree stage of release 2.0
+   * - D2
+     - The gated register-file branches are given to the tree builder, which
+       balances them to the registers, so the register files lose their
+       lead. The hold lead at FF falls to about -4 ps against the +2 ps
+       bound, and each of the 1,280 macro inputs needs a second hold cell.
+       Treating the gate's CLK as a leaf instead puts the macro pins near
+       345 ps, a lead of about -40 ps, because the gate's own 45 ps at SS
+       exceeds the 29.5 ps lead.
+     - high
+     - The 32 gates' CLK pins are taken off ``clk`` before the tree is
+       built, so the builder and its group balancing never see them. Each
+       macro's two gates are then fed by a driver of their own, hung on a
+       tap chosen for the lead less the gate's delay, and the first ECO
+       round retunes each driver on the routed wires within the lead bounds
+       (specification, Clocking).
+     - clock insertion, skew and register-file lead script at every corner,
+       ``signoff run signoff/sfe_r2.toml --only timing`` (hold at FF),
+       hold-buffer census (``scripts/hold_buffers.tcl``)
+     - in place in the clock-tree stage and the first ECO round of
+       release 2.0
+   * - D3
+     - Spare flip-flops with their clocks tied low are unclocked registers,
+       so sign-off's constrained check, the clock report and the views
+       fail. Added before the scan swap, the spares are swapped and stitched
+       into the chains, about 7 dead flip-flops on each of the 16 chains.
+     - high
+     - The spare flip-flops' CLK is on ``clk`` before the tree is built, so
+       they are ordinary sinks of the tree. The spares are added after the
+       scan swap and before global placement, so they stay plain flip-flops
+       off the chains. An early trial runs the spares through sign-off's
+       structure, equiv and constrained checks, the scan shift and the clock
+       report ahead of the full build.
+     - spare census (``scripts/spare_census.tcl``), scan shift through
+       every chain (``scripts/scan_shift.sh``), clock report,
+       ``signoff run signoff/sfe_r2.toml`` (structure, equiv, constrained),
+       the views' read-back
+     - in place: the scan stage of release 2.0 adds the spares, and
+       ``make signoff`` runs the census
+   * - D4
+     - A frozen start taken from release 1.0's final database makes a clean
+       build of release 2.0 rebuild release 1.0 first, 7.5 to 8 hours in
+       all.
+     - medium
+     - The frozen start is a small committed DEF
+       (``signoff/sfe_r2.frozen_start.def``) with release 1.0's die, core
+       edge rows, macros and pins, written by ``scripts/frozen_start.tcl``
+       from release 1.0's final database. The floorplan stage and sign-off's
+       frozen check read it.
+     - sign-off ``frozen`` (ports, pins, pin order and outline against the
+       frozen start), floorplan check (``scripts/check_floorplan.tcl``)
+     - in place in the floorplan stage of release 2.0
+   * - D5
+     - The register-file model flags a same-edge read and write of one entry
+       by testing ``wclk`` at the ``rclk`` edge. With two gated clock nets,
+       whose events come in either order within a time step, it misses the
+       collision whenever the read clock's event comes first.
+     - medium
+     - The release 2.0 model records the time and address of each enabled
+       edge of either clock and flags the collision when the two edges share
+       a time, whatever their order, or when the other clock is already
+       high with its enable on. A directed test forces the collision on
+       both event orders.
+     - ``scripts/regfile_collision.sh`` with the test in ``tests/regfile/``
+       on both orders, and
+       ``signoff run signoff/sfe_r2.toml --only gatesim`` with the
+       release 2.0 model
+     - in place: the test misses the read-first collision on the 1.x
+       model and passes both orders on the release 2.0 model, which also
+       checks the other clock's level, because Verilator may evaluate one
+       clock's block before the other's edge is recorded

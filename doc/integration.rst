@@ -3,11 +3,42 @@ Danville-SFE integration notes
 
 Danville-SFE is one flat ASAP7 block (top module ``sfe``) between the
 clustering block and the sorter of one endcap sector, and the ASIC carries six
-instances of it. It contains about 99,000 standard cells after placement and sixteen
-``fakeregfile_128x64`` register-file macros, and it runs on one clock at
-1.06 GHz. The port behaviour and the port budgets are given in the Danville-SFE
-interface. These notes cover what you need to place, clock, reset, test and
-power the block in the chip.
+instances of it. Release 2.0 contains about 98,000 synthesized standard cells,
+672 spare cells and sixteen ``fakeregfile_128x64`` register-file macros, and
+it runs on one clock at 1.06 GHz. The port behaviour and the port budgets are
+given in the Danville-SFE interface. These notes cover what you need to place,
+clock, reset, test and power release 2.0 of the block in the chip.
+
+Release 2.0 takes the place of release 1.1 in the chip. Its outline, pins and
+pin order are release 1.0's, and its ports behave exactly as release 1.1's.
+The block itself is laid out afresh, so every figure measured on its layout
+comes from release 2.0's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 2.0
+   * - outline, pins, pin order
+     - release 1.0's
+     - release 1.0's, held by sign-off's frozen check
+   * - port behaviour, feature words, port budgets
+     - as in the Danville-SFE interface
+     - the same
+   * - register-file clocks
+     - ``clk`` in every cycle
+     - gated inside the block, running only in cycles in which the macro
+       reads or writes
+   * - spare cells
+     - none
+     - 56 clusters of 12 cells (Spare cells)
+   * - layout
+     - release 1.0's, with an ECO
+     - laid out afresh
+   * - power, IR drop, clock arrivals
+     - release 1.0's figures below
+     - from release 2.0's sign-off run, not given yet
 
 Clock
 -----
@@ -32,6 +63,11 @@ The clustering block and the sorter balance their port registers to the same
 insertion, so the lanes and the feature outputs are timed as paths between
 registers on one balanced tree, with the budgets of the interface.
 
+Inside the block, each register file's read and write clocks pass through
+clock gates of their own, which stop them in idle cycles. Nothing changes at
+the ports. ``clk`` is still the one clock input, and the targets above cover
+the macro pins behind the gates and the spare flip-flops.
+
 Port timing
 ^^^^^^^^^^^
 
@@ -40,7 +76,8 @@ block's registers, taken midway between the early and the late arrival at
 each corner. The constraints refer every port delay to one register whose
 arrival is nearest that mean, so the port timing holds wherever your tree
 delivers the clock to the block's ``clk`` pin, as long as your own port
-registers see the same arrival. On the final layout the mean is
+registers see the same arrival. The mean of release 2.0's layout comes from
+its sign-off run and is not given yet. On release 1.0's final layout it is
 
 .. list-table::
    :header-rows: 1
@@ -67,7 +104,9 @@ every clock pin is 72.0 ps at SS, 64.3 ps at TT and 60.2 ps at FF.
 The register files' clock pins arrive as follows on the same layout (late
 arrivals, with the 5% derate, from runs/clock_final.txt, the table written by
 ``scripts/insertion_table.py`` from it). The figures rest on the register
-files' typical-only model, so they are estimates.
+files' typical-only model, so they are estimates. In release 2.0 each pin lies
+behind its own gate, and the gate's driver is chosen for the same lead ahead
+of the bank registers (Danville-SFE specification, Clocking).
 
 .. list-table:: Register-file clock insertion on the final wires (ps)
    :header-rows: 1
@@ -207,7 +246,9 @@ with no other traffic (10 allowed).
 The testbench measured it at the write pins of each bank's macro a, on the
 RTL and at gate level on the final netlist, both in the release run of
 commit b4a9990 (runs/update_latency.txt). Under contention a word can wait
-longer in its crossbar queue.
+longer in its crossbar queue. Release 2.0 keeps this timing, because a
+macro's write clock runs in every cycle in which it writes. Its sign-off run
+measures the latency again on its RTL and final netlist.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +284,9 @@ longer in its crossbar queue.
 Feature words
 -------------
 
-Release 1.1 changes only the shower-maximum field, which is now taken from the
-layers above ``LENGTH_THRESHOLD`` alone (Danville-SFE specification, Readout).
+Release 2.0 sends the words of release 1.1. Release 1.1 changed only the
+shower-maximum field, which is now taken from the layers above
+``LENGTH_THRESHOLD`` alone (Danville-SFE specification, Readout).
 The sorter receives every other field, and every word in the same cycle, as
 from release 1.0.
 
@@ -296,9 +338,34 @@ follow from the stitched netlist.
 
 The ``shift`` mode runs ``clk`` at 100 MHz with ``scan_en`` high. Every clock
 gate takes ``scan_en`` as its test enable, so every gated clock runs during
-shift. Hold ``scan_en`` low in the ``func`` mode. The two reset synchronizer
-flip-flops stay off the chains, so the internal reset follows ``rst_n``
-through them in test as well. Until stitching, ``scan_out`` is tied low.
+shift, the register files' clocks included. Hold ``scan_en`` low in the
+``func`` mode. The two reset synchronizer flip-flops stay off the chains, so
+the internal reset follows ``rst_n`` through them in test as well. The 112
+spare flip-flops are plain flip-flops and stay off the chains too. Until
+stitching, ``scan_out`` is tied low.
+
+Spare cells
+-----------
+
+Release 2.0 carries 56 clusters of spare cells for metal-only fixes of the
+block. 48 stand on a 9 by 6 grid over the core, less the grid points that fall
+on a macro or its halo, and one stands in the middle of each of the 8 bank
+channels. The project's spare census requires a spare within 20 um of every
+point of the standard-cell rows on the final layout. Each cluster is one row
+of 12 LVT cells named ``spare_c<k>_<cell>``:
+
+- one ``TIELOx1`` (``tie``), which drives the cluster's tie net
+  ``spare_c<k>_low``
+- two ``INVx2``, one ``BUFx2`` and one ``BUFx4``
+- one each of ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1`` and
+  ``XOR2x1``
+- two ``DFFHQNx1`` flip-flops
+
+Every data input, the flip-flops' D included, is on the tie net, and every
+other output is open. The flip-flops are clocked by ``clk`` through the
+block's tree, so no view holds an unclocked register. The spares are placed
+FIRM and appear in the netlists and the GDS like any other cell. The
+Danville-SFE specification (Floorplan, Spare cells) gives the full list.
 
 Power
 -----
@@ -326,11 +393,11 @@ edge, on every M8 strap of the rail (154 points for ``VDD`` and 147 for
 writes it from the grid.
 
 The pitch follows from the drop measured at two pitches on the first routed
-layout. The workload run draws 155 mW at the typical corner, and 126 mW of it
-is in the sixteen register files (the power of their Liberty view plus the
-2 mW estimate for each, which the analysis adds to it). The drop is therefore
-largest at the register files, whose M4 supply pins are fed through the M5
-straps alone.
+layout of release 1.0. Its workload run draws 155 mW at the typical corner,
+and 126 mW of it is in the sixteen register files (the power of their Liberty
+view plus the 2 mW estimate for each, which the analysis adds to it). The
+drop is therefore largest at the register files, whose M4 supply pins are fed
+through the M5 straps alone.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +418,12 @@ of margin, so a wider pitch is not allowed. Both figures are sign-off's IR
 analysis (``signoff run`` with the ``power`` and ``ir`` checks) on the layout
 routed before the timing ECO, and are estimates, because the register files
 have only a fake model.
+
+In release 1.0's workload run about 91 mW went into the clocks of idle
+register files, which took every clock edge. Release 2.0 gates those clocks,
+so its power figure and IR drop differ from release 1.0's. They come from the
+release 2.0 sign-off run, with the same feed points, and are not given yet.
+The grid, the feed points and the 10.8 um M9 pitch stay as stated above.
 
 Pins and layers
 ---------------
@@ -375,11 +448,13 @@ Pins and layers
      - ``clk`` at the mouth of a middle bank channel, and ``rst_n`` and the
        scan ports in the west and east parts of the edge
 
-The table below gives the place of every signal pin, and the LEF view its
-shape. The west edge faces the clustering block and the east edge faces the
-sorter. The valid and type pins
-of all four lanes sit within 6 um of ``lane_ready`` in the middle of the west
-edge, because they decode the end-of-event word that decides ``lane_ready``
+The pins and their order are release 1.0's. Release 2.0's floorplan reads
+them from a frozen start written from release 1.0's final layout, and
+sign-off's frozen check holds the final layout to it. The table below gives
+the place of every signal pin, and the LEF view its shape. The west edge faces
+the clustering block and the east edge faces the sorter. The valid and type
+pins of all four lanes sit within 6 um of ``lane_ready`` in the middle of the
+west edge, because they decode the end-of-event word that decides ``lane_ready``
 in the next cycle. The path to the crossbar's ready register then runs
 straight in from the middle of the edge.
 
@@ -393,10 +468,10 @@ Hand-off views
 --------------
 
 The views are built from the final layout by ``make views``, which
-``make signoff`` also runs after the sign-off, into ``build/sfe/views``. None
+``make signoff`` also runs beside the sign-off, into ``build/r2/views``. None
 of them is kept in the repository. To rebuild them, check out the release
-commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
-(about three hours on 8 threads), or ``make final`` and then ``make views``.
+commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``,
+or ``make r2`` and then ``make views VIEWS_BUILD=build/r2``.
 
 .. list-table::
    :header-rows: 1
@@ -432,23 +507,24 @@ commit, link ``build`` to an empty folder, and run ``make signoff THREADS=8``
      - constraints of each mode as the block was timed, self-contained
      - OpenSTA, worst slack against the project's constraints
 
-In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of each of the 115
-clock gates (``ICGx1`` and ``ICGx2``) at 1, so the gates are transparent and
-pass every clock pulse. With the installed ASAP7 Liberty files, OpenSTA then
-times no rising edge through a gate: the condition ``(ENA) + (!ENA * SE)`` on
-the gate's falling CLK to GCLK arc is true, and OpenSTA drops the
-unconditional arc, which is the only one with a rising edge. Shift files
-without a remedy leave 29,126 endpoints behind the gates unconstrained.
-Sign-off's timing reads a copy of the SEQ Liberty files without that
-condition, which is why it timed them. Each ``sfe_shift_<corner>.sdc``
-therefore ends with a ``Clock gates`` block that holds ``SE`` at 0 on the 115
-gates with ``set_case_analysis 0`` and leaves ``ENA`` unknown, so every
-endpoint is timed with the installed libraries. The rising edge that clocks
-the registers takes the same arc as with ``SE`` at 1. Only the falling edge
-of the gated clocks may also take the disabled-gate arc (up to 10.5 ps
-earlier), and no register uses that edge. OpenSTA prints one warning 1521 per
-gate for the case value, and you can ignore these. If your tool times these
-gates with ``SE`` at 1, you can remove the block. The figures and the
+In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of each of the 147
+clock gates (``ICGx1``, ``ICGx2`` and the register files' ``ICGx5``) at 1, so
+the gates are transparent and pass every clock pulse. With the installed ASAP7
+Liberty files, OpenSTA then times no rising edge through a gate: the
+condition ``(ENA) + (!ENA * SE)`` on the gate's falling CLK to GCLK arc is
+true, and OpenSTA drops the unconditional arc, which is the only one with a
+rising edge. In release 1.0 the shift files without a remedy left 29,126
+endpoints behind the gates unconstrained. Sign-off's timing reads a copy of
+the SEQ Liberty files without that condition, which is why it timed them.
+Each ``sfe_shift_<corner>.sdc`` therefore ends with a ``Clock gates`` block
+that holds ``SE`` at 0 on every gate with ``set_case_analysis 0`` and leaves
+``ENA`` unknown, so every endpoint is timed with the installed libraries.
+The rising edge that clocks the registers takes the same arc as with ``SE``
+at 1. Only the falling edge of the gated clocks may also take the
+disabled-gate arc (up to 10.5 ps earlier), and no register uses that edge.
+OpenSTA prints one warning 1521 per gate for the case value, and you can
+ignore these. If your tool times these gates with ``SE`` at 1, you can remove
+the block. The figures and the
 comparison of the two Liberty sets are in runs/views.rst.
 
 The port delays of the written constraints are referred to one register
@@ -464,10 +540,10 @@ The early file differs only in the clock-to-output tables of the outputs,
 which lie up to about 100 ps earlier (``lane_ready`` at FF). Read alone, the
 late file overstates hold slack at the outputs by that much. Both files are
 checked port by port against flat timing of the netlist at their corner, at
-the 4 fF output load, and agree within 0.5 ps. At 20 fF on every output
-they stay within 2 ps, and at 60 fF the model reads up to 6.6 ps more setup
-slack than the netlist, so time heavier loads from the netlist and SPEF
-(runs/views.rst).
+the 4 fF output load. In release 1.x they agreed within 0.5 ps. At 20 fF on
+every output they stayed within 2 ps, and at 60 fF the model read up to
+6.6 ps more setup slack than the netlist, so time heavier loads from the
+netlist and SPEF (runs/views.rst).
 
 Estimates
 ---------

@@ -10,11 +10,16 @@ instances, one per 60-degree sector, and each instance receives one event every
 477 cycles (18 bunch crossings).
 
 The block is one flat ASAP7 design clocked at 1.06 GHz (0.943 ns), with sixteen
-``fakeregfile_128x64`` register-file macros and about 50,000 standard cells.
-The top module is ``sfe``. This document describes release 1.1 and is the plan
+``fakeregfile_128x64`` register-file macros and about 98,000 standard cells.
+The top module is ``sfe``. This document describes release 2.0 and is the plan
 that the RTL, the reference model, the testbench and the physical flow are
-built from. The port-level behaviour is repeated in the interface description,
-which is the reference for verification.
+built from. Release 2.0 has the function and the ports of release 1.1, so
+every port behaviour, feature word and cycle of timing described here is
+release 1.1's. Inside the block, the register files' clocks are gated while
+they are idle and spare cells are placed for metal-only fixes, in a layout made
+afresh within release 1.0's outline and pins. The port-level behaviour is
+repeated in the interface description, which is the reference for
+verification.
 
 Normal operation
 ----------------
@@ -465,7 +470,8 @@ sustains more than three cells a cycle on random layers.
 Units
 -----
 
-The RTL is in ``rtl/``, one module per file. Every module name starts with
+The RTL is in ``rtl/``, one module per file, and release 2.0 is built from a
+patched copy of it (Changes from release 1.1). Every module name starts with
 ``sfe_``. The instance names below are used by the floorplan scripts.
 
 .. list-table::
@@ -498,7 +504,7 @@ The RTL is in ``rtl/``, one module per file. Every module name starts with
    * - ``gen_bank[b].u_bank``
      - ``sfe_bank``
      - bank channel b
-     - B0 to B3, forwarding, read register, both macros
+     - B0 to B3, forwarding, read register, both macros and their clock gates
    * - ``gen_pair[k].u_slice``
      - ``sfe_slice``
      - middle band, under pair k
@@ -517,9 +523,11 @@ The RTL is in ``rtl/``, one module per file. Every module name starts with
      - reciprocal, multipliers, square roots, feature output register
 
 Macros are ``gen_bank[b].u_bank.u_regfile_a.u_macro`` and
-``gen_bank[b].u_bank.u_regfile_b.u_macro``. Register files are used only
-through ``sfe_regfile``, clock gates only through ``sfe_clock_gate`` and the
-reset synchronizer only through ``sfe_reset_sync``.
+``gen_bank[b].u_bank.u_regfile_b.u_macro``. Each ``sfe_regfile`` also holds
+the macro's two clock gates, ``u_gate_read`` and ``u_gate_write``. Register
+files are used only through ``sfe_regfile``, clock gates only through
+``sfe_clock_gate`` and the reset synchronizer only through
+``sfe_reset_sync``.
 
 Update word
 ^^^^^^^^^^^
@@ -624,11 +632,40 @@ Clocks and clock gates
 
 There is one clock, ``clk``. The ``func`` mode runs it at 0.943 ns with
 ``scan_en`` held low, and the ``shift`` mode at 10 ns with ``scan_en`` held
-high. Clock gates are coarse: one for each queue, for each bank stage, for each
-feature stage, for the read registers and for the configuration registers. Each
-gate's enable is its functional enable or the internal reset, so that the
-synchronous reset reaches every register behind it, and its test enable is
-``scan_en``.
+high. The block has 147 clock gates, and every one takes ``scan_en`` as its
+test enable, so every gated clock runs during shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gates
+     - count
+     - enable
+     - gated clock
+   * - one for each queue, bank stage and feature stage, for the read
+       registers and for the configuration registers
+     - 115
+     - functional enable or the internal reset
+     - the registers of the group
+   * - ``u_gate_read`` of each register file
+     - 16
+     - ``read_enable``
+     - the macro's ``rclk``
+   * - ``u_gate_write`` of each register file
+     - 16
+     - ``write_enable``
+     - the macro's ``wclk``
+
+The register gates are coarse. Their enable includes the internal reset so
+that the synchronous reset reaches every register behind them.
+
+The register files' gates stop the macro clocks in idle cycles, because the
+macro's Liberty view charges every clock edge whatever its enables. The
+macro has no reset, so these enables carry no reset term. ``ren_in`` and
+``wen_in`` are still driven by the same enables, so a macro behaves as in
+release 1.1 in every cycle in which its clock runs. The enables come from
+registers and settle early in the cycle. Their setup is checked at the gate,
+whose clock arrives earlier than the macro pin (Clocking).
 
 Scan
 ----
@@ -637,18 +674,19 @@ Flip-flops are replaced by scan flip-flops (``SDFH``) after the floorplan and
 stitched by location into 16 chains after global placement, then ordered by
 clock leaf within 40 um segments once the tree is built. ``SDFH`` has only an
 inverted output, so each chain inverts at every stage. The reset synchronizer
-stays off the chains. ``scan_in`` and ``scan_out`` stand in the RTL, with
+stays off the chains, and so do the spare flip-flops, which are added after the
+swap (Floorplan). ``scan_in`` and ``scan_out`` stand in the RTL, with
 ``scan_out`` tied low until stitching.
 
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, wide along the data flow, sized so that the
-synthesized cells and the macros fill 52% of the core. The RTL is frozen at
-commit 9a735a2, and the figures below, which come from its synthesized
-netlist, are the fixed outline of the block. After the freeze an RTL change
-needs a reason from a report, a review finding or a failing test, and the
-outline stays as it is.
+The outline is release 1.0's, a 1.6:1 rectangle, wide along the data flow,
+sized so that the synthesized cells and the macros fill 52% of the core.
+Release 1.0's RTL was frozen at commit 9a735a2, and the figures below, which
+come from its synthesized netlist, are the fixed outline of the block. After
+the freeze an RTL change needs a reason from a report, a review finding or a
+failing test, and the outline stays as it is.
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +725,41 @@ outline stays as it is.
      - the rest of the core width
      - 73.6 um
 
+Release 2.0 is laid out afresh in this outline. The die, the core and every
+pin with its layer and place are read from the frozen start
+(``signoff/sfe_r2.frozen_start.def``), which ``scripts/frozen_start.tcl``
+writes from release 1.0's final database. The file is small and committed, so
+a clean build of release 2.0 does not rebuild release 1.0. The macro rows are
+laid out by release 1.0's rule in the same core, so every macro stands at its
+release 1.0 place. Sign-off's frozen check holds the ports, pins, pin order
+and outline of the final layout to the frozen start. Release 2.0's own cells
+fill the outline as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - standard-cell area
+     - release 2.0's synthesized netlist, 97,989 cells
+     - 12,694.4 um2
+   * - macro area
+     - 16 macros
+     - 4,494.3 um2
+   * - core area
+     - 230.310 um x 143.640 um
+     - 33,081.7 um2
+   * - starting utilization
+     - (12,694.4 + 4,494.3) / 33,081.7
+     - 52.0%
+   * - spare cells
+     - 56 clusters of 12 cells, each 5.78 um wide in one row
+     - 672 cells, 87.4 um2, 0.26% of the core
+   * - starting utilization with the spares
+     - (12,694.4 + 87.4 + 4,494.3) / 33,081.7
+     - 52.2%
+
 Banks 0 to 3 form the north macro row and banks 4 to 7 the south row, each
 row flush with its core edge, so that bank b lies above bank b + 4. Each
 bank's two macros are mirrored so that their pin edges face the bank's own
@@ -710,6 +783,66 @@ macros' M4 supply pins), M6 (horizontal, 5.4 um), M7 (vertical, 10.8 um) and
 M8 (horizontal, 21.6 um). The M7 straps join M6 to M8, because both run
 horizontally. The M8 straps are the block's supply pins.
 
+Spare cells
+^^^^^^^^^^^
+
+The block carries 56 clusters of spare cells for metal-only fixes. 48 of them
+stand on a 9 by 6 grid over the core, less the grid points that fall on a
+macro or its halo, and one stands in the middle of each of the 8 bank
+channels. The grid's pitch of about 26 um by 24 um leaves every point of the
+standard-cell area within about 18 um of a cluster. The final layout must
+have a spare within 20 um of every point of the rows.
+
+Each cluster is 12 LVT cells side by side in one row, 5.78 um wide. Cluster k
+is named ``spare_c<k>_<cell>``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+   * - ``inv0``, ``inv1``
+     - ``INVx2_ASAP7_75t_L``
+   * - ``buf0``
+     - ``BUFx2_ASAP7_75t_L``
+   * - ``buf1``
+     - ``BUFx4_ASAP7_75t_L``
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_L``
+   * - ``oai22``
+     - ``OAI22x1_ASAP7_75t_L``
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+   * - ``dff0``, ``dff1``
+     - ``DFFHQNx1_ASAP7_75t_L``
+
+Every data input of a cluster, the flip-flops' D included, is on the
+cluster's tie net ``spare_c<k>_low``, which the ``TIELOx1`` holds low, and
+every other output is left open.
+
+The spare flip-flops' CLK is connected to ``clk`` before the tree is built,
+so the tree builder treats them as ordinary sinks and they count in the
+insertion and skew limits of the Clocking section. A flip-flop with a tied
+clock would be an unclocked register to the timing checks, the clock report
+and the hand-off views.
+
+The spares are added after the scan swap and before global placement. They
+stay plain flip-flops off the scan chains, and global placement places the
+rest of the design around them. Every spare is placed FIRM. The cells other
+than the flip-flops, and the tie nets, are marked dont_touch, so repair leaves
+them alone. The flip-flops are not, so that the tree builder can connect
+their clocks.
+
+``scripts/spare_census.tcl`` checks the spares on the final layout: the count
+of each cell, the distance from every row point to the nearest spare, that no
+spare flip-flop is on a scan chain, and that no spare output drives a load.
+
 Clocking
 --------
 
@@ -717,21 +850,40 @@ The clock tree starts at the ``clk`` pin on the south edge, runs north through
 the bank channel to the centre of the middle band and branches from there.
 Clock buffers and gates are LVT or SLVT, and clock wires are estimated on M5.
 Insertion is at most 350 ps to every flip-flop and macro clock pin, with skew
-within 80 ps over every clock pin, macro pins included, at every corner. The
-registers are built to lie within 50 ps of each other after the tree, so that
-routing cannot push the skew over 80 ps. On the routed wires, the ECO stage
-delays each leaf whose earliest register lies over 50 ps below the latest
-register, and chooses each register file's clock driver so that its pins lie
-at most 72 ps below the latest register, within the lead bounds below.
-Registers on port paths lie within 30 ps of the mean arrival.
+within 80 ps over every clock pin, macro pins and spare flip-flops included,
+at every corner. The registers are built to lie within 50 ps of each other
+after the tree, so that routing cannot push the skew over 80 ps. On the routed
+wires, the ECO stage delays each leaf whose earliest register lies over 50 ps
+below the latest register, and chooses each register file's clock driver so
+that its pins lie at most 72 ps below the latest register, within the lead
+bounds below. Registers on port paths lie within 30 ps of the mean arrival.
+
+Register-file clock gates
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The clock-tree stage makes every register-file gate an
+``ICGx5_ASAP7_75t_SL`` and sets it in the bank channel beside the macro pin
+that it drives, just outside the 2 um halo. Each gate drives one 25 fF pin and
+a short wire, about 27 fF, with an output slew of about 40 ps at the typical
+corner against the 60 ps clock-pin limit. An ``ICGx3`` would give about
+63 ps.
+
+The gates are kept out of the tree builder. Before the tree is built, the 32
+gates' CLK pins are taken off ``clk``, so neither the builder nor its group
+balancing sees them. The builder would otherwise balance each gated branch to
+the registers, and the register files would lose their lead.
 
 Register-file clock lead
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each register file hangs on the register tree through a driver of its own,
-chosen so that its clock pins arrive about 29.5 ps ahead of the mean of the
-bank registers that feed it at the slow corner. The lead is made of cell
-delays, so it shrinks to about 0.7 of that at the fast corner, and routing
+Once the tree is built, each register file's two gates are fed by a driver of
+their own (one SLVT buffer, or a ``BUFx2`` ahead of one), hung on a tap of the
+register tree. The tap is chosen so that the macro's clock pins arrive about
+29.5 ps ahead of the mean of the bank registers that feed it at the slow
+corner. The gate's own delay, about 45 ps at the slow corner, lies inside that
+branch, so the gates' clock inputs are reached near 230 ps at the slow corner,
+about 45 ps before the macro pins. The lead is made of cell delays, the gate's
+among them, so it shrinks to about 0.7 of that at the fast corner, and routing
 moves it by up to 20 ps. A fixed window of 20 to 30 ps at every corner cannot
 hold under that scaling, so the window is derived per corner from what the
 lead is for.
@@ -778,12 +930,202 @@ into the register files (50 ps setup time at the slow corner) and out of them
 the slow corner and bounds neither end. The register-file model is
 typical-only, so every figure that rests on it is an estimate.
 
-The ECO stage chooses each driver on the routed wires with 6 ps of margin
-on the fast corner's bound (a hold lead of at least 8 ps) and 8 ps on the
-skew, and of the choices within them takes the mean lead at the slow corner
-nearest 29.5 ps. The project's clock report measures the lead on the final
+The first ECO round retunes each driver on the routed wires. It keeps 6 ps
+of margin on the fast corner's bound (a hold lead of at least 8 ps) and 8 ps
+on the skew (pins no earlier than the latest register less 72 ps), and holds
+the pins' slew to 55 ps at the slow corner. A driver that meets these bounds
+with a mean lead of 26 to 33 ps at the slow corner is kept. Otherwise the
+round takes, of the choices that meet them, the one whose lead is nearest
+29.5 ps. The project's clock report measures the lead on the final
 wires, holds the hold lead to the bounds above and every clock pin to the
 80 ps skew.
+
+Power
+-----
+
+Power is judged at the typical corner on the workload run of the testbench
+(``+test=workload +seed=1``), over the whole run. At 0.943 ns the run takes
+2,428 rising edges of ``clk`` in 2,289.1 ns. The register files dominate the
+figure. Their Liberty view charges 1.345 pJ on every rise and every fall of
+``rclk`` and of ``wclk``, whether ``ren_in`` and ``wen_in`` are high or not,
+so a clock pin that runs in every cycle costs 2.853 mW and the 32 pins of
+the sixteen macros cost 91.3 mW. In release 1.1 both pins of every macro took
+``clk`` directly, and the workload run drew 154.7 mW, of which 125.7 mW was in
+the register files.
+
+Release 2.0 gates each clock pin. In ``sfe_regfile``, ``u_gate_read`` passes
+``clk`` to ``rclk`` only in the cycles in which ``read_enable`` is high, and
+``u_gate_write`` passes it to ``wclk`` only when ``write_enable`` is high.
+Both gates take ``scan_en`` as their test enable, so the macros clock in every
+cycle of scan shift. The enables stay on ``ren_in`` and ``wen_in`` as well.
+
+The register-file model is typical-only and has no power data of its own
+beyond these clock charges, a leakage of 128.9 uW and 0.013 pJ on each edge
+of an input pin. Every figure below that rests on it, the total included, is
+therefore an estimate.
+
+Enable duty
+^^^^^^^^^^^
+
+Both macros of a bank share their enables. A bank reads once for each cell
+that it receives and once for each of the 128 addresses of the sweep, and it
+writes once for each cell and clears each address after the sweep. The
+initialization pass after reset clears all 128 addresses without reading,
+so in the workload run (one reset, six events of 900 cells) every bank writes
+exactly 128 times more often than it reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bank
+     - read cycles
+     - read duty
+     - write cycles
+     - write duty
+   * - 0
+     - 1,460
+     - 60.1%
+     - 1,588
+     - 65.4%
+   * - 1
+     - 1,444
+     - 59.5%
+     - 1,572
+     - 64.7%
+   * - 2
+     - 1,460
+     - 60.1%
+     - 1,588
+     - 65.4%
+   * - 3
+     - 1,407
+     - 57.9%
+     - 1,535
+     - 63.2%
+   * - 4
+     - 1,418
+     - 58.4%
+     - 1,546
+     - 63.7%
+   * - 5
+     - 1,469
+     - 60.5%
+     - 1,597
+     - 65.8%
+   * - 6
+     - 1,482
+     - 61.0%
+     - 1,610
+     - 66.3%
+   * - 7
+     - 1,404
+     - 57.8%
+     - 1,532
+     - 63.1%
+   * - mean
+     - 1,443
+     - 59.4%
+     - 1,571
+     - 64.7%
+
+The duty is the number of cycles with the enable high over the 2,428 edges.
+You can repeat the counts with ``scripts/power_estimate.sh``, which runs the
+workload on the RTL with a counter bound into every ``sfe_regfile`` and
+checks that each gated clock pulses exactly once in each enabled cycle.
+
+Expected power
+^^^^^^^^^^^^^^
+
+The gated clock pins cost 2.853 mW times their duty. The rest of the
+register-file figure does not depend on the clocks. It holds the 2.0 mW that
+the sign-off power check adds to each macro for the IR analysis (32.0 mW in
+all), the macros' leakage (2.1 mW) and the power of their other pins
+(0.4 mW). The 32 new gates are bounded from the Liberty of ``ICGx2`` and
+``ICGx3`` (SLVT, typical), with the larger case of the clock pin, of the
+output and of an enable toggle charged in every cycle, at 80 ps of clock slew
+and a 25 fF load (the macro's clock pin). The other cells and the clock tree are taken as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (mW)
+     - release 2.0 (mW)
+   * - register-file clock pins (estimate)
+     - 91.3
+     - 56.7 (27.1 ``rclk``, 29.5 ``wclk``)
+   * - rest of the register files (estimate)
+     - 34.4
+     - 34.4
+   * - clock gates of the register files
+     - none
+     - at most 0.2
+   * - other cells and the clock tree
+     - 29.0
+     - 29.0
+   * - total (estimate)
+     - 154.7
+     - 120.3
+
+Sign-off goal
+^^^^^^^^^^^^^
+
+The goal ``power_mw`` is at most 125.4 mW, which is the expected 120.3 mW plus
+a margin of 5.1 mW. The clock tree is rebuilt around the 32 new gates, and
+release 2.0 is synthesized and placed afresh where release 1.1 was an ECO on
+the release 1.0 layout, so the margin is made of these parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - basis
+     - margin (mW)
+   * - clock tree
+     - a quarter of the 8.6 mW of release 1.1
+     - 2.1
+   * - other cells
+     - a tenth of the 20.4 mW of release 1.1
+     - 2.0
+   * - layout to layout
+     - four sign-off runs of the release 1.0 RTL gave 154.4 to 155.4 mW
+     - 1.0
+   * - total
+     -
+     - 5.1
+
+The margin needs no allowance for the register-file model, because the
+sign-off check reads the same Liberty view. A design whose register-file
+clocks were not gated at all would draw about 155 mW and fail the goal. Note
+that a single bank whose gates stay open adds only about 4.3 mW, which the goal
+does not catch.
+
+Changes from release 1.1
+------------------------
+
+Release 2.0 is a base-layer revision of the block for the same place in the
+chip. Its testbench, reference model and run list are release 1.1's.
+
+The register files' clocks are gated. In release 1.0's workload run, 125.7 of
+the block's 154.7 mW at the typical corner go into the register files, about
+91 mW of it the clock power of idle macros, because ``rclk`` and ``wclk``
+took ``clk`` in every cycle and the macro's Liberty view charges each clock
+edge whatever the enables. Each macro clock pin now has a gate of its own
+(Clocks and clock gates), 32 gates in all, and ``sfe_regfile`` takes
+``scan_en`` for their test enable. No functional register is added or
+removed.
+
+Release 2.0's register-file model detects a read and a write of one entry at
+the same edge by the time of the two edges, because the two gated clocks'
+events may come in either order within a time step.
+
+Spare cells are added for metal-only fixes (Floorplan, Spare cells). Release
+1.x has none.
+
+The layout is made afresh in release 1.0's outline, with its rows, macro
+places, pins and pin order (Floorplan). Release 1.0's ``rtl/`` stays as it
+is. ``rev2/sources.sh`` copies it under ``build/r2/src`` with the model and
+the testbench, and applies release 1.1's patches and then release 2.0's.
 
 Changes from release 1.0
 ------------------------

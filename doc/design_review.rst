@@ -253,8 +253,8 @@ with release 2.0's sign-off run.
        capacitance, slew and insertion checks fail.
      - high
      - One gate for each macro clock pin, 32 in all, each sized for its own
-       load. The tree stage makes every one an ``ICGx5_ASAP7_75t_SL``
-       (about 40 ps at TT into 27 fF) and sets it in the bank channel beside
+       load. The tree stage makes every one an ``ICGx8DC_ASAP7_75t_SL``
+       (about 25 ps at TT into 27 fF) and sets it in the bank channel beside
        its pin, just outside the halo.
      - ``signoff run signoff/sfe_r2.toml --only timing`` (slew, capacitance
        and clock-pin slew), clock insertion and skew script

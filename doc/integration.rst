@@ -508,7 +508,7 @@ or ``make r2`` and then ``make views VIEWS_BUILD=build/r2``.
      - OpenSTA, worst slack against the project's constraints
 
 In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of each of the 147
-clock gates (``ICGx1``, ``ICGx2`` and the register files' ``ICGx5``) at 1, so
+clock gates (``ICGx1``, ``ICGx2`` and the register files' ``ICGx8DC``) at 1, so
 the gates are transparent and pass every clock pulse. With the installed ASAP7
 Liberty files, OpenSTA then times no rising edge through a gate: the
 condition ``(ENA) + (!ENA * SE)`` on the gate's falling CLK to GCLK arc is

@@ -862,11 +862,13 @@ Register-file clock gates
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The clock-tree stage makes every register-file gate an
-``ICGx5_ASAP7_75t_SL`` and sets it in the bank channel beside the macro pin
+``ICGx8DC_ASAP7_75t_SL`` and sets it in the bank channel beside the macro pin
 that it drives, just outside the 2 um halo. Each gate drives one 25 fF pin and
-a short wire, about 27 fF, with an output slew of about 40 ps at the typical
-corner against the 60 ps clock-pin limit. An ``ICGx3`` would give about
-63 ps.
+a short wire, about 27 fF, with an output slew of about 25 ps at the typical
+corner against the 60 ps clock-pin limit and a delay of about 28 ps at the
+slow corner. An ``ICGx5`` also meets the slew limit with about 40 ps, but its
+42 ps of delay at the slow corner leaves no tap near the bank channels early
+enough for the lead, and an ``ICGx3`` would give about 63 ps of slew.
 
 The gates are kept out of the tree builder. Before the tree is built, the 32
 gates' CLK pins are taken off ``clk``, so neither the builder nor its group
@@ -877,12 +879,15 @@ Register-file clock lead
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 Once the tree is built, each register file's two gates are fed by a driver of
-their own (one SLVT buffer, or a ``BUFx2`` ahead of one), hung on a tap of the
-register tree. The tap is chosen so that the macro's clock pins arrive about
+their own (one SLVT, LVT or RVT buffer, or an SLVT ``BUFx2`` ahead of one),
+hung on a tree net within 30 um of the pins, or 45 um where none serves. The
+tap and the driver are chosen so that the macro's clock pins arrive about
 29.5 ps ahead of the mean of the bank registers that feed it at the slow
-corner. The gate's own delay, about 45 ps at the slow corner, lies inside that
-branch, so the gates' clock inputs are reached near 230 ps at the slow corner,
-about 45 ps before the macro pins. The lead is made of cell delays, the gate's
+corner. The gate's own delay, about 28 ps at the slow corner, lies inside that
+branch, so the gates' clock inputs are reached about 30 ps before the macro
+pins. Each pass of the choice keeps each branch's own difference from the
+drivers' mean delay, and a driver is changed in place, by its master, its
+input's tap and the ``BUFx2`` ahead of it, so that it keeps its place. The lead is made of cell delays, the gate's
 among them, so it shrinks to about 0.7 of that at the fast corner, and routing
 moves it by up to 20 ps. A fixed window of 20 to 30 ps at every corner cannot
 hold under that scaling, so the window is derived per corner from what the

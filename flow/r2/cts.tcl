@@ -26,9 +26,11 @@ foreach inst [$block getInsts] {
 }
 
 # Size each register-file gate for its one 25 fF pin, whose slew at the
-# typical corner must stay within 60 ps: ICGx5 gives about 40 ps at 27 fF,
-# ICGx3 about 63 ps
-set macro_gate_master ICGx5_ASAP7_75t_SL
+# typical corner must stay within 60 ps. ICGx8DC gives about 25 ps there and
+# 28 ps of delay at the slow corner. ICGx5 also meets the slew with 40 ps,
+# but its 42 ps of delay left no tap near the bank channels early enough for
+# the lead.
+set macro_gate_master ICGx8DC_ASAP7_75t_SL
 dict for {macro gates} $macro_gates {
     foreach gate $gates { $gate swapMaster [$db findMaster $macro_gate_master] }
 }
@@ -142,18 +144,23 @@ proc bank_register_arrival {macro} {
 # Driver choices for the register-file gates, from the fastest: one large
 # buffer beside the gates, a smaller one, or a small buffer ahead of either,
 # with a first guess of each delay to the macro pins including the gate's
-# 45 ps at the slow corner
+# 28 ps at the slow corner. LVT and RVT drivers fill the gap between the
+# one-stage and two-stage branches, as the ECO's driver swaps do.
 set driver_options {
     {BUFx16f_ASAP7_75t_SL}
     {BUFx12f_ASAP7_75t_SL}
     {BUFx10_ASAP7_75t_SL}
     {BUFx8_ASAP7_75t_SL}
+    {BUFx12f_ASAP7_75t_L}
+    {BUFx8_ASAP7_75t_L}
+    {BUFx12f_ASAP7_75t_R}
+    {BUFx8_ASAP7_75t_R}
     {BUFx2_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
     {BUFx2_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
     {BUFx2_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}
     {BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 }
-set option_delays {87.0 90.0 94.0 99.0 107.0 110.0 114.0 119.0}
+set option_delays {56.0 54.0 60.0 63.0 61.0 67.0 67.0 73.0 77.0 77.0 78.0 79.0}
 set wire_delay 0.15
 
 # Predicted arrival at a register file's pins through a driver hung on a tap
@@ -164,10 +171,12 @@ proc predicted_arrival {tap option x y} {
     return [expr {$arrival + $wire_delay * $distance + [lindex $option_delays $option]}]
 }
 
-# Pick the tap within 40 um of the pins, else 80, and the driver whose
-# predicted arrival lands nearest the target. Near taps are preferred, since
-# a long wire slows the tap's own registers, and the present tap is kept
-# unless another gains over 2 ps.
+# Pick the tap within 30 um of the pins, else 45, and the driver whose
+# predicted arrival lands nearest the target. Near taps are kept to, since a
+# long wire slows the tap's other sinks, among them other register files'
+# drivers: with taps up to 80 um away the drivers moved each other by up to
+# 60 ps from pass to pass. The present tap is kept unless another gains over
+# 8 ps, since each move of a driver moves its old and new tap's other sinks.
 proc best_tap {taps target x y current_net {current_arrival 0.0}} {
     global dbu driver_options
     set best {}
@@ -177,12 +186,12 @@ proc best_tap {taps target x y current_net {current_arrival 0.0}} {
         set taps [linsert [lsearch -all -inline -not -index 0 -exact $taps $current_net] 0 \
             [list $current_net $current_arrival $x $y]]
     }
-    foreach reach {40 80} {
+    foreach reach {30 45} {
         set best_error 1e9
         foreach tap $taps {
             lassign $tap net arrival tap_x tap_y
             if {abs($tap_x - $x) + abs($tap_y - $y) > $reach * $dbu} continue
-            set penalty [expr {$net eq $current_net ? 0.0 : 3.0}]
+            set penalty [expr {$net eq $current_net ? 0.0 : 8.0}]
             for {set option 0} {$option < [llength $driver_options]} {incr option} {
                 set error [expr {abs([predicted_arrival $tap $option $x $y] - $target) + $penalty}]
                 if {$error < $best_error} {
@@ -191,7 +200,7 @@ proc best_tap {taps target x y current_net {current_arrival 0.0}} {
                 }
             }
         }
-        if {[llength $best] && $best_error < 2.0} break
+        if {[llength $best] && $best_error < 4.0} break
     }
     return $best
 }
@@ -200,6 +209,15 @@ proc best_tap {taps target x y current_net {current_arrival 0.0}} {
 proc free_tree_taps {block} {
     set taps {}
     foreach net [free_tree_nets $block] {
+        # Leave out the leaves. A driver's load on a leaf moves the arrival
+        # of the very registers that its lead is measured against, and the
+        # drivers' choices then chase each other from pass to pass.
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} { set leaf 1 }
+        }
+        if {$leaf} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             lappend taps [list $net [late_arrival $iterm] {*}[iterm_location $iterm]]
@@ -216,18 +234,50 @@ proc macro_arrival {iterms} {
 }
 
 # Build a register file's clock driver in the channel beside its gates,
-# clear of the halo and the gates. The wire runs from the tap to the
-# driver's small input.
+# clear of the halo and the gates, or change the one built. A change keeps
+# the buffers in place, swaps their masters and moves the input to the new
+# tap, since a rebuilt driver lands elsewhere after legalization and its
+# delay changes with its place.
 proc build_driver {macro iterms tap option} {
     global block db dbu macro_halo driver_options
     set name [string map {\\ "" [ "" ] "" . _} $macro]
-    foreach inst [$block getInsts] {
-        if {[string match macro_driver_${name}_* [$inst getName]]} { odb::dbInst_destroy $inst }
-    }
-    foreach net [$block getNets] {
-        if {[string match macro_clock_${name}_* [$net getName]]} { odb::dbNet_destroy $net }
+    set masters [lreverse [lindex $driver_options $option]]
+    set last [$block findInst macro_driver_${name}_1]
+    set ahead [$block findInst macro_driver_${name}_2]
+
+    # Change the driver built before
+    if {$last ne "NULL"} {
+        $last swapMaster [$db findMaster [lindex $masters 0]]
+        if {[llength $masters] == 1 && $ahead ne "NULL"} {
+            set net [[$ahead findITerm Y] getNet]
+            odb::dbInst_destroy $ahead
+            odb::dbNet_destroy $net
+            set ahead NULL
+        } elseif {[llength $masters] == 2 && $ahead eq "NULL"} {
+            set ahead [odb::dbInst_create $block [$db findMaster [lindex $masters 1]] macro_driver_${name}_2]
+            set net [odb::dbNet_create $block macro_clock_${name}_2]
+            $net setSigType CLOCK
+            [$last findITerm A] disconnect
+            [$last findITerm A] connect $net
+            [$ahead findITerm Y] connect $net
+            lassign [$last getLocation] x y
+            set box [[$block findInst $macro] getBBox]
+            if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+                $ahead setLocation [expr {$x - [[$ahead getMaster] getWidth]}] $y
+            } else {
+                $ahead setLocation [expr {$x + [[$last getMaster] getWidth]}] $y
+            }
+            $ahead setPlacementStatus PLACED
+        } elseif {$ahead ne "NULL"} {
+            $ahead swapMaster [$db findMaster [lindex $masters 1]]
+        }
+        set first [expr {$ahead eq "NULL" ? $last : $ahead}]
+        [$first findITerm A] disconnect
+        [$first findITerm A] connect [lindex $tap 0]
+        return $first
     }
 
+    # Build it beside the gates
     lassign [iterm_location [lindex [dict get $::macro_pins $macro] 0]] x y
     set box [[$block findInst $macro] getBBox]
     set offset [expr {round(($macro_halo + 2.5) * $dbu)}]
@@ -235,7 +285,7 @@ proc build_driver {macro iterms tap option} {
     set position [expr {$west ? [$box xMin] - $offset : [$box xMax] + $offset}]
     set stage 0
     set previous {}
-    foreach master_name [lreverse [lindex $driver_options $option]] {
+    foreach master_name $masters {
         incr stage
         set master [$db findMaster $master_name]
         set buffer [odb::dbInst_create $block $master macro_driver_${name}_$stage]
@@ -582,12 +632,16 @@ proc correct_drivers {pass} {
         set iterms [dict get $macro_clock_pins $macro]
         set arrival [macro_arrival [dict get $macro_pins $macro]]
         puts [format "cts: pass %s %s target %.1f arrival %.1f, driver %d" $pass $macro $target $arrival $option]
-        if {abs($arrival - $target) <= 1.5} continue
+        if {abs($arrival - $target) <= 3.0} continue
 
-        # Take the tap's present arrival, which the other drivers have moved
+        # Take the tap's present arrival, which the other drivers have moved.
+        # The gate and its wires make each branch differ from the drivers'
+        # mean delay by up to 20 ps, so the branch's own difference is kept
+        # and the tap is chosen for the target less it.
         set current_net [[$input_buffer findITerm A] getNet]
         set current_arrival [late_arrival [$input_buffer findITerm A]]
-        lassign [best_tap $taps $target $x $y $current_net $current_arrival] tap option
+        set residual [expr {$arrival - $current_arrival - [lindex $option_delays $option]}]
+        lassign [best_tap $taps [expr {$target - $residual}] $x $y $current_net $current_arrival] tap option
         set input_buffer [build_driver $macro $iterms $tap $option]
         dict set hung $macro [list $input_buffer $tap $option $target $x $y]
         incr changed

@@ -152,8 +152,9 @@ M9_PITCH ?= 10.8
 
 # Release 1.0 and 1.1: the whole flow to GDS for release 1.0 and the
 # change 1 ECO on it, then the full sign-off and the project's own checks on
-# both layouts, and the views of the change 1 layout. Release 1.0's sign-off and checks run beside
-# the ECO, and change 1's beside its views, each pair with THREADS threads:
+# both layouts, and the views of the change 1 layout. Release 1.0's sign-off
+# and checks run beside the ECO, and change 1's beside its views, each pair
+# with THREADS threads:
 # neither of a pair reads what the other writes, and the two --record runs
 # come one after the other. A background job's output goes to its log under
 # build/signoff_logs and is printed when it ends.
@@ -393,6 +394,12 @@ r2-final: r2-eco2
 	    PICTURE_STAGE=6_final $(R2_PICTURE)'
 
 r2: r2-final
+
+# Release 1.0's and 1.1's flow inputs against their release commit, which
+# shows that make signoff-1 still rebuilds them
+.PHONY: release1-unchanged
+release1-unchanged:
+	scripts/release1_unchanged.sh da6759f
 
 # Release 2.0 from synthesis to GDS, then its sign-off and the project's
 # checks beside its views, each with THREADS threads

@@ -70,6 +70,7 @@ start_step latency scripts/update_latency.sh
 start_step xcheck scripts/reset_xcheck.sh
 start_step change1 change1_sources
 start_step r2 release2_sources
+start_step release1 scripts/release1_unchanged.sh da6759f
 
 # Checks of the placed design
 if [ -f build/sfe/3_3_place.odb ]; then
@@ -78,7 +79,7 @@ if [ -f build/sfe/3_3_place.odb ]; then
 fi
 wait
 
-for name in function flow latency xcheck change1 r2 floorplan early; do
+for name in function flow latency xcheck change1 r2 release1 floorplan early; do
     count_step "$name"
 done
 

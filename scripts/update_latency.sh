@@ -7,6 +7,8 @@ cd "$(dirname "$0")/.."
 netlist=${NETLIST:-}
 design=${DESIGN_JSON:-design.json}
 model=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["model"])' "$design")
+regfile_model="$(dirname "$design")/macros/fakeregfile_128x64.v"
+[ -f "$regfile_model" ] || regfile_model=macros/fakeregfile_128x64.v
 banks=${NUM_BANKS:-8}
 jobs=3
 kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
@@ -88,7 +90,7 @@ fi
 # Build the bench
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j "$jobs" \
   --top-module latency_tb -GNUM_BANKS="$banks" -Mdir "$build/obj" -o latency "${defines[@]}" "${options[@]}" \
-  "$model" macros/fakeregfile_128x64.v "${sources[@]}" tb/latency_tb.sv \
+  "$model" "$regfile_model" "${sources[@]}" tb/latency_tb.sv \
   > "$build/build.log" 2>&1 || {
     grep -m 5 "%Error" "$build/build.log" || tail -n 5 "$build/build.log"
     fail "the build stopped, see $build/build.log"

@@ -297,7 +297,11 @@ with release 2.0's sign-off run.
        ``signoff run signoff/sfe_r2.toml`` (structure, equiv, constrained),
        the views' read-back
      - in place: the scan stage of release 2.0 adds the spares, and
-       ``make signoff`` runs the census
+       ``make signoff`` runs the census. In the early trial on the first
+       placement, constrained, structure and equiv passed with no allowance
+       for the spares, the scan shift passed once the project's scan check
+       accepted the spare flip-flops by name, and the clock report counted
+       them as sinks
    * - D4
      - A frozen start taken from release 1.0's final database makes a clean
        build of release 2.0 rebuild release 1.0 first, 7.5 to 8 hours in

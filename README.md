@@ -332,6 +332,64 @@ built in two passes in one folder and failed the project's clock report
 (skew 86.7 ps at SS, bank 4 macro a's hold lead -1.5 ps at FF); it is
 replaced by the release above (runs/signoff_closure.rst).
 
+## Release 2.0 (in progress)
+
+Release 2.0 is the next base-layer revision of the block for the same place
+in the chip: release 1.1's function and ports, the register files' clocks
+gated while they are idle, and spare cells for metal-only fixes, laid out
+afresh inside release 1.0's outline, pins and pin order
+(doc/specification.rst, Changes from release 1.1; doc/integration.rst).
+
+Why: in the workload run, 125.7 of release 1.x's 154.7 mW at TT are in the
+register files, and 91.3 mW of that is the charge of their clock pins, which
+took `clk` on every cycle although each bank reads on about 59% and writes on
+about 65% of the cycles. Release 1.x has no spare cells, so any later fix
+needs new base layers.
+
+What changed:
+
+- Each `sfe_regfile` drives its macro's `rclk` and `wclk` through a gate of
+  its own (`u_gate_read`, `u_gate_write`, enabled by the read and write
+  enables, `scan_en` as test enable), 32 gates in all. The patches are in
+  rev2/, applied over release 1.1's sources into `build/r2/src`
+  (`rev2/sources.sh`); rtl/ and eco/change1/ stay as released.
+- The register-file simulation model of release 2.0 detects a same-edge read
+  and write of one entry whatever the order of the two gated clocks' events;
+  the directed test `scripts/regfile_collision.sh` misses the read-first
+  collision on the 1.x model and passes both orders on the new one
+  (runs/regfile_collision.rst).
+- The gates become `ICGx8DC_ASAP7_75t_SL` beside their pins, are kept off
+  the tree builder, and each macro's pair is fed by a driver on a tap chosen
+  for the 29.5 ps lead at SS with the gate inside the branch; the first ECO
+  round retunes the drivers on the routed wires (runs/r2_clock_tree.rst).
+- 56 spare clusters of 12 LVT cells (inverters, buffers, NAND2, NOR2, AOI22,
+  OAI22, XOR2, two flip-flops and a tie cell), named `spare_c<k>_<cell>`, go
+  in after the scan swap and before global placement, placed FIRM, data
+  inputs tied low, outputs open, flip-flops clocked by `clk` as ordinary tree
+  sinks and off the scan chains. `scripts/spare_census.tcl` checks them on
+  the final layout (runs/spare_census_test.rst, runs/r2_spares_trial.rst).
+- The floorplan reads release 1.0's die, core, rows and pins from the
+  committed frozen start `signoff/sfe_r2.frozen_start.def`
+  (`scripts/frozen_start.tcl` wrote it from release 1.0's final database);
+  the macros stand at release 1.0's places. The starting utilization is
+  52.0% with 2.0's synthesized cells and 52.2% with the spares, against 52%.
+- `signoff/sfe_r2.toml` includes the locked `signoff/sfe_r2.limits.toml`,
+  keeps ports, pins, pin order and outline frozen against the frozen start,
+  and bounds `power_mw` at 125.4 mW: 120.3 mW expected from the enable duty
+  of the workload run on the RTL (`scripts/power_estimate.sh`,
+  runs/power_estimate.rst; doc/specification.rst, Power), plus 5.1 mW.
+
+Function sign-off of the 2.0 RTL (`signoff run signoff/sfe_r2.toml --only
+lock,design,bench,coverage,mutants`): the locked bench passes 11 of 11 runs
+(3.889 cells a cycle, slot 381 cycles, last feature word 166 cycles, as in
+1.1), coverage 99.6% of lines and 97.6% of branches, mutants 30 of 30 and 20
+of 20 control (runs/regfile_collision.rst). Update latency is 8 cycles for
+every bank and the four-state reset simulation passes on the 2.0 RTL.
+
+Releases 1.0 and 1.1 rebuild as before with `make signoff-1`:
+`make release1-unchanged` shows that every file their stages read, and the
+Makefile's rules for them, equal the release 1.1 commit da6759f.
+
 ## Tools
 
 The project needs the installed `signoff` command (the project's sign-off),
@@ -359,18 +417,25 @@ doc/integration.rst.
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
 | `make change1` | the change 1 ECO on the routed release 1.0 database: synthesis of the patched copy, the cone copied in and placed, the changed nets routed beside held wiring, the cone and the rerouted release nets repaired on extracted wires, two spacing clean-up rounds, final views and GDS in `build/change1/` (runs/change1_eco.rst) |
-| `make signoff` | the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts (`scripts/signoff.sh`) and the hand-off views of release 1.1; release 1.0's sign-off and checks run beside the ECO and change 1's beside its views, each pair at `THREADS` threads (logs in `build/signoff_logs/`) |
-| `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0 |
+| `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml`, the project's own checks on its layout, the spare census among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
+| `make signoff-1` | releases 1.0 and 1.1, as `make signoff` did before release 2.0: the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts and the hand-off views of release 1.1; release 1.0's sign-off and checks run beside the ECO and change 1's beside its views, each pair at `THREADS` threads |
+| `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |
+| `make r2-sources`, `r2-place`, `r2-cts`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the final views and GDS (`make r2`) |
+| `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0, `VIEWS_BUILD=build/r2` those of release 2.0 |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |
 | `make clock-report` | clock insertion, skew and register-file lead per corner and per macro, and the mean insertion at the registers |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | `signoff run --early` on the placed database |
 
-Each flow stage keeps its database in `build/sfe/` (release 1.0) or
-`build/change1/` (change 1) and is rerun only when the contents of its inputs
-change. The RTL in rtl/ is release 1.0's and is locked; change 1 exists only
-as the patches in eco/change1/, applied to a copy under `build/`. Before a
+Each flow stage keeps its database in `build/sfe/` (release 1.0),
+`build/change1/` (change 1) or `build/r2/` (release 2.0) and is rerun only
+when the contents of its inputs change. The RTL in rtl/ is release 1.0's and
+is locked; change 1 exists only as the patches in eco/change1/, and release
+2.0 as those and the patches in rev2/, applied to a copy under `build/`.
+Release 2.0's stages run release 1.0's scripts but where flow/r2/ holds its
+own (floorplan, spare cells, clock tree, ECO); release 1.x's scripts and
+settings are unchanged, so `make signoff-1` rebuilds releases 1.0 and 1.1. Before a
 long run, link `build/` to a folder under `/var/cache`. From an empty folder,
 `make signoff THREADS=8` took 4 h 07 min (runs/signoff_release_1_1.rst).
 

@@ -262,3 +262,14 @@ repaired. Each run has its record beside this table.
      - 104,287 placed
      - 59.7%
      - Release 1.1 run: one clean make signoff of release 1.0 and change 1
+   * - release 2.0, first placement and the first trees (ICGx5 gates, 1.x's tap choice; leaves left out)
+     - 9a735a2 with eco/change1/ and rev2/ patches
+     - ``4_1_cts`` (first tree routed to ``5_2_route``, stopped)
+     - +25.0 at placement, ideal clocks
+     - 0
+     - not judged
+     - 0
+     - not judged
+     - 99,563 placed at placement
+     - 57%
+     - Release 2.0: how the checks see the spare cells; Release 2.0: first placement; Release 2.0 clock tree

@@ -264,7 +264,7 @@ repaired. Each run has its record beside this table.
      - Release 1.1 run: one clean make signoff of release 1.0 and change 1
    * - release 2.0, first placement and the first trees (ICGx5 gates, 1.x's tap choice; leaves left out)
      - 9a735a2 with eco/change1/ and rev2/ patches
-     - ``4_1_cts`` (first tree routed to ``5_2_route``, stopped)
+     - ``5_1_grt`` with the first tree, detailed routing stopped
      - +25.0 at placement, ideal clocks
      - 0
      - not judged

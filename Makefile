@@ -401,6 +401,10 @@ r2: r2-final
 release1-unchanged:
 	scripts/release1_unchanged.sh da6759f
 
+# Least register-file hold lead per corner with the gate after the common
+# point (specification, Clocking)
+R2_LEAD_MIN := slow -50.0 typical -16.5 fast 2.5
+
 # Release 2.0 from synthesis to GDS, then its sign-off and the project's
 # checks beside its views, each with THREADS threads
 signoff: r2-final
@@ -411,6 +415,7 @@ signoff: r2-final
 	$(MAKE) views VIEWS_BUILD=$(R2) THREADS=$(THREADS) > build/signoff_logs/views_r2.log 2>&1 & views=$$!; \
 	THREADS=$(THREADS) SFE_BUILD=$(R2) SIGNOFF_CONFIG=signoff/sfe_r2.toml \
 	    DESIGN_JSON=$(R2)/src/design.json CHECK_WORK=$(R2)/checks SPARE_CENSUS=1 \
+	    CLOCK_LEAD_MIN="$(R2_LEAD_MIN)" \
 	    SIGNOFF_LOGS=build/signoff_logs/sfe_r2 scripts/signoff.sh || status=1; \
 	wait $$views || status=1; \
 	echo "signoff: === views of release 2.0"; cat build/signoff_logs/views_r2.log; \

@@ -927,6 +927,13 @@ The delays are the Liberty values at the smallest slew and load, which
 understate the delay cell's real delay, so the bounds are safe. The fast
 corner binds. A larger lead only saves delay cells.
 
+In release 2.0 the register file's gate also lies after the common point.
+``ICGx8DC`` drives its pin in about 28 ps at the slow corner, 20 ps at the
+typical one and 15 ps at the fast one, whose 5% adds 1.4, 1.0 and 0.8 ps of
+variation. The least leads of release 2.0 are therefore -50.5 ps, held as
+-50, -16.8 ps, held as -16.5, and +2.3 ps, held as +2.5. The project's clock
+report takes these bounds for release 2.0 (``R2_LEAD_MIN`` in the Makefile).
+
 The skew limit binds the upper end. A register file's pins must lie inside the
 80 ps window of every clock pin, so the lead can grow only as far as the
 registers that feed it lie above the earliest register of the block. Setup

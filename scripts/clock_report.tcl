@@ -8,10 +8,16 @@ set corners {slow typical fast}
 
 # Least lead of a register file's later clock pin over the earliest register
 # that feeds it, at which one HB4xp67 delay cell closes hold at each input
-# (specification, Clocking). LEAD_MIN overrides it at every corner.
+# (specification, Clocking). LEAD_MIN overrides it, with one value for
+# every corner or a value per corner (release 2.0's gate adds variation).
 set lead_min {slow -50.0 typical -17.0 fast 2.0}
-if {[info exists ::env(LEAD_MIN)]} {
+if {[info exists ::env(LEAD_MIN)] && [llength $::env(LEAD_MIN)] == 1} {
     foreach corner $corners { dict set lead_min $corner $::env(LEAD_MIN) }
+} elseif {[info exists ::env(LEAD_MIN)] && [llength $::env(LEAD_MIN)]} {
+    foreach corner $corners {
+        if {![dict exists $::env(LEAD_MIN) $corner]} { puts "clock_report: FAILED: LEAD_MIN has no $corner value"; exit 1 }
+        dict set lead_min $corner [dict get $::env(LEAD_MIN) $corner]
+    }
 }
 
 # Stop with a failure on any error, so that a check that can't run never passes

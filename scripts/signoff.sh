@@ -35,7 +35,7 @@ check() {
 [ -f "$final" ] || { echo "signoff: missing $final"; echo "0 passed, 1 failed"; exit 1; }
 
 check signoff signoff run "$config" --record -j "$threads" --out "build/signoff/$name"
-check clock env CLOCK_LAYOUT="$final" INSERTION_LIMIT=350 SKEW_LIMIT=80 \
+check clock env CLOCK_LAYOUT="$final" INSERTION_LIMIT=350 SKEW_LIMIT=80 LEAD_MIN="${CLOCK_LEAD_MIN:-}" \
     openroad -threads "$threads" -no_init -exit scripts/clock_report.tcl
 check slvt env SFE_DB="$final" SLVT_LIMIT_PCT=35 openroad -threads "$threads" -no_init -exit scripts/vt_share.tcl
 check floorplan env SFE_DB="$final" openroad -threads "$threads" -no_init -exit scripts/check_floorplan.tcl

@@ -106,7 +106,7 @@ frozen check held the ports, pins, pin order and outline to release 1.0's.
    * - sequential and combinational cells
      - 20.4 mW
      - 20.5 mW
-   * - leakage
+   * - leakage, counted within the parts above
      - 2.4 mW
      - 2.4 mW
 

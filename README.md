@@ -27,6 +27,15 @@ release bars. Release 1.0 stays as recorded from its own release run
 (runs/signoff_release.rst), whose layout the clean run rebuilt byte for
 byte.
 
+Release 2.0 (gated register-file clocks and spare cells in release 1.0's
+outline and pins, section Release 2.0 below) is **not signed off yet**. Its
+first full run, in a working folder rather than from a clean checkout, built
+a final layout at setup +9.1 ps and hold +4.4 ps with a workload power of
+120.4 mW at TT against 154.7 mW, and passed every sign-off check and every
+project check that was run on it (runs/r2_first_run.rst). `make signoff` now
+builds and signs off release 2.0; the clean run that would sign it off and
+release it has not been made.
+
 ## Targets and measured results
 
 Release 1.0's figures come from its release run (runs/signoff_release.rst):
@@ -332,7 +341,7 @@ built in two passes in one folder and failed the project's clock report
 (skew 86.7 ps at SS, bank 4 macro a's hold lead -1.5 ps at FF); it is
 replaced by the release above (runs/signoff_closure.rst).
 
-## Release 2.0 (in progress)
+## Release 2.0 (not signed off)
 
 Release 2.0 is the next base-layer revision of the block for the same place
 in the chip: release 1.1's function and ports, the register files' clocks
@@ -385,6 +394,44 @@ lock,design,bench,coverage,mutants`): the locked bench passes 11 of 11 runs
 1.1), coverage 99.6% of lines and 97.6% of branches, mutants 30 of 30 and 20
 of 20 control (runs/regfile_collision.rst). Update latency is 8 cycles for
 every bank and the four-state reset simulation passes on the 2.0 RTL.
+
+### First full run
+
+`make r2 THREADS=8` in the working folder, with the stages up to placement
+kept from the trial runs, built the final layout; parts of sign-off and every
+project check then ran on it side by side (runs/r2_first_run.rst). Every
+stage's input digest equals the committed files.
+
+| figure | limit or goal | release 1.1 | release 2.0, first run |
+|---|---|---|---|
+| setup, func SS | no negative slack | +9.1 ps | +9.1 ps |
+| hold, FF | no negative slack | +4.1 ps | +4.4 ps |
+| clock insertion, every flop and macro pin, SS | at most 350 ps | 338.5 ps | 341.9 ps |
+| clock skew over every clock pin, SS / TT / FF | within 80 ps | 75.5 / 67.6 / 63.4 ps | 72.3 / 63.1 / 61.1 ps |
+| register-file lead at SS; hold lead at FF | hold lead at least +2.5 ps at FF for 2.0 | least hold lead 5.0 ps | lead 20.0 to 31.9 ps; least hold lead 4.8 ps |
+| clock-pin slew at TT | at most 60 ps | 53.3 ps | 52.2 ps |
+| port registers from the mean arrival | within 47.2 ps | 12.2 ps | 16.7 ps |
+| SLVT share | at most 35% | 17.3% | 17.9% |
+| placed cells, cell area | reported | 104,287, 15,096 um2 | 104,205, 15,128 um2 |
+| hold buffers | reported | 2,080 | 1,656, none at a register file |
+| spare cells | every standard-cell point within 20 um | none | 56 clusters, 672 cells, farthest point 17.2 um |
+| ports, pins, pin order, outline | frozen against release 1.0 | unchanged | unchanged (sign-off `frozen`) |
+
+Power of the workload run at TT (sign-off `power`, estimates because the
+register file's Liberty view is typical-only):
+
+| part | release 1.1 | release 2.0, first run |
+|---|---|---|
+| register files (their clock pins, other pins, leakage, and 2 mW each for the IR analysis) | 125.7 mW | 91.1 mW |
+| clock tree | 8.6 mW | 8.8 mW |
+| sequential and combinational cells | 20.4 mW | 20.5 mW |
+| total | 154.7 mW | 120.4 mW (goal at most 125.4) |
+
+Leakage, 2.4 mW in both, is counted within these parts.
+
+The register files' clock pins run on 59.4% (read) and 64.7% (write) of the
+workload's cycles on average; the RTL estimate of 120.3 mW came within
+0.2 mW of the layout's figure.
 
 Releases 1.0 and 1.1 rebuild as before with `make signoff-1`:
 `make release1-unchanged` shows that every file their stages read, and the

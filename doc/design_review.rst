@@ -259,7 +259,11 @@ with release 2.0's sign-off run.
      - ``signoff run signoff/sfe_r2.toml --only timing`` (slew, capacitance
        and clock-pin slew), clock insertion and skew script
        (``scripts/clock_report.tcl``), at every corner
-     - in place in the clock-tree stage of release 2.0
+     - in place in the clock-tree stage of release 2.0. On the first full
+       run's final layout sign-off's electrical and clock checks pass, with
+       the worst clock-pin slew at TT 52.2 ps, and the clock report passes
+       at every corner (runs/r2_first_run.rst); the clean run is still to
+       be made
    * - D2
      - The gated register-file branches are given to the tree builder, which
        balances them to the registers, so the register files lose their
@@ -279,7 +283,9 @@ with release 2.0's sign-off run.
        ``signoff run signoff/sfe_r2.toml --only timing`` (hold at FF),
        hold-buffer census (``scripts/hold_buffers.tcl``)
      - in place in the clock-tree stage and the first ECO round of
-       release 2.0
+       release 2.0. On the first full run's final layout the lead at SS is
+       20.0 to 31.9 ps, the least hold lead at FF 4.8 ps against +2.5, and
+       no hold buffer sits at a register-file input (runs/r2_first_run.rst)
    * - D3
      - Spare flip-flops with their clocks tied low are unclocked registers,
        so sign-off's constrained check, the clock report and the views
@@ -314,7 +320,9 @@ with release 2.0's sign-off run.
        frozen check read it.
      - sign-off ``frozen`` (ports, pins, pin order and outline against the
        frozen start), floorplan check (``scripts/check_floorplan.tcl``)
-     - in place in the floorplan stage of release 2.0
+     - in place in the floorplan stage of release 2.0. Sign-off's frozen
+       check passed on the first full run's layout; the run time of a clean
+       build of release 2.0 is still to be measured
    * - D5
      - The register-file model flags a same-edge read and write of one entry
        by testing ``wclk`` at the ``rclk`` edge. With two gated clock nets,

@@ -273,3 +273,14 @@ repaired. Each run has its record beside this table.
      - 99,563 placed at placement
      - 57%
      - Release 2.0: how the checks see the spare cells; Release 2.0: first placement; Release 2.0 clock tree
+   * - release 2.0, first full run (working folder, stages to placement kept)
+     - 9a735a2 with eco/change1/ and rev2/ patches
+     - ``6_final``, sign-off in parts, every project check, views
+     - +9.1 (sign-off, SS)
+     - 0
+     - +4.4 (sign-off, FF)
+     - 0
+     - 0 router violations
+     - 104,205 placed
+     - 59.8%
+     - Release 2.0: first full run

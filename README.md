@@ -433,6 +433,30 @@ The register files' clock pins run on 59.4% (read) and 64.7% (write) of the
 workload's cycles on average; the RTL estimate of 120.3 mW came within
 0.2 mW of the layout's figure.
 
+### Open items and weaknesses of release 2.0
+
+- Not signed off: the clean `make signoff` from an empty folder, which would
+  record the sign-off and be followed by `--release`, has not been run. The
+  first full run kept its stages up to placement from trial runs and ran
+  sign-off in parts.
+- Bank 7's macro b ended at a lead of 20.0 ps at SS: the first ECO round
+  predicted 28.4 ps after dropping the `BUFx2` ahead of its driver, and the
+  route of the new connection took the rest. Its hold lead at FF (4.8 ps)
+  meets the +2.5 ps bound.
+- flow/r2/cts.tcl and flow/r2/eco.tcl are release 1.x's scripts with the
+  changes for the gated branches, kept as copies so that release 1.x's
+  stages read unchanged files.
+- The power goal of 125.4 mW fails a design whose register-file clocks are
+  not gated at all (about 155 mW), but one bank whose gates stay open adds
+  only about 4.3 mW, which it does not catch. The locked bench cannot see a
+  gate whose enable is stuck high; no such mutant was drawn in the two
+  mutant runs (runs/regfile_collision.rst).
+- The register-file hold-lead bounds of release 2.0 add the gate's 5%
+  variation from its Liberty delays (specification, Clocking), and like
+  release 1.x's they rest on the register file's typical-only view.
+- The two ECO rounds took 3,264 and 3,135 s, longer than release 1.0's
+  2,020 and 1,930 s in the 279f3f8 run; the cause was not looked into.
+
 Releases 1.0 and 1.1 rebuild as before with `make signoff-1`:
 `make release1-unchanged` shows that every file their stages read, and the
 Makefile's rules for them, equal the release 1.1 commit da6759f.

@@ -471,10 +471,11 @@ measure: the update latency per bank on the RTL and the final netlist, the
 four-state reset simulation, the floorplan and scan targets, the scan shift
 through every chain, the clock insertion, skew and register-file lead, the
 SLVT share, the hold-buffer census, and the read-back of the hand-off views
-(runs/own_checks.rst); for release 2.0 also the spare-cell census, the
-register-file collision test of its model and the power estimate from the
-RTL. `make signoff` runs them on the final layout after the sign-off run
-(`scripts/signoff.sh`, beside `make views`). The IR
+(runs/own_checks.rst), and for release 2.0 the spare-cell census. `make
+signoff` runs them after the sign-off run (`scripts/signoff.sh`, beside
+`make views`). CI runs release 2.0's register-file collision test
+(`scripts/regfile_collision.sh`), and `scripts/power_estimate.sh` gives the
+power estimate from the RTL. The IR
 analysis's feed points follow the chip's M9 pitch stated in
 doc/integration.rst.
 

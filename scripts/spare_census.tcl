@@ -141,6 +141,23 @@ foreach entry $spares {
 }
 verdict placement $misses "every spare is FIRM, LOCKED or FIXED"
 
+# Check that every supply pin is on the supply net of its kind
+set misses {}
+foreach entry $spares {
+    set inst [lindex $entry 0]
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ne "POWER" && $type ne "GROUND"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            lappend misses "[$inst getName]/[[$iterm getMTerm] getName] is on no net"
+        } elseif {[$net getSigType] ne $type} {
+            lappend misses "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not a $type net"
+        }
+    }
+}
+verdict supply $misses "every supply pin of a spare is on its supply net"
+
 # Check the tie nets and data inputs
 set misses {}
 foreach id $ids {

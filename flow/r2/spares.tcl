@@ -144,15 +144,22 @@ foreach centre $centres {
                 $iterm connect $low
             }
         }
-        # The flip-flops stay free, so that the tree builder can hang them
-        if {![string match dff* $suffix]} { $inst setDoNotTouch 1 }
         set position [expr {$position + [$master getWidth]}]
     }
-    $low setDoNotTouch 1
     dict lappend taken $row_y [list [expr {$position - $cluster_width}] $position]
     incr index
 }
 global_connect
+
+# Keep repair off the spares and their tie nets, once their supply pins are
+# connected, since global_connect skips a dont_touch cell. The flip-flops stay
+# free, so that the tree builder can hang them.
+foreach inst [$block getInsts] {
+    if {[string match spare_c* [$inst getName]] && ![string match *_dff* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+    if {[string match spare_c*_low [$net getName]]} { $net setDoNotTouch 1 }
+}
 
 # Report the spares' share of the core, which adds to the starting
 # utilization of the floorplan stage

@@ -114,6 +114,47 @@ The power came within 0.2 mW of the 120.3 mW that the enable duty of the
 workload run predicted (runs/power_estimate.rst). It rests on the register
 file's typical-only Liberty view and is an estimate.
 
+The rest of sign-off then ran on the same layout (``--only design,bench,
+gatesim,size,equiv,rtl,structure,crossings,macros,grid,routing,antenna,ir,
+drc,lvs,rebuilt -j 8``)::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  size         2 of 2 items passed, 40 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 45 s
+    PASS  design       14 of 14 items passed, 93 s
+    PASS  crossings    4 of 4 items passed, 105 s
+    PASS  equiv        6 of 6 items passed, 115 s
+    FAIL  grid         6 of 7 items passed, 125 s
+            fail pins: 1120 supply pins are on no net of their kind (global_connect ties cells that were added late): spare_c0_tie/VDD, spare_c0_tie/VSS, spare_c0_inv0/VDD, spare_c0_inv0/VSS, spare_c0_inv1/VDD and 1115 more
+    PASS  macros       7 of 7 items passed, 137 s
+    PASS  bench        14 of 14 items passed, 156 s
+    PASS  lvs          7 of 7 items passed, 403 s
+    PASS  rtl          6 of 6 items passed, 487 s
+    PASS  routing      5 of 5 items passed, 821 s
+    PASS  gatesim      22 of 22 items passed, 892 s
+    ERROR ir           0 of 1 items passed, 992 s
+            error run: the current of spare_c0_tie, spare_c0_inv0, spare_c0_inv1 and 557 more cannot be counted, since their supply pins are on no supply net
+    PASS  drc          3 of 3 items passed, 1236 s
+    SIGNOFF FAIL sfe_r2 (not signed off): 13 passed; failed: grid, ir; ...
+
+The bench passed on the 2.0 design (3.889 cells a cycle, slot 381 cycles),
+gate-level simulation passed 22 of 22 runs, the final netlist proved equal
+to the synthesized netlist (``equiv``) and to the RTL (``rtl``), routing had no violation, open or
+short (650,326 um of wire), and the DRC deck passed on its 80 windows (39,822 markers in the 15 rules that stock blocks break too).
+
+The 1,120 supply pins are the VDD and VSS pins of the 560 spare cells other
+than the flip-flops. The spares stage set dont_touch on those cells before
+its ``global_connect``, which leaves a dont_touch cell alone, so their supply
+pins were never connected in the database; the rails run under them, so the
+traced LVS did not see it. ``flow/r2/spares.tcl`` now connects the supplies
+first and sets dont_touch after. Run on the same taps database, the stage
+left no spare supply pin unconnected. The spare census now checks every
+spare's supply pins: it fails on this run's layout (``FAIL supply: 1120
+misses``) and passes on the rebuilt spares stage. The fix changes the spares
+stage, so every later stage runs again in the next run; this layout is not a
+candidate for release.
+
 Project checks
 --------------
 
@@ -135,9 +176,14 @@ Project checks
      - passed, 16,714 flip-flops on 16 chains, 112 spares and the
        synchronizer off them
    * - spare census
-     - 7 of 7: 56 clusters complete and FIRM, every input tied, no output
-       loaded, none on a chain, every spare flip-flop clocked from ``clk``,
-       farthest row point 17.16 um from a spare
+     - 7 of 7 as the census then stood: 56 clusters complete and FIRM,
+       every input tied, no output loaded, none on a chain, every spare
+       flip-flop clocked from ``clk``, farthest row point 17.16 um from a
+       spare; the supply check added after sign-off's grid failure fails
+       on this layout
+   * - hand-off views
+     - 16 of 16 read-back checks; Liberty models within 0.46 ps of flat
+       timing at SS, TT and FF
    * - hold-buffer census
      - 1,656 hold buffers, none on a register-file input (release 1.1:
        2,323)

@@ -31,10 +31,12 @@ Release 2.0 (gated register-file clocks and spare cells in release 1.0's
 outline and pins, section Release 2.0 below) is **not signed off yet**. Its
 first full run, in a working folder rather than from a clean checkout, built
 a final layout at setup +9.1 ps and hold +4.4 ps with a workload power of
-120.4 mW at TT against 154.7 mW, and passed every sign-off check and every
-project check that was run on it (runs/r2_first_run.rst). `make signoff` now
-builds and signs off release 2.0; the clean run that would sign it off and
-release it has not been made.
+120.4 mW at TT against 154.7 mW. Sign-off failed on that layout in two
+checks only, grid and IR drop, because the spare cells' supply pins were left
+unconnected in the database; the spares stage is fixed, but the flow has not
+been run again since (runs/r2_first_run.rst). `make signoff` now builds and
+signs off release 2.0; the clean run that would sign it off and release it
+has not been made.
 
 ## Targets and measured results
 
@@ -416,6 +418,10 @@ stage's input digest equals the committed files.
 | hold buffers | reported | 2,080 | 1,656, none at a register file |
 | spare cells | every standard-cell point within 20 um | none | 56 clusters, 672 cells, farthest point 17.2 um |
 | ports, pins, pin order, outline | frozen against release 1.0 | unchanged | unchanged (sign-off `frozen`) |
+| routing, DRC, LVS | clean | 0 violations, DRC clean (sampled), LVS by tracing | 0 violations, no open or short, 650,326 um of wire, DRC clean on 80 of 400 windows, LVS by tracing |
+| power grid, IR drop | every supply pin connected; within 3% | passes; VSS 2.80% | fails: 1,120 spare supply pins on no net (fixed in the spares stage, not rebuilt); IR not counted |
+| gate-level simulation, equivalence | every bench run; proved | 22 of 22; proved | 22 of 22; equal to the synthesized netlist and to the RTL |
+| hand-off views | each read back | 16 of 16 | 16 of 16, models within 0.46 ps of flat timing |
 
 Power of the workload run at TT (sign-off `power`, estimates because the
 register file's Liberty view is typical-only):
@@ -438,7 +444,10 @@ workload's cycles on average; the RTL estimate of 120.3 mW came within
 - Not signed off: the clean `make signoff` from an empty folder, which would
   record the sign-off and be followed by `--release`, has not been run. The
   first full run kept its stages up to placement from trial runs and ran
-  sign-off in parts.
+  sign-off in parts, and it failed sign-off's grid and IR checks on 1,120
+  supply pins of the spare cells that the spares stage left unconnected. The
+  stage now connects them (checked on the rebuilt stage alone) and the spare
+  census checks them, but no layout with the fix has been built.
 - Bank 7's macro b ended at a lead of 20.0 ps at SS: the first ECO round
   predicted 28.4 ps after dropping the `BUFx2` ahead of its driver, and the
   route of the new connection took the rest. Its hold lead at FF (4.8 ps)

@@ -139,9 +139,10 @@ drc,lvs,rebuilt -j 8``)::
     SIGNOFF FAIL sfe_r2 (not signed off): 13 passed; failed: grid, ir; ...
 
 The bench passed on the 2.0 design (3.889 cells a cycle, slot 381 cycles),
-gate-level simulation passed 22 of 22 runs, the final netlist proved equal
-to the synthesized netlist (``equiv``) and to the RTL (``rtl``), routing had no violation, open or
-short (650,326 um of wire), and the DRC deck passed on its 80 windows (39,822 markers in the 15 rules that stock blocks break too).
+gate-level simulation passed 22 of 22 runs, the final netlist proved equal to
+the synthesized netlist (``equiv``) and to the RTL (``rtl``), routing had no
+violation, open or short (650,326 um of wire), and the DRC deck passed on its
+80 windows (39,822 markers in the 15 rules that stock blocks break too).
 
 The 1,120 supply pins are the VDD and VSS pins of the 560 spare cells other
 than the flip-flops. The spares stage set dont_touch on those cells before

@@ -419,8 +419,9 @@ analysis (``signoff run`` with the ``power`` and ``ir`` checks) on the layout
 routed before the timing ECO, and are estimates, because the register files
 have only a fake model.
 
-In release 1.0's workload run about 91 mW went into the clocks of idle
-register files, which took every clock edge. Release 2.0 gates those clocks,
+In release 1.0's workload run about 91 mW went into the register files'
+clock pins, which took every clock edge, about 35 mW of it in cycles in
+which a macro neither read nor wrote. Release 2.0 gates those clocks,
 so its power figure and IR drop differ from release 1.0's. They come from the
 release 2.0 sign-off run, with the same feed points, and are not given yet.
 The grid, the feed points and the 10.8 um M9 pitch stay as stated above.

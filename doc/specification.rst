@@ -1120,9 +1120,10 @@ chip. Its testbench, reference model and run list are release 1.1's.
 
 The register files' clocks are gated. In release 1.0's workload run, 125.7 of
 the block's 154.7 mW at the typical corner go into the register files, about
-91 mW of it the clock power of idle macros, because ``rclk`` and ``wclk``
+91 mW of it the charge of their clock pins, because ``rclk`` and ``wclk``
 took ``clk`` in every cycle and the macro's Liberty view charges each clock
-edge whatever the enables. Each macro clock pin now has a gate of its own
+edge whatever the enables. About 35 mW of that falls in cycles in which a
+macro neither reads nor writes. Each macro clock pin now has a gate of its own
 (Clocks and clock gates), 32 gates in all, and ``sfe_regfile`` takes
 ``scan_en`` for their test enable. No functional register is added or
 removed.

@@ -162,6 +162,16 @@ The script fails on bad inputs, each seen once:
    * - a bench run ``+test=nosuch``
      - ``FAIL the bench failed``
 
+A gate held open, which the locked bench cannot see, fails the count. In a
+copy of the 2.0 sources whose ``u_gate_read`` takes ``1'b1`` for its enable
+(every macro's read gate open on every cycle), the workload run still ended
+``BENCH PASS`` with the figures above, and the script then stopped with
+``FAIL gen_bank[0].u_bank.u_regfile_a: the gated clocks pulsed 2428 and 1588
+times for 1460 and 1588 enabled cycles``. That run named the release 1.1 run's sign-off
+folder as its reference; the counts are checked before the reference is
+read. The script runs on the RTL only and is not part of CI or of
+``make signoff``.
+
 Before the probe disabled implicit nets, the release 1.0 design built and
 failed later, on ``the gated clocks pulsed 0 and 0 times for 1460 and 1588
 enabled cycles``. Its enable counts matched those of 2.0 in bank 0.

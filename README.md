@@ -459,7 +459,11 @@ workload's cycles on average; the RTL estimate of 120.3 mW came within
   not gated at all (about 155 mW), but one bank whose gates stay open adds
   only about 4.3 mW, which it does not catch. The locked bench cannot see a
   gate whose enable is stuck high; no such mutant was drawn in the two
-  mutant runs (runs/regfile_collision.rst).
+  mutant runs (runs/regfile_collision.rst). `scripts/power_estimate.sh`,
+  which compares each macro's clock pulses with its enabled cycles in the
+  workload run on the RTL, fails on a copy whose read gates are held open
+  while the bench passes (runs/power_estimate.rst); it is not part of CI or
+  of `make signoff`.
 - The register-file hold-lead bounds of release 2.0 add the gate's 5%
   variation from its Liberty delays (specification, Clocking), and like
   release 1.x's they rest on the register file's typical-only view.

@@ -395,6 +395,11 @@ r2-final: r2-eco2
 
 r2: r2-final
 
+# The hand-off views of release 2.0, as make signoff builds them
+.PHONY: r2-views
+r2-views:
+	$(MAKE) views VIEWS_BUILD=$(R2) THREADS=$(THREADS)
+
 # Release 1.0's and 1.1's flow inputs against their release commit, which
 # shows that make signoff-1 still rebuilds them
 .PHONY: release1-unchanged

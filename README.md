@@ -509,6 +509,7 @@ doc/integration.rst.
 | `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |
 | `make r2-sources`, `r2-place`, `r2-cts`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the final views and GDS (`make r2`) |
 | `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0, `VIEWS_BUILD=build/r2` those of release 2.0 |
+| `make r2-views` | the hand-off views of release 2.0 in `build/r2/views`, as `make signoff` builds them (`make views VIEWS_BUILD=build/r2`) |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
 | `make feed-points` | the IR analysis's feed points at the chip's M9 pitch (`M9_PITCH`, default 10.8 um), written to signoff/sfe.feeds.toml |
 | `make clock-report` | clock insertion, skew and register-file lead per corner and per macro, and the mean insertion at the registers |

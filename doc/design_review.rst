@@ -262,8 +262,9 @@ with release 2.0's sign-off run.
      - in place in the clock-tree stage of release 2.0. On the first full
        run's final layout sign-off's electrical and clock checks pass, with
        the worst clock-pin slew at TT 52.2 ps, and the clock report passes
-       at every corner (runs/r2_first_run.rst); the clean run is still to
-       be made
+       at every corner (runs/r2_first_run.rst); on the clean run's layout
+       the clock-pin slew at TT is 52.0 ps and the clock report passes, but
+       sign-off's slew limit fails on one data net (runs/r2_clean_run.rst)
    * - D2
      - The gated register-file branches are given to the tree builder, which
        balances them to the registers, so the register files lose their
@@ -321,8 +322,9 @@ with release 2.0's sign-off run.
      - sign-off ``frozen`` (ports, pins, pin order and outline against the
        frozen start), floorplan check (``scripts/check_floorplan.tcl``)
      - in place in the floorplan stage of release 2.0. Sign-off's frozen
-       check passed on the first full run's layout; the run time of a clean
-       build of release 2.0 is still to be measured
+       check passed on the first full run's layout and on the clean run's,
+       whose synthesis to GDS took 2 h 42 min from an empty folder
+       (runs/r2_clean_run.rst)
    * - D5
      - The register-file model flags a same-edge read and write of one entry
        by testing ``wclk`` at the ``rclk`` edge. With two gated clock nets,

@@ -284,3 +284,14 @@ repaired. Each run has its record beside this table.
      - 104,205 placed
      - 59.8%
      - Release 2.0: first full run
+   * - release 2.0, clean make signoff of commit 4c95628 (sign-off fails on slew)
+     - 9a735a2 with eco/change1/ and rev2/ patches
+     - ``6_final``, ``signoff run --record``, every project check, views
+     - +8.6 (sign-off, SS)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 0
+     - 0 router violations; 21 slew misses on one net
+     - 104,204 placed
+     - 59.8%
+     - Release 2.0: clean make signoff run of commit 4c95628

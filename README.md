@@ -28,15 +28,15 @@ release bars. Release 1.0 stays as recorded from its own release run
 byte.
 
 Release 2.0 (gated register-file clocks and spare cells in release 1.0's
-outline and pins, section Release 2.0 below) is **not signed off yet**. Its
-first full run, in a working folder rather than from a clean checkout, built
-a final layout at setup +9.1 ps and hold +4.4 ps with a workload power of
-120.4 mW at TT against 154.7 mW. Sign-off failed on that layout in two
-checks only, grid and IR drop, because the spare cells' supply pins were left
-unconnected in the database; the spares stage is fixed, but the flow has not
-been run again since (runs/r2_first_run.rst). `make signoff` now builds and
-signs off release 2.0; the clean run that would sign it off and release it
-has not been made.
+outline and pins, section Release 2.0 below) is **not signed off**. One clean
+`make signoff THREADS=8` of commit 4c95628 built it from an empty folder and
+gave `SIGNOFF FAIL` with 29 checks passed and one failed, `electrical`: 21
+loads of one placement buffer's net (`net4720`) see up to 334.3 ps of slew at
+SS against 320 ps (runs/r2_clean_run.rst). Setup +8.6 ps, hold +4.9 ps, the
+frozen ports, pins, pin order and outline, grid and IR drop (2.05%), and the
+power goal (120.4 mW at TT against at most 125.4; release 1.1 154.7) pass on
+that layout, as do the project's own checks on it and the views' 16
+read-back checks. `--release` was not run.
 
 ## Targets and measured results
 
@@ -439,15 +439,34 @@ The register files' clock pins run on 59.4% (read) and 64.7% (write) of the
 workload's cycles on average; the RTL estimate of 120.3 mW came within
 0.2 mW of the layout's figure.
 
+### Clean run
+
+One `make signoff THREADS=8` in a clean clone of commit 4c95628, `build/`
+linked to an empty folder, 08:26 to 11:49 UTC on 2026-12-28
+(runs/r2_clean_run.rst): `SIGNOFF FAIL sfe_r2 (not signed off): 29 passed;
+failed: electrical`. The spare cells' supply pins are connected in this
+layout, and grid and IR drop pass (VDD 1.84%, VSS 2.05%). Setup +8.6 ps (func
+SS), hold +4.9 ps (FF), power 120.4 mW at TT, frozen 0 changes, routing 0
+violations, DRC deck clean on its windows, LVS, bench, gate-level simulation,
+equivalence, coverage and mutants pass. The project's checks pass on the
+layout (clock report: insertion 340.6 ps, skew 70.8 ps at SS, least hold
+lead 4.0 ps at FF; SLVT 17.9%; floorplan 14 of 14; scan shift; spare census 8
+of 8; 1,655 hold buffers, none at a register file; update latency 8 cycles),
+and the views pass their 16 read-back checks. The first full run's table
+below stays as that run's record.
+
 ### Open items and weaknesses of release 2.0
 
-- Not signed off: the clean `make signoff` from an empty folder, which would
-  record the sign-off and be followed by `--release`, has not been run. The
-  first full run kept its stages up to placement from trial runs and ran
-  sign-off in parts, and it failed sign-off's grid and IR checks on 1,120
-  supply pins of the spare cells that the spares stage left unconnected. The
-  stage now connects them (checked on the rebuilt stage alone) and the spare
-  census checks them, but no layout with the fix has been built.
+- Not signed off: sign-off's slew limit fails on the 21 loads of `net4720`
+  (`place4720`, a `BUFx6f_ASAP7_75t_SL` placed at placement, 53 loads, 49.4
+  fF), up to 334.3 ps at SS and 338.4 ps at FF against 320 ps. The second ECO
+  round routes every net again along its guides, and its wiring of this net
+  came out longer than in the first full run, which had no slew miss. A
+  probe on the same parasitics put the worst load at 316.2 ps with `BUFx10`
+  and 312.0 ps with `BUFx12f`. The fix, a scripted stage on the routed
+  database that resizes the driver, legalizes it with every other cell
+  locked and routes its two nets, is not written; sign-off, `--release` and
+  the release record follow it. runs/signoff.csv holds no release 2.0 row.
 - Bank 7's macro b ended at a lead of 20.0 ps at SS: the first ECO round
   predicted 28.4 ps after dropping the `BUFx2` ahead of its driver, and the
   route of the new connection took the rest. Its hold lead at FF (4.8 ps)

@@ -350,7 +350,7 @@ r2-place: r2-chains
 	$(STAGE) place $(R2)/3_3_place.odb sh -c '\
 	    $(R2_OPENROAD) flow/place.tcl && PICTURE_STAGE=3_3_place $(R2_PICTURE)'
 
-.PHONY: r2-cts r2-cts-repair r2-grt r2-drt r2-eco r2-eco2 r2-final r2
+.PHONY: r2-cts r2-cts-repair r2-grt r2-drt r2-eco r2-eco2 r2-slew r2-final r2
 
 # Clock tree with the register-file gates hung on drivers of their own
 r2-cts: r2-place
@@ -385,10 +385,25 @@ r2-eco2: r2-eco
 	        EXTRACT_REPORT=5_4_eco2.before $(R2_EXTRACT) && \
 	    env ECO_INPUT=$(R2)/5_3_eco.odb ECO_NAME=5_4_eco2 ECO_CLOCK=0 $(R2_OPENROAD) flow/r2/eco.tcl'
 
-r2-final: r2-eco2
-	@STAGE_INPUTS="$(R2)/5_4_eco2.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
+# Slew repair on the second round's extracted wires: each net with a pin
+# within 12 ps of the 320 ps limit has its far loads moved to a copy of its
+# driver, and only the changed nets are routed again. The result is
+# extracted in a session of its own and must have no setup, hold or slew
+# miss and no net without wires.
+r2-slew: r2-eco2
+	@STAGE_INPUTS="$(R2)/5_4_eco2.odb flow/r2/slew_fix.tcl flow/extract.tcl flow/spef_merge.py scripts/extract_clean.sh $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) slew $(R2)/5_5_slew.odb sh -c '\
+	    env EXTRACT_INPUT=$(R2)/5_4_eco2.odb EXTRACT_SPEF=$(R2)/5_5_slew.before.spef \
+	        EXTRACT_REPORT=5_5_slew.before $(R2_EXTRACT) && \
+	    $(R2_OPENROAD) flow/r2/slew_fix.tcl && \
+	    env EXTRACT_INPUT=$(R2)/5_5_slew.odb EXTRACT_SPEF=$(R2)/5_5_slew.spef \
+	        EXTRACT_REPORT=5_5_slew $(R2_EXTRACT) && \
+	    scripts/extract_clean.sh $(R2)/reports/5_5_slew.summary.txt'
+
+r2-final: r2-slew
+	@STAGE_INPUTS="$(R2)/5_5_slew.odb flow/final.tcl flow/extract.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) final $(R2)/6_final.gds sh -c '\
-	    env FINAL_INPUT=$(R2)/5_4_eco2.odb $(R2_OPENROAD) flow/final.tcl && \
+	    env FINAL_INPUT=$(R2)/5_5_slew.odb $(R2_OPENROAD) flow/final.tcl && \
 	    env EXTRACT_INPUT=$(R2)/6_final.odb EXTRACT_SPEF=$(R2)/6_final.spef \
 	        EXTRACT_REPORT=6_final $(R2_EXTRACT) && \
 	    PICTURE_STAGE=6_final $(R2_PICTURE)'

@@ -71,6 +71,7 @@ start_step xcheck scripts/reset_xcheck.sh
 start_step change1 change1_sources
 start_step r2 release2_sources
 start_step release1 scripts/release1_unchanged.sh da6759f
+start_step extract_clean tests/extract_clean/run.sh
 
 # Checks of the placed design
 if [ -f build/sfe/3_3_place.odb ]; then
@@ -79,7 +80,7 @@ if [ -f build/sfe/3_3_place.odb ]; then
 fi
 wait
 
-for name in function flow latency xcheck change1 r2 release1 floorplan early; do
+for name in function flow latency xcheck change1 r2 release1 extract_clean floorplan early; do
     count_step "$name"
 done
 

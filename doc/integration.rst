@@ -38,7 +38,7 @@ comes from release 2.0's sign-off run.
      - laid out afresh
    * - power, IR drop, clock arrivals
      - release 1.0's figures below
-     - from release 2.0's sign-off run, not given yet
+     - release 2.0's figures below, from its release build
 
 Clock
 -----
@@ -76,8 +76,36 @@ block's registers, taken midway between the early and the late arrival at
 each corner. The constraints refer every port delay to one register whose
 arrival is nearest that mean, so the port timing holds wherever your tree
 delivers the clock to the block's ``clk`` pin, as long as your own port
-registers see the same arrival. The mean of release 2.0's layout comes from
-its sign-off run and is not given yet. On release 1.0's final layout it is
+registers see the same arrival. On release 2.0's layout, from sign-off's
+``--record`` run of the release 2.0 build (runs/r2_release.rst), it is
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - mean register arrival from ``clk`` (ps)
+     - lane and feature registers from that mean
+   * - SS
+     - 287.1
+     - within 16.1 ps (47.2 allowed)
+   * - TT
+     - 219.3
+     - within 11.9 ps
+   * - FF
+     - 184.6
+     - within 12.9 ps
+
+The project's clock report on that layout gives the late arrivals with their
+5% derate, 308.7 ps at SS over all registers and 302.8 ps over the 245 lane
+and feature registers; the skew over every clock pin, the spare flip-flops
+and the register-file pins behind their gates included, is 71.2 ps at SS,
+62.3 ps at TT and 60.2 ps at FF, and the insertion at most 341.1 ps. The
+register files' clock pins arrive at 269.8 to 292.8 ps at SS and 168.7 to
+184.9 ps at FF, 19.9 to 31.9 ps behind the mean of the registers that feed
+them at SS (runs/r2_clock_final.txt); these rest on the register files'
+typical-only model and are estimates.
+
+On release 1.0's final layout it is
 
 .. list-table::
    :header-rows: 1
@@ -422,9 +450,13 @@ have only a fake model.
 In release 1.0's workload run about 91 mW went into the register files'
 clock pins, which took every clock edge, about 35 mW of it in cycles in
 which a macro neither read nor wrote. Release 2.0 gates those clocks,
-so its power figure and IR drop differ from release 1.0's. They come from the
-release 2.0 sign-off run, with the same feed points, and are not given yet.
-The grid, the feed points and the 10.8 um M9 pitch stay as stated above.
+so its power figure and IR drop differ from release 1.0's. In release 2.0's
+sign-off run, with the same feed points, the workload run draws 120.5 mW at
+the typical corner, 91.1 mW of it in the register files (their Liberty power
+and the 2 mW estimate for each), and the static drop is 1.84% on ``VDD`` and
+2.05% on ``VSS`` (runs/r2_release.rst). Both are estimates for the reason
+above. The grid, the feed points and the 10.8 um M9 pitch stay as stated
+above.
 
 Pins and layers
 ---------------

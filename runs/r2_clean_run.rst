@@ -107,3 +107,10 @@ flat timing.
 
 The run's ``--record`` added 16 rows for ``sfe_r2`` to runs/signoff.csv in
 the clone; they are not committed, since the run did not sign off.
+
+Follow-up
+---------
+
+The slew miss is fixed by the slew stage of commit ff861d2
+(runs/r2_slew_stage.rst), run on this build; release 2.0 is recorded from
+that build in runs/r2_release.rst.

@@ -31,3 +31,19 @@ sfe_change1,setup_slack_ns,0.009112
 sfe_change1,synth_cells,99289
 sfe_change1,timed_endpoints,69790
 sfe_change1,wire_length_um,644140
+sfe_r2,bench_cells_per_cycle,3.889
+sfe_r2,bench_last_feature_cycles,166
+sfe_r2,bench_slot_cycles,381
+sfe_r2,cell_area_um2,15127.8
+sfe_r2,core_area_um2,33081.7
+sfe_r2,die_area_um2,36057.6
+sfe_r2,excepted_endpoints,4
+sfe_r2,exceptions,3
+sfe_r2,hold_slack_ns,0.004647
+sfe_r2,max_delays_ns,0.4
+sfe_r2,period_ns,0.943
+sfe_r2,power_mw,120.451
+sfe_r2,setup_slack_ns,0.008101
+sfe_r2,synth_cells,97989
+sfe_r2,timed_endpoints,69854
+sfe_r2,wire_length_um,650623

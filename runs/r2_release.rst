@@ -1,0 +1,131 @@
+Release 2.0: release run
+========================
+
+How the build was made
+----------------------
+
+The build is that of the clean clone beside the project's checkout,
+``build/`` linked to a folder under /var/cache that was empty when the clean
+run began, every step at 8 threads:
+
+1. The clean run of commit 4c95628 (runs/r2_clean_run.rst): ``make signoff
+   THREADS=8`` from the empty folder, 08:26 to 11:49 UTC on 2026-12-28,
+   built release 2.0 from synthesis through the second ECO round and on to
+   GDS, and its sign-off failed on one net's slew.
+2. The clone was brought to commit ff861d2, which adds the slew stage
+   (runs/r2_slew_stage.rst) and changes no input of any earlier stage, and
+   ``make signoff THREADS=8`` ran again in the same build from 16:28 to
+   about 17:45 UTC. The stage runner compares the contents of each stage's
+   inputs with those it last ran on, so it kept every stage through the
+   second ECO round and ran the slew stage (1,404 s), ``r2-final`` (200 s,
+   reading the slew stage's database), the feed points,
+   ``signoff run signoff/sfe_r2.toml --record -j 8``, the project's checks
+   (``scripts/signoff.sh``) and ``make views`` of release 2.0.
+3. ``signoff run signoff/sfe_r2.toml --release -j 8 --out
+   build/signoff/sfe_r2_release`` on the same build, signoff/pending empty,
+   17:43 to 18:07 UTC.
+
+So every stage of the layout came from committed files in one folder, but
+not from one ``make signoff`` invocation from an empty folder at one commit:
+the stages up to the second ECO round ran at 4c95628, the rest at ff861d2.
+A single clean run of the release commit has not been made.
+
+Sign-off with ``--record``
+--------------------------
+
+``build/signoff_logs/sfe_r2/signoff.log``, check lines and verdict::
+
+    PASS  rebuilt      1 of 1     PASS  lock         3 of 3
+    PASS  size         2 of 2     PASS  placement    4 of 4
+    PASS  structure    6 of 6     PASS  design      14 of 14
+    PASS  equiv        6 of 6     PASS  frozen       4 of 4
+    PASS  coverage     3 of 3     PASS  crossings    4 of 4
+    PASS  grid         7 of 7     PASS  lvs          7 of 7
+    PASS  macros       7 of 7     PASS  bench       14 of 14
+    PASS  rtl          6 of 6     PASS  parasitics   3 of 3
+    PASS  electrical  13 of 13    PASS  slack       36 of 36
+    PASS  corners     11 of 11    PASS  power        3 of 3
+    PASS  exceptions   3 of 3     PASS  constrained 19 of 19
+    PASS  clocks      10 of 10    PASS  sdc         20 of 20
+    PASS  routing      5 of 5     PASS  gatesim     22 of 22
+    PASS  ir           2 of 2     PASS  drc          3 of 3
+    PASS  mutants      2 of 2     PASS  goals        6 of 6
+    N/A   antenna, levels, faults, record
+    SIGNOFF PASS sfe_r2: 30 passed; not applicable: antenna, levels, faults, record
+
+The run wrote the 16 ``sfe_r2`` rows of runs/signoff.csv.
+
+.. list-table:: From ``build/signoff/sfe_r2/report.json``
+   :header-rows: 1
+
+   * - check or figure
+     - result
+   * - setup, func SS; shift SS, TT, FF
+     - +8.1 ps (``gen_pair[3].u_slice.out_row_address[0]`` to
+       ``u_readout.threshold_first[7]``); +33.5, +124.7, +171.5 ps
+   * - hold, FF (both modes); SS, TT
+     - +4.6 ps; +17.2, +11.5 ps
+   * - slew, capacitance
+     - 0 pins over; worst slew 311.0 ps at SS (``place5604/A``, on
+       ``gen_bank[0].u_queue.lane_word[268]``, a net the slew stage left
+       alone), 278.9 ps at TT, 285.6 ps at FF; worst load 17.0 fF at SS,
+       18.7 fF at FF, of 23.0
+   * - clock-pin slew at TT; port registers from the mean arrival
+     - 52.0 ps; 16.1 ps at SS
+   * - frozen ports, pins, pin order, outline against release 1.0
+     - 0 changes each
+   * - power, workload run at TT
+     - 120.45 mW (goal at most 125.4): register files 91.1, clock 8.8,
+       sequential 9.1, combinational 11.4 mW; leakage 2.4 mW within these
+   * - IR drop
+     - VDD 1.84%, VSS 2.05% (at most 3%)
+   * - routing, DRC, LVS
+     - 0 violations, 0 of 104,016 signal nets open, no short, 650,623 um;
+       DRC deck on 80 of 400 windows with 39,946 markers only in the 15
+       rules that stock blocks break too; LVS by tracing
+   * - placement, size
+     - 104,208 placed cells, 15,128 um2, 59.8% of the core; 93,956 logic
+       cells
+   * - bench, gate-level simulation, equivalence, RTL
+     - 11 of 11 runs (3.889 cells a cycle, slot 381, last word 164 to 179);
+       22 of 22; final netlist equal to the synthesized netlist and to the
+       2.0 RTL
+   * - coverage, mutants
+     - 99.6% lines, 97.6% branches; 30 of 30 and 20 of 20
+
+Project checks and views
+------------------------
+
+``scripts/signoff.sh``: ``10 passed, 0 failed`` (the sign-off run, clock
+report, SLVT share, floorplan, scan shift, four-state reset, update latency
+on the RTL and on the final netlist, hold-buffer census, spare census).
+
+- Clock report: insertion 341.1 ps at SS; skew over every clock pin 71.2 ps
+  at SS, 62.3 at TT, 60.2 at FF (flops alone 54.6, 47.0, 44.8); register-file
+  lead 19.9 to 31.9 ps at SS; least hold lead 1.9 ps at SS, 2.4 ps at TT and
+  4.0 ps at FF, all bank 7 macro b, against -50, -16.5 and +2.5 ps.
+- SLVT 17.9% (18,648 of 104,208 cells).
+- Floorplan 14 of 14; starting utilization 52.0%.
+- Scan shift through 16 chains, 16,714 flops, 1,044 to 1,045 long.
+- Update latency 8 cycles for every bank, RTL and final netlist.
+- Hold buffers 1,655 (1.6%): 400 scan, 169 port, 1,086 functional, none at a
+  register-file input.
+- Spare census 8 of 8: 56 clusters, 672 cells, every supply pin connected,
+  no loaded output, 112 flip-flops off the chains and clocked from ``clk``,
+  farthest row point 17.16 um from a spare.
+- Views (``build/signoff_logs/views_r2.log``): ``check_views: PASS, 16
+  checks``, every endpoint timed in both modes, late and early models within
+  0.46 ps of flat timing at SS and FF and 0.45 ps at TT.
+
+Release
+-------
+
+``/var/cache/sfe-build/signoff/sfe_r2_release``, verdict::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfe_r2: 31 passed; not applicable: antenna, levels, faults
+
+The release run's figures equal the recorded run's.
+
+Layout: runs/sfe_r2_final.png (the flow's picture of ``6_final``, scaled
+down).

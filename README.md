@@ -7,7 +7,7 @@ and layer in sixteen 128x64 register-file macros, and sends one 72-bit feature
 word per cluster to the sorter after each event. It is one flat ASAP7 block
 clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
-![Final layout, filled (register files dark)](runs/sfe_final.png)
+![Release 2.0 final layout, filled (register files dark)](runs/sfe_r2_final.png)
 
 Status: release 1.0 and release 1.1 are **signed off**. Release 1.1 is
 release 1.0 with change 1, a functional ECO on release 1.0's routed layout
@@ -28,15 +28,20 @@ release bars. Release 1.0 stays as recorded from its own release run
 byte.
 
 Release 2.0 (gated register-file clocks and spare cells in release 1.0's
-outline and pins, section Release 2.0 below) is **not signed off**. One clean
-`make signoff THREADS=8` of commit 4c95628 built it from an empty folder and
-gave `SIGNOFF FAIL` with 29 checks passed and one failed, `electrical`: 21
-loads of one placement buffer's net (`net4720`) see up to 334.3 ps of slew at
-SS against 320 ps (runs/r2_clean_run.rst). Setup +8.6 ps, hold +4.9 ps, the
-frozen ports, pins, pin order and outline, grid and IR drop (2.05%), and the
-power goal (120.4 mW at TT against at most 125.4; release 1.1 154.7) pass on
-that layout, as do the project's own checks on it and the views' 16
-read-back checks. `--release` was not run.
+outline and pins, section Release 2.0 below) is **signed off** on the
+release 2.0 build (runs/r2_release.rst): `signoff run signoff/sfe_r2.toml
+--record` gave `SIGNOFF PASS` (30 checks), the project's checks passed 10 of
+10 on its layout (the nine above with the spare census), the views passed
+their 16 read-back checks, and `signoff run signoff/sfe_r2.toml --release`
+gave `SIGNOFF PASS` (31 checks). Setup +8.1 ps, hold +4.6 ps, and 120.5 mW
+in the workload run at TT against release 1.1's 154.7 mW. That build is the
+clean clone's: the clean run of commit 4c95628 from an empty folder built
+every stage through the second ECO round (its own sign-off failed on one
+net's slew, runs/r2_clean_run.rst), and `make signoff THREADS=8` at commit
+ff861d2 in the same folder kept those stages, whose inputs are unchanged,
+and ran the new slew stage, the final stage, sign-off, the checks and the
+views. One `make signoff` of the release commit from an empty folder has not
+been run; it is the open item of release 2.0.
 
 ## Targets and measured results
 
@@ -49,38 +54,45 @@ run. Release 1.1's figures come from the release 1.1 run
 commit da6759f, whose `signoff run signoff/sfe_change1.toml --record`
 wrote the `sfe_change1` rows of runs/signoff.csv (equal to those committed),
 followed by the project's checks on the change 1 layout and `make views`.
-Where the two agree the figure is written once.
+Release 2.0's figures come from the release 2.0 build (runs/r2_release.rst):
+the clean clone's build of the clean run of commit 4c95628, carried on by
+`make signoff THREADS=8` at commit ff861d2, whose
+`signoff run signoff/sfe_r2.toml --record` wrote the `sfe_r2` rows of
+runs/signoff.csv, followed by the project's checks on the 2.0 layout and
+`make views` in the same run. Where 1.0 and 1.1 agree the figure is written
+once.
 
-| target | limit | release 1.0 | release 1.1 | from |
-|---|---|---|---|---|
-| sustained cells per cycle, random layers | at least 3.0 | 3.889 | 3.889 | bench `test=workload,seed=1`, sign-off runs |
-| slot for a 900-cell event | at most 477 cycles | 381 | 381 | same runs |
-| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | 179 (contention run) | sign-off runs, all ten bench runs (1.0), all eleven (1.1) |
-| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | 8 for every bank, on the patched RTL and on the ECO netlist | `scripts/update_latency.sh` in each run, runs/update_latency.txt (1.0) |
-| same entry updated on consecutive cycles | every bank | passes | passes | bench `test=forwarding` |
-| shower maximum over the layers above `LENGTH_THRESHOLD` | change 1 (doc/specification.rst) | not in 1.0 | passes; `test=shower_max,seed=7` fails on the 1.0 RTL | bench, runs/change1_bench.rst |
-| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | +9.1 ps (func SS); shift SS +40.8, TT +130.6, FF +174.0 | sign-off runs |
-| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | +4.1 ps (FF, both modes); SS +10.7, TT +7.5 | same runs |
-| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | 53.3 ps | same runs |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 317.8 ps of 320 at SS, worst load 20.4 fF of 23.0 | same runs |
-| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | 12.2 ps (SS) | same runs |
-| starting utilization | 52% | 52.0% | 52.0% (outline of 1.0; the patched copy synthesizes to 52.3%) | `scripts/check_floorplan.tcl` on each final layout |
-| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | the same, unchanged (sign-off's frozen check) | same check; sign-off goal `die_area_um2` |
-| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | 59.7% (104,287 placed cells, 15,096 um2 of cells) | sign-off runs (placement) |
-| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | 17.3% (18,004 of 104,287) | `scripts/vt_share.tcl` on each final layout |
-| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | 338.5 ps (SS) | `scripts/clock_report.tcl` on each final layout, runs/clock_final.txt (1.0) |
-| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | 75.5 ps SS, 67.6 TT, 63.4 FF (flops alone 56.8 at SS) | same runs |
-| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | same runs |
-| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | 2,080 (2.0%), 374 scan, none at a register file, 170 port, 1,536 functional | `scripts/hold_buffers.tcl` |
-| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | VSS 2.80%, VDD 2.51% (estimate) | sign-off runs |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | 0 router violations, no open or short, 644,140 um of wire; DRC deck clean on 80 of 400 windows (40,333 markers in the 15 rules that stock blocks break too); LVS by tracing | sign-off runs; 1.0's other draws in runs/signoff_release.rst |
-| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | the same chains, shift passes | `scripts/scan_shift.sh` on each final netlist |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off runs |
-| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | 99.6% lines, 97.6% branches | same runs (1.0's also in CI) |
-| no control output unknown after reset | four-state simulation | passes | passes | `scripts/reset_xcheck.sh` |
-| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | 22 of 22 runs (11 on each netlist); the ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL | sign-off runs |
-| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | 154.7 mW at TT | same runs |
-| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; late and early Liberty models within 0.33 ps of flat timing at every port, setup and hold, at SS, TT and FF | `make views` in each run, runs/views.rst |
+| target | limit | release 1.0 | release 1.1 | release 2.0 | from |
+|---|---|---|---|---|---|
+| sustained cells per cycle, random layers | at least 3.0 | 3.889 | 3.889 | 3.889 | bench `test=workload,seed=1`, sign-off runs |
+| slot for a 900-cell event | at most 477 cycles | 381 | 381 | 381 | same runs |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | 179 (contention run) | 179 (contention run) | sign-off runs, all ten bench runs (1.0), all eleven (1.1, 2.0) |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | 8 for every bank, on the patched RTL and on the ECO netlist | 8 for every bank, on the 2.0 RTL and on the final netlist | `scripts/update_latency.sh` in each run, runs/update_latency.txt (1.0) |
+| same entry updated on consecutive cycles | every bank | passes | passes | passes | bench `test=forwarding` |
+| shower maximum over the layers above `LENGTH_THRESHOLD` | change 1 (doc/specification.rst) | not in 1.0 | passes; `test=shower_max,seed=7` fails on the 1.0 RTL | passes | bench, runs/change1_bench.rst |
+| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | +9.1 ps (func SS); shift SS +40.8, TT +130.6, FF +174.0 | +8.1 ps (func SS); shift SS +33.5, TT +124.7, FF +171.5 | sign-off runs |
+| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | +4.1 ps (FF, both modes); SS +10.7, TT +7.5 | +4.6 ps (FF, both modes); SS +17.2, TT +11.5 | same runs |
+| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | 53.3 ps | 52.0 ps | same runs |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 317.8 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 311.0 ps of 320 at SS, worst load 17.0 fF of 23.0 at SS (18.7 fF at FF) | same runs |
+| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | 12.2 ps (SS) | 16.1 ps (SS) | same runs |
+| starting utilization | 52% | 52.0% | 52.0% (outline of 1.0; the patched copy synthesizes to 52.3%) | 52.0% with 2.0's synthesized cells, 52.2% with the spares (outline of 1.0) | `scripts/check_floorplan.tcl` on each final layout |
+| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | the same, unchanged (sign-off's frozen check) | the same, unchanged; ports, pins and pin order also unchanged (sign-off's frozen check against release 1.0) | same check; sign-off goal `die_area_um2` |
+| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | 59.7% (104,287 placed cells, 15,096 um2 of cells) | 59.8% (104,208 placed cells, 15,128 um2 of cells) | sign-off runs (placement) |
+| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | 17.3% (18,004 of 104,287) | 17.9% (18,648 of 104,208) | `scripts/vt_share.tcl` on each final layout |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | 338.5 ps (SS) | 341.1 ps (SS) | `scripts/clock_report.tcl` on each final layout, runs/clock_final.txt (1.0) |
+| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | 75.5 ps SS, 67.6 TT, 63.4 FF (flops alone 56.8 at SS) | 71.2 ps SS, 62.3 TT, 60.2 FF (flops alone 54.6 at SS), spares included | same runs |
+| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | lead 19.9 to 31.9 ps at SS; least hold lead 4.0 ps at FF against +2.5 (bank 7 macro b); every figure met | same runs |
+| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | 2,080 (2.0%), 374 scan, none at a register file, 170 port, 1,536 functional | 1,655 (1.6%), 400 scan, none at a register file, 169 port, 1,086 functional | `scripts/hold_buffers.tcl` |
+| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | VSS 2.80%, VDD 2.51% (estimate) | VSS 2.05%, VDD 1.84% (estimate) | sign-off runs |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | 0 router violations, no open or short, 644,140 um of wire; DRC deck clean on 80 of 400 windows (40,333 markers in the 15 rules that stock blocks break too); LVS by tracing | 0 router violations, no open or short, 650,623 um of wire; DRC deck clean on 80 of 400 windows (39,946 markers in the 15 rules that stock blocks break too); LVS by tracing | sign-off runs; 1.0's other draws in runs/signoff_release.rst |
+| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | the same chains, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, spares off the chains, shift passes | `scripts/scan_shift.sh` on each final netlist |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off runs |
+| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | 99.6% lines, 97.6% branches | 99.6% lines, 97.6% branches | same runs (1.0's also in CI) |
+| no control output unknown after reset | four-state simulation | passes | passes | passes | `scripts/reset_xcheck.sh` |
+| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | 22 of 22 runs (11 on each netlist); the ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL | 22 of 22 runs; the final netlist equal to the synthesized netlist and to the 2.0 RTL | sign-off runs |
+| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | 154.7 mW at TT | 120.5 mW at TT (91.1 mW register files, 8.8 mW clock, 2.4 mW leakage), goal at most 125.4 | same runs |
+| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; late and early Liberty models within 0.33 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; models within 0.46 ps of flat timing | `make views` in each run, runs/views.rst |
+| spare cells (release 2.0) | every standard-cell point within about 20 um of a cluster | none | none | 56 clusters of 12, 672 cells, farthest row point 17.16 um; census 8 of 8 | `scripts/spare_census.tcl` on the final layout |
 
 Update latency per bank, port to the write of macro a with no other
 traffic, from `scripts/update_latency.sh` in the release run on the RTL and
@@ -148,6 +160,8 @@ lists the runs, each with its record):
 
 Release 1.0 is commit b4a9990, signed off by the release run
 (runs/signoff_release.rst).
+
+![Release 1.0 final layout, filled (register files dark)](runs/sfe_final.png)
 
 How it was run: a clean clone of commit b4a9990 beside the project's
 checkout, `build/` linked to an empty folder under /var/cache, and
@@ -343,7 +357,7 @@ built in two passes in one folder and failed the project's clock report
 (skew 86.7 ps at SS, bank 4 macro a's hold lead -1.5 ps at FF); it is
 replaced by the release above (runs/signoff_closure.rst).
 
-## Release 2.0 (not signed off)
+## Release 2.0
 
 Release 2.0 is the next base-layer revision of the block for the same place
 in the chip: release 1.1's function and ports, the register files' clocks
@@ -389,6 +403,9 @@ What changed:
   and bounds `power_mw` at 125.4 mW: 120.3 mW expected from the enable duty
   of the workload run on the RTL (`scripts/power_estimate.sh`,
   runs/power_estimate.rst; doc/specification.rst, Power), plus 5.1 mW.
+- A slew stage after the second ECO round (`make r2-slew`) splits the nets
+  whose loads come within 12 ps of the 320 ps slew limit on the routed
+  wires and routes only those nets again (runs/r2_slew_stage.rst).
 
 Function sign-off of the 2.0 RTL (`signoff run signoff/sfe_r2.toml --only
 lock,design,bench,coverage,mutants`): the locked bench passes 11 of 11 runs
@@ -396,6 +413,67 @@ lock,design,bench,coverage,mutants`): the locked bench passes 11 of 11 runs
 1.1), coverage 99.6% of lines and 97.6% of branches, mutants 30 of 30 and 20
 of 20 control (runs/regfile_collision.rst). Update latency is 8 cycles for
 every bank and the four-state reset simulation passes on the 2.0 RTL.
+
+### Release run
+
+Release 2.0 is commit ff861d2's flow on the release 2.0 build, signed off as
+recorded in runs/r2_release.rst: `SIGNOFF PASS` with `--record` (30 checks)
+and with `--release` (31 checks, the record check among them), the project's
+checks 10 of 10 and the views 16 of 16. Its figures are the release 2.0
+column of the targets table above. How the build was made, in two
+`make signoff THREADS=8` runs in one folder, is stated under Status and in
+the run record.
+
+The slew stage (`make r2-slew`, flow/r2/slew_fix.tcl,
+runs/r2_slew_stage.rst) is new in commit ff861d2. The clean run's only
+sign-off miss was 21 loads of `net4720` at up to 338.4 ps against 320 ps, a
+slew made by the wire's resistance to loads 43 um from the driver, which no
+larger driver cleared (323.1 ps with `BUFx24`). The stage reads the second
+ECO round's extracted wires, and for each net with a pin within 12 ps of the
+limit moves the farther half of its loads to a copy of the driver at their
+centre, fed from the driver's input. It legalizes the copies with every
+other cell locked, routes only the changed nets again (incremental global
+and detailed route), and fails unless the extraction of its result, in a
+session of its own, has no setup, hold or slew miss. In the release build it
+split four nets and routed 12 (8 changed, 4 new); no other net's wires
+changed.
+
+Power of the workload run at TT (sign-off `power`; estimates, because the
+register file's Liberty view is typical-only):
+
+| part | release 1.1 (run of da6759f) | release 2.0 (release 2.0 build) |
+|---|---|---|
+| register files (their clock pins, other pins, leakage, and 2 mW each for the IR analysis) | 125.7 mW | 91.1 mW |
+| clock tree | 8.6 mW | 8.8 mW |
+| sequential cells | 8.9 mW | 9.1 mW |
+| combinational cells | 11.5 mW | 11.4 mW |
+| total | 154.7 mW | 120.5 mW (goal at most 125.4) |
+| of which leakage | 2.4 mW | 2.4 mW |
+
+Spare cells: 56 clusters of 12 LVT cells, 672 in all (112 `INVx2`, 56 each
+of `BUFx2`, `BUFx4`, `NAND2x1`, `NOR2x1`, `AOI22x1`, `OAI22x1`, `XOR2x1` and
+`TIELOx1`, 112 `DFFHQNx1`), named `spare_c<k>_<cell>`, placed FIRM before
+global placement; every standard-cell row point lies within 17.16 um of one.
+Their data inputs are on the cluster's tie-low net, their outputs are open,
+their supply pins are on VDD and VSS, and the flip-flops are clocked from
+`clk` as tree sinks and stay off the scan chains (spare census 8 of 8 on
+the release layout). doc/integration.rst lists where they are and what they
+hold.
+
+Release notes, for the chip team (doc/integration.rst):
+
+- Same outline, pins and pin order as release 1.0 (sign-off's frozen check,
+  0 changes); function and ports are release 1.1's.
+- Power in the workload run at TT falls from 154.7 to 120.5 mW, nearly all
+  of it in the register files' clocks, which are now gated per macro clock
+  pin (`u_gate_read`, `u_gate_write`, `scan_en` as test enable).
+- The register-file clock pins stay 19.9 to 31.9 ps behind the mean of the
+  registers that feed them at SS, with the hold lead at FF at least 4.0 ps.
+- Spare cells for metal-only fixes, as above.
+- Port timing: the mean register arrival is 287.1 ps at SS, 219.3 ps at TT
+  and 184.6 ps at FF, and every lane and feature register lies within
+  16.1 ps of it (47.2 ps allowed); release 1.0's was 282.1 ps at SS
+  (doc/integration.rst, Port timing).
 
 ### First full run
 
@@ -439,7 +517,7 @@ The register files' clock pins run on 59.4% (read) and 64.7% (write) of the
 workload's cycles on average; the RTL estimate of 120.3 mW came within
 0.2 mW of the layout's figure.
 
-### Clean run
+### Clean run of commit 4c95628
 
 One `make signoff THREADS=8` in a clean clone of commit 4c95628, `build/`
 linked to an empty folder, 08:26 to 11:49 UTC on 2026-12-28
@@ -452,21 +530,29 @@ equivalence, coverage and mutants pass. The project's checks pass on the
 layout (clock report: insertion 340.6 ps, skew 70.8 ps at SS, least hold
 lead 4.0 ps at FF; SLVT 17.9%; floorplan 14 of 14; scan shift; spare census 8
 of 8; 1,655 hold buffers, none at a register file; update latency 8 cycles),
-and the views pass their 16 read-back checks. The first full run's table
-below stays as that run's record.
+and the views pass their 16 read-back checks. Its stages through the second
+ECO round are those of the release 2.0 build (Release run above).
 
 ### Open items and weaknesses of release 2.0
 
-- Not signed off: sign-off's slew limit fails on the 21 loads of `net4720`
-  (`place4720`, a `BUFx6f_ASAP7_75t_SL` placed at placement, 53 loads, 49.4
-  fF), up to 334.3 ps at SS and 338.4 ps at FF against 320 ps. The second ECO
-  round routes every net again along its guides, and its wiring of this net
-  came out longer than in the first full run, which had no slew miss. A
-  probe on the same parasitics put the worst load at 316.2 ps with `BUFx10`
-  and 312.0 ps with `BUFx12f`. The fix, a scripted stage on the routed
-  database that resizes the driver, legalizes it with every other cell
-  locked and routes its two nets, is not written; sign-off, `--release` and
-  the release record follow it. runs/signoff.csv holds no release 2.0 row.
+- Open: one `make signoff THREADS=8` of the release commit from an empty
+  folder. The release 2.0 build was made in two runs in one folder (Status,
+  runs/r2_release.rst); the stages that the second run kept had the same
+  input contents, but the whole chain has not run in one go at one commit.
+  It takes about 3 h 50 min at 8 threads (2 h 42 min to the second ECO
+  round in the clean run, then the slew stage, the final stage, sign-off,
+  the checks and the views).
+- The worst slew of the release layout is 311.0 ps at SS on `place5604/A`
+  (net `gen_bank[0].u_queue.lane_word[268]`), 9 ps inside the limit, on a
+  net the slew stage did not touch: it read under the stage's 308 ps
+  threshold on the second round's wires. The stage's closing check demands
+  no slew miss, not the 12 ps margin, after its own route.
+- The slew stage splits a net in two halves across the loads' wider spread
+  and does not try other splits or buffer trees; a net driven by anything
+  but a buffer or inverter, or by a port, stops it. Its incremental detailed
+  route worked here (268, 5 and 0 violations over three iterations); the ECO
+  rounds still route every net again, as a detailed route of their changes
+  alone stopped at DRT-1231 in earlier trials.
 - Bank 7's macro b ended at a lead of 20.0 ps at SS: the first ECO round
   predicted 28.4 ps after dropping the `BUFx2` ahead of its driver, and the
   route of the new connection took the rest. Its hold lead at FF (4.8 ps)
@@ -506,7 +592,8 @@ SLVT share, the hold-buffer census, and the read-back of the hand-off views
 (runs/own_checks.rst), and for release 2.0 the spare-cell census. `make
 signoff` runs them after the sign-off run (`scripts/signoff.sh`, beside
 `make views`). CI runs release 2.0's register-file collision test
-(`scripts/regfile_collision.sh`), and `scripts/power_estimate.sh` gives the
+(`scripts/regfile_collision.sh`) and the cases of the slew stage's closing
+check (`tests/extract_clean/run.sh`), and `scripts/power_estimate.sh` gives the
 power estimate from the RTL. The IR
 analysis's feed points follow the chip's M9 pitch stated in
 doc/integration.rst.
@@ -526,7 +613,7 @@ doc/integration.rst.
 | `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml`, the project's own checks on its layout, the spare census among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
 | `make signoff-1` | releases 1.0 and 1.1, as `make signoff` did before release 2.0: the whole flow to GDS for release 1.0 and the change 1 ECO on it, then `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts and the hand-off views of release 1.1; release 1.0's sign-off and checks run beside the ECO and change 1's beside its views, each pair at `THREADS` threads |
 | `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |
-| `make r2-sources`, `r2-place`, `r2-cts`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the final views and GDS (`make r2`) |
+| `make r2-sources`, `r2-place`, `r2-cts`, `r2-eco2`, `r2-slew`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the two ECO rounds, the slew stage and the final views and GDS (`make r2`) |
 | `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0, `VIEWS_BUILD=build/r2` those of release 2.0 |
 | `make r2-views` | the hand-off views of release 2.0 in `build/r2/views`, as `make signoff` builds them (`make views VIEWS_BUILD=build/r2`) |
 | `make pin-table` | the pin table of the integration notes (doc/pins.rst) from the final layout |
@@ -541,15 +628,19 @@ when the contents of its inputs change. The RTL in rtl/ is release 1.0's and
 is locked; change 1 exists only as the patches in eco/change1/, and release
 2.0 as those and the patches in rev2/, applied to a copy under `build/`.
 Release 2.0's stages run release 1.0's scripts but where flow/r2/ holds its
-own (floorplan, spare cells, clock tree, ECO); release 1.x's scripts and
-settings are unchanged, so `make signoff-1` rebuilds releases 1.0 and 1.1. Before a
-long run, link `build/` to a folder under `/var/cache`. From an empty folder,
-`make signoff THREADS=8` took 4 h 07 min (runs/signoff_release_1_1.rst).
+own (floorplan, spare cells, clock tree, ECO, slew stage); release 1.x's
+scripts and settings are unchanged, so `make signoff-1` rebuilds releases
+1.0 and 1.1. Before a long run, link `build/` to a folder under
+`/var/cache`. From an empty folder, `make signoff-1 THREADS=8` took 4 h 07
+min when it was `make signoff` (runs/signoff_release_1_1.rst); release
+2.0's `make signoff` took 3 h 23 min without the slew stage
+(runs/r2_clean_run.rst), which adds about 25 min (runs/r2_slew_stage.rst).
 
 A release is signed off on that build with signoff/pending empty, under its
 own output folder so that the recorded run's folder is kept:
-`signoff run signoff/sfe_change1.toml --release -j 8 --out
-build/signoff/sfe_change1_release`.
+`signoff run signoff/sfe_r2.toml --release -j 8 --out
+build/signoff/sfe_r2_release` for release 2.0 (`signoff/sfe_change1.toml`
+and `build/signoff/sfe_change1_release` for release 1.1).
 
 ## Documents
 

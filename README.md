@@ -436,7 +436,8 @@ other cell locked, routes only the changed nets again (incremental global
 and detailed route), and fails unless the extraction of its result, in a
 session of its own, has no setup, hold or slew miss. In the release build it
 split four nets and routed 12 (8 changed, 4 new); no other net's wires
-changed.
+changed (SPEF before and after compared in the trial, whose database is
+byte-identical to the release build's).
 
 Power of the workload run at TT (sign-off `power`; estimates, because the
 register file's Liberty view is typical-only):

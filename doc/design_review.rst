@@ -262,7 +262,7 @@ with release 2.0's sign-off run.
      - in place in the clock-tree stage of release 2.0. On the first full
        run's final layout sign-off's electrical and clock checks pass, with
        the worst clock-pin slew at TT 52.2 ps, and the clock report passes
-       at every corner (runs/r2_first_run.rst). On the release 2.0 build's
+       at every corner (runs/r2_first_run.rst). On release 2.0's
        layout sign-off's electrical and clock checks pass (clock-pin slew at
        TT 52.0 ps) and the clock report passes at every corner
        (runs/r2_release.rst); the clean run of commit 4c95628 had failed
@@ -290,7 +290,7 @@ with release 2.0's sign-off run.
        release 2.0. On the first full run's final layout the lead at SS is
        20.0 to 31.9 ps, the least hold lead at FF 4.8 ps against +2.5, and
        no hold buffer sits at a register-file input (runs/r2_first_run.rst);
-       on the release 2.0 build's layout the lead at SS is 19.9 to 31.9 ps,
+       on release 2.0's layout the lead at SS is 19.9 to 31.9 ps,
        the least hold lead at FF 4.0 ps, and no hold buffer sits at a
        register-file input (runs/r2_release.rst)
    * - D3
@@ -314,7 +314,7 @@ with release 2.0's sign-off run.
        placement, constrained, structure and equiv passed with no allowance
        for the spares, the scan shift passed once the project's scan check
        accepted the spare flip-flops by name, and the clock report counted
-       them as sinks. On the release 2.0 build's layout the census passes 8
+       them as sinks. On release 2.0's layout the census passes 8
        of 8, the scan shift passes through all 16 chains, and sign-off's
        structure, equiv and constrained checks pass (runs/r2_release.rst)
    * - D4
@@ -332,7 +332,7 @@ with release 2.0's sign-off run.
      - in place in the floorplan stage of release 2.0. Sign-off's frozen
        check passed on the first full run's layout, on the clean run's,
        whose synthesis to GDS took 2 h 42 min from an empty folder
-       (runs/r2_clean_run.rst), and on the release 2.0 build's, 0 changes
+       (runs/r2_clean_run.rst), and on release 2.0's, 0 changes
        to ports, pins, pin order and outline (runs/r2_release.rst)
    * - D5
      - The register-file model flags a same-edge read and write of one entry

@@ -77,7 +77,7 @@ each corner. The constraints refer every port delay to one register whose
 arrival is nearest that mean, so the port timing holds wherever your tree
 delivers the clock to the block's ``clk`` pin, as long as your own port
 registers see the same arrival. On release 2.0's layout, from sign-off's
-``--record`` run of the release 2.0 build (runs/r2_release.rst), it is
+``--record`` run in release 2.0's release run (runs/r2_release.rst), it is
 
 .. list-table::
    :header-rows: 1

@@ -4,31 +4,66 @@ Release 2.0: release run
 How the build was made
 ----------------------
 
-The build is that of the clean clone beside the project's checkout,
-``build/`` linked to a folder under /var/cache that was empty when the clean
-run began, every step at 8 threads:
+Release 2.0 is the build of one ``make signoff THREADS=8`` in a clean clone
+of commit 9f13b50 beside the project's checkout, ``build/`` linked to an
+empty folder under /var/cache, from 18:51:09 to 22:15:47 UTC on 2026-12-28
+(3 h 25 min). The run log is ``/var/cache/r2_clean_signoff.log`` on the
+build machine. Commit 9f13b50 changes no file that a stage reads since commit
+ff861d2, which added the slew stage; the commits after 9f13b50 change
+records only.
 
-1. The clean run of commit 4c95628 (runs/r2_clean_run.rst): ``make signoff
-   THREADS=8`` from the empty folder, 08:26 to 11:49 UTC on 2026-12-28,
-   built release 2.0 from synthesis through the second ECO round and on to
-   GDS, and its sign-off failed on one net's slew.
-2. The clone was brought to commit ff861d2, which adds the slew stage
-   (runs/r2_slew_stage.rst) and changes no input of any earlier stage, and
-   ``make signoff THREADS=8`` ran again in the same build from 16:28 to
-   about 17:45 UTC. The stage runner compares the contents of each stage's
-   inputs with those it last ran on, so it kept every stage through the
-   second ECO round and ran the slew stage (1,404 s), ``r2-final`` (200 s,
-   reading the slew stage's database), the feed points,
-   ``signoff run signoff/sfe_r2.toml --record -j 8``, the project's checks
-   (``scripts/signoff.sh``) and ``make views`` of release 2.0.
-3. ``signoff run signoff/sfe_r2.toml --release -j 8 --out
-   build/signoff/sfe_r2_release`` on the same build, signoff/pending empty,
-   17:43 to 18:07 UTC.
+The run built release 2.0 from synthesis to GDS, then ran the feed points,
+``signoff run signoff/sfe_r2.toml --record -j 8``, the project's checks
+(``scripts/signoff.sh``) and ``make views`` of release 2.0. Stage times from
+the run log (for the first 29 minutes, synthesis to global route, a second
+8-thread flow run in another folder shared the machine's 15 cores):
 
-So every stage of the layout came from committed files in one folder, but
-not from one ``make signoff`` invocation from an empty folder at one commit:
-the stages up to the second ECO round ran at 4c95628, the rest at ff861d2.
-A single clean run of the release commit has not been made.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - s
+     - stage
+     - s
+   * - synthesis
+     - 104
+     - clock tree repair
+     - 215
+   * - floorplan, power grid, taps, scan
+     - 85
+     - global route
+     - 188
+   * - global placement
+     - 754
+     - detailed route
+     - 1,902
+   * - chains, placement
+     - 94
+     - first ECO round
+     - 2,462
+   * - clock tree
+     - 303
+     - second ECO round
+     - 2,297
+   * - slew stage
+     - 1,439
+     - final stage
+     - 206
+
+``signoff run signoff/sfe_r2.toml --release -j 8 --out
+build/signoff/sfe_r2_release`` then ran on the same build, signoff/pending
+empty, 22:20 to 22:39 UTC (Release below).
+
+Every stage database of this run, the 15 from ``2_1_floorplan`` to
+``6_final``, and the final netlist and DEF are byte-identical to those of
+the earlier release 2.0 build (Earlier build below); the synthesized
+netlists differ only in the source paths of their attributes, and the two
+GDS files only in their header dates (``LayoutDiff`` of the klayout module:
+identical). The sign-off figures of the two ``--record`` runs are equal
+except the RTL simulation's run time, and the rows that this run wrote to
+runs/signoff.csv equal those committed. The project checks' reports and
+the views' reports are byte-equal, and the project checks' and views' log
+lines are equal except for run times and folder names.
 
 Sign-off with ``--record``
 --------------------------
@@ -53,7 +88,8 @@ Sign-off with ``--record``
     N/A   antenna, levels, faults, record
     SIGNOFF PASS sfe_r2: 30 passed; not applicable: antenna, levels, faults, record
 
-The run wrote the 16 ``sfe_r2`` rows of runs/signoff.csv.
+The run wrote the 16 ``sfe_r2`` rows of runs/signoff.csv, equal to those
+committed.
 
 .. list-table:: From ``build/signoff/sfe_r2/report.json``
    :header-rows: 1
@@ -120,7 +156,7 @@ on the RTL and on the final netlist, hold-buffer census, spare census).
 Release
 -------
 
-``/var/cache/sfe-build/signoff/sfe_r2_release``, verdict::
+``build/signoff/sfe_r2_release`` of the same build, verdict::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sfe_r2: 31 passed; not applicable: antenna, levels, faults
@@ -128,4 +164,20 @@ Release
 The release run's figures equal the recorded run's.
 
 Layout: runs/sfe_r2_final.png (the flow's picture of ``6_final``, scaled
-down).
+down; the layout is byte-identical to that of the earlier build, from which
+the picture was made).
+
+Earlier build
+-------------
+
+Before this run, release 2.0 was signed off on a build made by two
+``make signoff THREADS=8`` runs in one folder of a clean clone
+(``/var/cache/sfe-build`` on the build machine): the clean run of commit
+4c95628 from an empty folder, 08:26 to 11:49 UTC on 2026-12-28, built every
+stage through the second ECO round and failed sign-off on one net's slew
+(runs/r2_clean_run.rst); at commit ff861d2 the second run kept those stages,
+whose inputs' contents were unchanged, and ran the new slew stage (1,404 s),
+the final stage (200 s), sign-off with ``--record`` (``SIGNOFF PASS``, 30
+checks), the project's checks (10 of 10) and the views (16 of 16), and
+``--release`` on that build gave ``SIGNOFF PASS`` (31 checks). Its layout
+and figures are those of the run above.

@@ -295,7 +295,7 @@ repaired. Each run has its record beside this table.
      - 104,204 placed
      - 59.8%
      - Release 2.0: clean make signoff run of commit 4c95628
-   * - release 2.0, slew stage and sign-off on the clean run's build at commit ff861d2 (release 2.0)
+   * - release 2.0, slew stage and sign-off on the clean run's build at commit ff861d2 (first sign-off of release 2.0, same layout)
      - 9a735a2 with eco/change1/ and rev2/ patches
      - ``5_5_slew``, ``6_final``, ``signoff run --record`` and ``--release``, every project check, views
      - +8.1 (sign-off, SS)
@@ -305,4 +305,15 @@ repaired. Each run has its record beside this table.
      - 0 router violations; 0 slew misses
      - 104,208 placed
      - 59.8%
-     - Release 2.0: slew stage after the second ECO round; Release 2.0: release run
+     - Release 2.0: slew stage after the second ECO round; Release 2.0: release run (Earlier build)
+   * - release 2.0, clean make signoff of commit 9f13b50 (release 2.0)
+     - 9a735a2 with eco/change1/ and rev2/ patches
+     - every stage from synthesis to ``6_final``, ``signoff run --record`` and ``--release``, every project check, views
+     - +8.1 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 router violations; 0 slew misses
+     - 104,208 placed
+     - 59.8%
+     - Release 2.0: release run

@@ -28,20 +28,19 @@ release bars. Release 1.0 stays as recorded from its own release run
 byte.
 
 Release 2.0 (gated register-file clocks and spare cells in release 1.0's
-outline and pins, section Release 2.0 below) is **signed off** on the
-release 2.0 build (runs/r2_release.rst): `signoff run signoff/sfe_r2.toml
---record` gave `SIGNOFF PASS` (30 checks), the project's checks passed 10 of
-10 on its layout (the nine above with the spare census), the views passed
-their 16 read-back checks, and `signoff run signoff/sfe_r2.toml --release`
-gave `SIGNOFF PASS` (31 checks). Setup +8.1 ps, hold +4.6 ps, and 120.5 mW
-in the workload run at TT against release 1.1's 154.7 mW. That build is the
-clean clone's: the clean run of commit 4c95628 from an empty folder built
-every stage through the second ECO round (its own sign-off failed on one
-net's slew, runs/r2_clean_run.rst), and `make signoff THREADS=8` at commit
-ff861d2 in the same folder kept those stages, whose inputs are unchanged,
-and ran the new slew stage, the final stage, sign-off, the checks and the
-views. One `make signoff` of the release commit from an empty folder has not
-been run; it is the open item of release 2.0.
+outline and pins, section Release 2.0 below) is **signed off** from one
+clean run (runs/r2_release.rst): one `make signoff THREADS=8` in a clean
+clone of commit 9f13b50, `build/` linked to an empty folder, built release
+2.0 from synthesis to GDS in 3 h 25 min, and in the same run
+`signoff run signoff/sfe_r2.toml --record` gave `SIGNOFF PASS` (30 checks,
+the frozen check and the power goal among them; runs/signoff.csv left
+unchanged), the project's checks passed 10 of 10 on its layout (the nine
+above with the spare census), and the views passed their 16 read-back
+checks. `signoff run signoff/sfe_r2.toml --release` on that build then gave
+`SIGNOFF PASS` (31 checks). Setup +8.1 ps, hold +4.6 ps, and 120.5 mW in the
+workload run at TT against release 1.1's 154.7 mW. The commits after 9f13b50
+change records only. Releases 1.0 and 1.1 still rebuild with
+`make signoff-1` (section Release 2.0, end).
 
 ## Targets and measured results
 
@@ -54,13 +53,12 @@ run. Release 1.1's figures come from the release 1.1 run
 commit da6759f, whose `signoff run signoff/sfe_change1.toml --record`
 wrote the `sfe_change1` rows of runs/signoff.csv (equal to those committed),
 followed by the project's checks on the change 1 layout and `make views`.
-Release 2.0's figures come from the release 2.0 build (runs/r2_release.rst):
-the clean clone's build of the clean run of commit 4c95628, carried on by
-`make signoff THREADS=8` at commit ff861d2, whose
+Release 2.0's figures come from the release 2.0 run (runs/r2_release.rst):
+`make signoff THREADS=8` in a clean clone of commit 9f13b50, whose
 `signoff run signoff/sfe_r2.toml --record` wrote the `sfe_r2` rows of
-runs/signoff.csv, followed by the project's checks on the 2.0 layout and
-`make views` in the same run. Where 1.0 and 1.1 agree the figure is written
-once.
+runs/signoff.csv (equal to those committed), followed by the project's
+checks on the 2.0 layout and `make views` in the same run. Where 1.0 and
+1.1 agree the figure is written once.
 
 | target | limit | release 1.0 | release 1.1 | release 2.0 | from |
 |---|---|---|---|---|---|
@@ -416,13 +414,16 @@ every bank and the four-state reset simulation passes on the 2.0 RTL.
 
 ### Release run
 
-Release 2.0 is commit ff861d2's flow on the release 2.0 build, signed off as
-recorded in runs/r2_release.rst: `SIGNOFF PASS` with `--record` (30 checks)
-and with `--release` (31 checks, the record check among them), the project's
-checks 10 of 10 and the views 16 of 16. Its figures are the release 2.0
-column of the targets table above. How the build was made, in two
-`make signoff THREADS=8` runs in one folder, is stated under Status and in
-the run record.
+Release 2.0 is the build of one `make signoff THREADS=8` in a clean clone
+of commit 9f13b50, `build/` linked to an empty folder, 18:51 to 22:16 UTC on
+2026-12-28, signed off as recorded in runs/r2_release.rst: `SIGNOFF PASS`
+with `--record` (30 checks) and with `--release` (31 checks, the record
+check among them), the project's checks 10 of 10 and the views 16 of 16.
+Its figures are the release 2.0 column of the targets table above. Every
+stage database of the run is byte-identical to that of the earlier release
+2.0 build, made in two runs in one folder (the clean run of commit 4c95628
+through the second ECO round, then the slew stage onward at commit ff861d2),
+on which release 2.0 was first signed off with the same figures.
 
 The slew stage (`make r2-slew`, flow/r2/slew_fix.tcl,
 runs/r2_slew_stage.rst) is new in commit ff861d2. The clean run's only
@@ -434,15 +435,15 @@ limit moves the farther half of its loads to a copy of the driver at their
 centre, fed from the driver's input. It legalizes the copies with every
 other cell locked, routes only the changed nets again (incremental global
 and detailed route), and fails unless the extraction of its result, in a
-session of its own, has no setup, hold or slew miss. In the release build it
+session of its own, has no setup, hold or slew miss. In the release run it
 split four nets and routed 12 (8 changed, 4 new); no other net's wires
 changed (SPEF before and after compared in the trial, whose database is
-byte-identical to the release build's).
+byte-identical to the release run's).
 
 Power of the workload run at TT (sign-off `power`; estimates, because the
 register file's Liberty view is typical-only):
 
-| part | release 1.1 (run of da6759f) | release 2.0 (release 2.0 build) |
+| part | release 1.1 (run of da6759f) | release 2.0 (run of 9f13b50) |
 |---|---|---|
 | register files (their clock pins, other pins, leakage, and 2 mW each for the IR analysis) | 125.7 mW | 91.1 mW |
 | clock tree | 8.6 mW | 8.8 mW |
@@ -532,17 +533,15 @@ layout (clock report: insertion 340.6 ps, skew 70.8 ps at SS, least hold
 lead 4.0 ps at FF; SLVT 17.9%; floorplan 14 of 14; scan shift; spare census 8
 of 8; 1,655 hold buffers, none at a register file; update latency 8 cycles),
 and the views pass their 16 read-back checks. Its stages through the second
-ECO round are those of the release 2.0 build (Release run above).
+ECO round are byte-identical to those of the release 2.0 run (Release run
+above).
 
 ### Open items and weaknesses of release 2.0
 
-- Open: one `make signoff THREADS=8` of the release commit from an empty
-  folder. The release 2.0 build was made in two runs in one folder (Status,
-  runs/r2_release.rst); the stages that the second run kept had the same
-  input contents, but the whole chain has not run in one go at one commit.
-  It takes about 3 h 50 min at 8 threads (2 h 42 min to the second ECO
-  round in the clean run, then the slew stage, the final stage, sign-off,
-  the checks and the views).
+Nothing of release 2.0 is open: every check of its sign-off, project checks
+and views passed in the release run, and signoff/pending is empty. Its
+weaknesses:
+
 - The worst slew of the release layout is 311.0 ps at SS on `place5604/A`
   (net `gen_bank[0].u_queue.lane_word[268]`), 9 ps inside the limit, on a
   net the slew stage did not touch: it read under the stage's 308 ps
@@ -573,8 +572,10 @@ ECO round are those of the release 2.0 build (Release run above).
 - The register-file hold-lead bounds of release 2.0 add the gate's 5%
   variation from its Liberty delays (specification, Clocking), and like
   release 1.x's they rest on the register file's typical-only view.
-- The two ECO rounds took 3,264 and 3,135 s, longer than release 1.0's
-  2,020 and 1,930 s in the 279f3f8 run; the cause was not looked into.
+- The two ECO rounds took 2,462 and 2,297 s in the release run (3,264 and
+  3,135 s in the first full run, 2,913 and 2,628 s in the clean run of
+  4c95628), longer than release 1.0's 2,020 and 1,930 s in the 279f3f8 run;
+  the cause was not looked into.
 
 Releases 1.0 and 1.1 rebuild as before with `make signoff-1`:
 `make release1-unchanged` shows that every file their stages read, and the
@@ -634,8 +635,7 @@ scripts and settings are unchanged, so `make signoff-1` rebuilds releases
 1.0 and 1.1. Before a long run, link `build/` to a folder under
 `/var/cache`. From an empty folder, `make signoff-1 THREADS=8` took 4 h 07
 min when it was `make signoff` (runs/signoff_release_1_1.rst); release
-2.0's `make signoff` took 3 h 23 min without the slew stage
-(runs/r2_clean_run.rst), which adds about 25 min (runs/r2_slew_stage.rst).
+2.0's `make signoff THREADS=8` took 3 h 25 min (runs/r2_release.rst).
 
 A release is signed off on that build with signoff/pending empty, under its
 own output folder so that the recorded run's folder is kept:

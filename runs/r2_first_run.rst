@@ -166,7 +166,7 @@ Project checks
      - result
    * - clock report
      - passed: insertion 341.9 ps at SS, skew 72.3 ps over every flop and
-       macro pin (61.1 ps at FF); register-file lead 26.5 to 31.9 ps at SS,
+       macro pin (63.1 ps at TT, 61.1 ps at FF); register-file lead 26.5 to 31.9 ps at SS,
        20.0 ps at bank 7's macro b; hold lead 4.8 to 18.8 ps at FF against
        +2.5
    * - SLVT share

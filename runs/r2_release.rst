@@ -129,6 +129,44 @@ committed.
    * - coverage, mutants
      - 99.6% lines, 97.6% branches; 30 of 30 and 20 of 20
 
+Power against release 1.1
+-------------------------
+
+Power of the workload run at TT, from sign-off's ``power`` check. The
+figures are estimates, because the register file's Liberty view is
+typical-only. Release 1.1's column comes from the release 1.1 run of commit
+da6759f (`Release 1.1 run: one clean make signoff of release 1.0 and change 1
+<signoff_release_1_1.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.1 (run of da6759f)
+     - release 2.0 (run of 9f13b50)
+   * - register files (their clock pins, other pins, leakage, and 2 mW each
+       for the IR analysis)
+     - 125.7 mW
+     - 91.1 mW
+   * - clock tree
+     - 8.6 mW
+     - 8.8 mW
+   * - sequential cells
+     - 8.9 mW
+     - 9.1 mW
+   * - combinational cells
+     - 11.5 mW
+     - 11.4 mW
+   * - total
+     - 154.7 mW
+     - 120.5 mW (goal at most 125.4)
+   * - of which leakage
+     - 2.4 mW
+     - 2.4 mW
+
+Nearly all of the fall from 154.7 to 120.5 mW is in the register files'
+clocks, which release 2.0 gates per macro clock pin.
+
 Project checks and views
 ------------------------
 

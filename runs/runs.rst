@@ -4,7 +4,9 @@ Runs
 One row per run of the flow that decided something. Timing is at the slow
 corner with 5% derates (10% on the register files) and 30 ps of setup
 uncertainty; before the clock tree the clocks are ideal and hold is not
-repaired. Each run has its record beside this table.
+repaired. Each run has its record beside this table. How the runs up to
+release 1.0 closed the first pass's misses is summarized in
+`Release 1.0: closure pass <closure_pass.rst>`__.
 
 .. list-table::
    :header-rows: 1

@@ -104,7 +104,8 @@ Sign-off
      - bench, coverage (99.6% lines, 97.5% branches), mutants (30 of 30,
        20 of 20), gate-level simulation 20 of 20, equivalence
 
-The verdict of the rerun is given in the README, as it came.
+The verdict of the rerun is given in
+`Release 1.0: closure pass <closure_pass.rst>`__, as it came.
 
 Own checks
 ----------

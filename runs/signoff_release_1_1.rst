@@ -12,7 +12,8 @@ views`` of the change 1 layout. Beside it, the landing checks of the same
 commit (``.ci/run`` in another clean clone with an empty HOME, at the lowest
 priority) ran from 20:18 to 20:38 and passed 7 of 7, and short read-only
 probes opened copies of the stage databases; nothing else ran on the
-machine.
+machine. Commit da6759f emptied signoff/pending, whose one row had waited
+for this run.
 
 Stage times
 -----------

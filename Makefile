@@ -425,18 +425,108 @@ release1-unchanged:
 # point (specification, Clocking)
 R2_LEAD_MIN := slow -50.0 typical -16.5 fast 2.5
 
-# Release 2.0 from synthesis to GDS, then its sign-off and the project's
-# checks beside its views, each with THREADS threads
+# Release 2.0 from synthesis to GDS, its sign-off and the project's checks
+# beside the change 2 ECO on its layout, then change 2's sign-off and checks
+# beside its views, each with THREADS threads. Neither of a pair reads what
+# the other writes.
 signoff: r2-final
 	SFE_DB=$(R2)/6_final.odb FEEDS_OUT=$(R2)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
 	    $(OPENROAD) scripts/feed_points.tcl
 	@mkdir -p build/signoff_logs; status=0; \
-	echo "signoff: release 2.0's views beside its sign-off and checks, log in build/signoff_logs/views_r2.log"; \
-	$(MAKE) views VIEWS_BUILD=$(R2) THREADS=$(THREADS) > build/signoff_logs/views_r2.log 2>&1 & views=$$!; \
+	echo "signoff: release 2.0's sign-off and checks beside make change2, log in build/signoff_logs/sfe_r2_all.log"; \
 	THREADS=$(THREADS) SFE_BUILD=$(R2) SIGNOFF_CONFIG=signoff/sfe_r2.toml \
-	    DESIGN_JSON=$(R2)/src/design.json CHECK_WORK=$(R2)/checks SPARE_CENSUS=1 \
+	    DESIGN_JSON=$(R2)/src/design.json CHECK_WORK=$(R2)/checks SPARE_CENSUS=1 CLOCK_PULSES=1 \
 	    CLOCK_LEAD_MIN="$(R2_LEAD_MIN)" \
-	    SIGNOFF_LOGS=build/signoff_logs/sfe_r2 scripts/signoff.sh || status=1; \
+	    SIGNOFF_LOGS=build/signoff_logs/sfe_r2 scripts/signoff.sh > build/signoff_logs/sfe_r2_all.log 2>&1 & base=$$!; \
+	eco=0; $(MAKE) change2 THREADS=$(THREADS) || eco=1; \
+	wait $$base || status=1; \
+	echo "signoff: === release 2.0"; cat build/signoff_logs/sfe_r2_all.log; \
+	[ $$eco = 0 ] || { echo "signoff: make change2 failed, so change 2 is not signed off"; exit 1; }; \
+	SFE_DB=$(CHANGE2)/6_final.odb FEEDS_OUT=$(CHANGE2)/sfe.feeds.toml M9_PITCH=$(M9_PITCH) \
+	    $(OPENROAD) scripts/feed_points.tcl || exit 1; \
+	echo "signoff: change 2's views beside its sign-off and checks, log in build/signoff_logs/views_change2.log"; \
+	$(MAKE) views VIEWS_BUILD=$(CHANGE2) THREADS=$(THREADS) > build/signoff_logs/views_change2.log 2>&1 & views=$$!; \
+	THREADS=$(THREADS) SFE_BUILD=$(CHANGE2) SIGNOFF_CONFIG=signoff/sfe_change2.toml \
+	    DESIGN_JSON=$(CHANGE2)/src/design.json CHECK_WORK=$(CHANGE2)/checks SPARE_CENSUS=1 CLOCK_PULSES=1 \
+	    SPARE_USED=eco/change2/assignment.txt CLOCK_LEAD_MIN="$(R2_LEAD_MIN)" \
+	    SIGNOFF_LOGS=build/signoff_logs/sfe_change2 scripts/signoff.sh || status=1; \
 	wait $$views || status=1; \
-	echo "signoff: === views of release 2.0"; cat build/signoff_logs/views_r2.log; \
+	echo "signoff: === views of change 2"; cat build/signoff_logs/views_change2.log; \
 	exit $$status
+
+# ---- change 2: metal-only ECO on release 2.0 ---------------------------------
+
+# Release 2.0's flow inputs against its release commit, which shows that
+# make signoff still rebuilds it
+.PHONY: release2-unchanged
+release2-unchanged:
+	scripts/release2_unchanged.sh 9f13b50
+
+CHANGE2 ?= build/change2
+ECO2 := env SFE_BUILD=$(CHANGE2) ECO_OUT=$(CHANGE2) ECO_START=$(R2)/6_final.odb
+ECO2_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui -no_splash -exit
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+.PHONY: change2-sources change2-synth change2-spares change2-assign change2-edit change2-route change2
+
+# Release 2.0's sources with change 2's patches, copied under build/
+change2-sources:
+	eco/change2/sources.sh $(CHANGE2)/src
+
+# Synthesis of the patched copy with the release's settings, the reference of
+# equiv
+change2-synth: change2-sources
+	$(MAKE) synth BUILD=$(CHANGE2) THREADS=$(THREADS) RTL="$$(echo $(CHANGE2)/src/rtl/*.sv)"
+
+# Release 2.0's slack on every net, and the nets whose M1 and M2 wiring lies
+# over each spare
+change2-spares: r2-final
+	@STAGE_INPUTS="$(R2)/6_final.odb $(R2)/6_final.spef eco/change2/timing.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) change2_before $(CHANGE2)/reports/before.net_slack.txt $(ECO2) TIMING_DB=$(R2)/6_final.odb \
+	    TIMING_SPEF=$(R2)/6_final.spef TIMING_REPORT=$(CHANGE2)/reports/before $(OPENROAD) eco/change2/timing.tcl
+	@STAGE_INPUTS="$(R2)/6_final.odb $(R2)/6_final.def eco/change2/spares.tcl eco/change1/patches.py $(SETTINGS)" \
+	$(STAGE) change2_spares $(CHANGE2)/spare_cover.txt sh -c '\
+	    python3 eco/change1/patches.py $(R2)/6_final.def $(CHANGE2)/r2_patches.txt && \
+	    $(ECO2) $(OPENROAD) eco/change2/spares.tcl'
+
+# The gate list mapped onto free spares, the committed eco/change2/assignment.txt
+change2-assign: change2-spares
+	@STAGE_INPUTS="$(R2)/6_final.v $(R2)/6_final.def $(CHANGE2)/spare_cover.txt $(CHANGE2)/reports/before.net_slack.txt eco/change2/patch.txt eco/change2/assign.py" \
+	$(STAGE) change2_assign $(CHANGE2)/assignment.txt python3 eco/change2/assign.py --netlist $(R2)/6_final.v \
+	    --def $(R2)/6_final.def --cover $(CHANGE2)/spare_cover.txt --patch eco/change2/patch.txt \
+	    --liberty $(LIBERTY_DIR) --slack $(CHANGE2)/reports/before.net_slack.txt --output $(CHANGE2)/assignment.txt
+
+# The spares rewired on release 2.0's routed database
+change2-edit: change2-assign
+	@STAGE_INPUTS="$(R2)/6_final.odb $(CHANGE2)/assignment.txt eco/change2/edit.tcl $(SETTINGS)" \
+	$(STAGE) change2_edit $(CHANGE2)/patch_placed.def $(ECO2) $(OPENROAD) eco/change2/edit.tcl
+
+# The changed nets and the nets over the used spares routed in change 1's
+# scratch session beside the held wiring of every other net, clock nets
+# included, and spliced back
+change2-route: change2-edit
+	@STAGE_INPUTS="$(CHANGE2)/patch_placed.def $(CHANGE2)/patch_changed_nets.txt eco/change1/route.tcl eco/change1/patches.py eco/change1/splice.py eco/change2/finish.tcl $(SETTINGS)" \
+	$(STAGE) change2_route $(CHANGE2)/patch_routed.odb sh -c '\
+	    python3 eco/change1/patches.py $(CHANGE2)/patch_placed.def $(CHANGE2)/patch_patches.txt && \
+	    $(ECO2) ECO_ROUND=patch $(OPENROAD) eco/change1/route.tcl && \
+	    python3 eco/change1/splice.py $(CHANGE2)/patch_placed.def $(CHANGE2)/patch_routed.def \
+	        $(CHANGE2)/patch_rerouted_nets.txt $(CHANGE2)/patch_spliced.def && \
+	    $(ECO2) $(OPENROAD) eco/change2/finish.tcl'
+
+# Final views, extraction, the slack of the changed paths and of every
+# untouched net against release 2.0, the masks that change, and pictures
+change2: change2-route change2-synth
+	@STAGE_INPUTS="$(CHANGE2)/patch_routed.odb $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/reports/before.net_slack.txt $(R2)/6_final.gds flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change2/timing.tcl eco/change2/slack_moves.py eco/change2/masks.py eco/change2/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
+	$(STAGE) change2_final $(CHANGE2)/6_final.gds sh -c '\
+	    env SFE_BUILD=$(CHANGE2) FINAL_INPUT=$(CHANGE2)/patch_routed.odb $(OPENROAD) flow/final.tcl && \
+	    env SFE_BUILD=$(CHANGE2) EXTRACT_INPUT=$(CHANGE2)/6_final.odb EXTRACT_SPEF=$(CHANGE2)/6_final.spef \
+	        EXTRACT_REPORT=6_final $(EXTRACT) && \
+	    $(ECO2) TIMING_DB=$(CHANGE2)/6_final.odb TIMING_SPEF=$(CHANGE2)/6_final.spef \
+	        TIMING_REPORT=$(CHANGE2)/reports/after $(OPENROAD) eco/change2/timing.tcl && \
+	    python3 eco/change2/slack_moves.py $(CHANGE2)/reports/before.net_slack.txt \
+	        $(CHANGE2)/reports/after.net_slack.txt $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/6_final.v \
+	        $(CHANGE2)/reports/slack_moves.txt && \
+	    python3 eco/change2/masks.py $(R2)/6_final.gds $(CHANGE2)/6_final.gds $(CHANGE2)/reports/masks.txt \
+	        $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp && \
+	    env SFE_BUILD=$(CHANGE2) PICTURE_STAGE=6_final $(PICTURE) && \
+	    $(ECO2) $(ECO2_PICTURE) eco/change2/picture.tcl'

@@ -353,3 +353,60 @@ with release 2.0's sign-off run.
        model and passes both orders on the release 2.0 model, which also
        checks the other clock's level, because Verilator may evaluate one
        clock's block before the other's edge is recorded
+
+Review of change 2 (release 2.1)
+--------------------------------
+
+Rows E1 and E2 come from the review of change 2, the zero suppression built
+from release 2.0's spare cells as a metal-only ECO. The status of each row
+gives what the flow does, with the figures of the ECO's run on release 2.0's
+layout (runs/change2_eco.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - E1
+     - The spares' outputs were open through release 2.0's route, so other
+       nets' M1 and M2 wiring may lie over their pins, and the clock leaf
+       wires of each cluster's two flip-flops run beside the gates. A route
+       with every other net held then cannot reach the pins (change 1's
+       first held-wire route stopped at 73 to 134 violations for this
+       reason), and freeing the covering nets would route clock nets again.
+     - high
+     - Before the goals are stated, the nets whose M1 or M2 wiring or V1 or
+       V2 vias lie within 0.1 um of each spare are listed from release 2.0's
+       layout (``eco/change2/spares.tcl``). A gate with a clock wire over it
+       is never used, and a flip-flop only with its own clock net. The
+       covering nets of the used spares are routed again with the changed
+       nets, every other net, clock nets included, is held, and
+       ``nets_rerouted`` is stated from that pin-access trial.
+     - the trial route's violations, nets routed and clock nets among them
+       (runs/change2_eco.rst); sign-off ``frozen`` with ``clock_tree`` and
+       ``nets_rerouted`` against the stated goal; the clock report on the
+       2.1 layout
+     - in place: the trial routed 184 nets, none of them a clock net, and
+       ended with 0 violations (1,083 after the router's first pass), and
+       ``nets_rerouted`` is bounded at 220
+   * - E2
+     - The requirements say that each cluster yields one feature word to the
+       sorter every 4 cycles, and the interface that exactly 32 words are
+       sent, each with ``feature_valid`` high. With ``ZERO_SUPPRESS`` at 1 an
+       empty cluster's word is not qualified, so the sorter takes no word for
+       it.
+     - low
+     - The register's default keeps the requirement as in release 2.0, and
+       every sign-off figure is taken at the default. The interface and the
+       integration notes say what the sorter sees with the register at 1.
+     - the bench's runs at the default against the locked goals, the run
+       ``test=zero_suppress,seed=8`` with the register at 1, the interface's
+       Feature output section
+     - in place: every bench run but ``test=zero_suppress,seed=8`` keeps the
+       register at 0, and that run fails on release 2.0's RTL and passes on
+       release 2.1's

@@ -395,6 +395,60 @@ block's tree, so no view holds an unclocked register. The spares are placed
 FIRM and appear in the netlists and the GDS like any other cell. The
 Danville-SFE specification (Floorplan, Spare cells) gives the full list.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one more configuration register,
+``ZERO_SUPPRESS`` at address 34 (value bit [0], default 0). At its default
+the block behaves as release 2.0 in every cycle. At 1, the word of an empty
+cluster is still driven on ``feature_data`` at its cycle, but ``feature_valid``
+stays low with it, so an event can give the sorter fewer than 32 qualified
+words, and none when every cluster is empty. The sorter must take the cluster
+from the word's index field and must not count words to find the end of an
+event. The interface description (Configuration registers, Feature output)
+gives the rule, including the writes that land while the previous event's
+last words leave.
+
+The change is a metal-only ECO on release 2.0's routed layout. No cell is
+added, removed, moved or resized, fill included, the clock tree and the M8
+and M9 supply straps are unchanged, and so are the block's outline, pins and
+abstract. The masks that change are those of M1 to M7 and of the vias V1 to
+V6. The front-end layers, V0, V7, V8, M8 and M9 are identical to release
+2.0's (XOR of the two GDS files per layer, ``make change2``, report
+``build/change2/reports/masks.txt``).
+
+The logic takes 39 of the 616 spare gates and flip-flops. The committed list
+``eco/change2/assignment.txt`` gives each used spare, its function and its
+nets. By region:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - clusters
+     - spares (without the tie cells)
+     - used by release 2.1
+     - left
+   * - west, lanes and configuration (x below 50 um)
+     - c0 to c11
+     - 132
+     - 24
+     - 108
+   * - middle band and bank channels
+     - c12 to c35, c48 to c55
+     - 352
+     - 3
+     - 349
+   * - east, readout and feature pipeline (x above 190 um)
+     - c36 to c47
+     - 132
+     - 12
+     - 120
+
+Of the 112 spare flip-flops, 110 are left. The three used in the middle band
+are ``BUFx4`` repeaters on the wire from the configuration register to the
+output stage.
+
 Power
 -----
 

@@ -160,6 +160,12 @@ Configuration registers
      - 31
      - last layer whose core energy enters the core fraction, from value
        bits [4:0]
+   * - 34
+     - ``ZERO_SUPPRESS``
+     - 1
+     - 0
+     - at 1, ``feature_valid`` stays low with the word of an empty cluster,
+       from value bit [0] (release 2.1)
 
 A write to any other address is dropped. The registers cannot be read back,
 and you observe them only through the feature words.
@@ -186,14 +192,17 @@ end-of-event word is transferred in the same cycle or later, so you can send
 the configuration for an event among its own words. A value never changes
 during a readout. The shower length and the shower maximum of an event are
 taken with the same ``LENGTH_THRESHOLD``, the value written last in or before
-the transfer cycle of its end-of-event word.
+the transfer cycle of its end-of-event word. ``ZERO_SUPPRESS`` follows the
+same rule, including for the last words of the previous event, which may
+still leave after a write for the next event has been transferred.
 
 Feature output
 --------------
 
 After each end of event the block sends exactly 32 feature words, one for every
 cluster in order 0 to 31, whether the cluster received cells or not. The words
-are 4 cycles apart, and ``feature_valid`` is high for one cycle with each word.
+are 4 cycles apart, and ``feature_valid`` is high for one cycle with each word
+unless ``ZERO_SUPPRESS`` holds it low (below).
 Sample ``feature_data`` only while ``feature_valid`` is high. The sorter has no
 back-pressure and must take every word. The last words of an event can still
 leave after ``lane_ready`` has risen for the next event.
@@ -238,6 +247,18 @@ leave after ``lane_ready`` has risen for the next event.
 Every field is defined to the bit by the Feature arithmetic section of the
 Danville-SFE specification, from the cluster quantities of its Readout section.
 An empty cluster reads 0 in every field but the cluster index.
+
+With ``ZERO_SUPPRESS`` at 1 for an event, the word of each empty cluster is
+still loaded into ``feature_data`` at its cycle, 4 cycles after the word
+before it, but ``feature_valid`` stays low with it, so the sorter takes no
+word for that cluster. Every other word is sent with ``feature_valid`` high as
+before, and the timing of every word and of ``lane_ready`` is unchanged. An
+event may therefore yield fewer than 32 qualified words, and none at all when
+every cluster is empty. The sorter must not count words to find the end of an
+event, and must take a word's cluster from its index field. At the default
+(0) every word is qualified, which is how the throughput and latency targets
+below are measured. The register is new in release 2.1 (Danville-SFE
+specification, Changes from release 2.0).
 
 The shower maximum is the layer with the largest energy among the layers above
 ``LENGTH_THRESHOLD``, the lowest such layer on a tie, and 0 if no layer is
@@ -328,5 +349,9 @@ The table gives the outcome wherever requests meet on one address or resource.
    * - cells of the next event against the last feature words of the previous
        one
      - Both go on. The banks are cleared before ``lane_ready`` rises.
+   * - ``ZERO_SUPPRESS`` write for the next event against the last feature
+       words of the previous one
+     - The words keep the previous event's value. The new value applies from
+       the next event on.
    * - transfer at the edge at which a reset starts
      - The word is discarded.

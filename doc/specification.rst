@@ -11,15 +11,17 @@ instances, one per 60-degree sector, and each instance receives one event every
 
 The block is one flat ASAP7 design clocked at 1.06 GHz (0.943 ns), with sixteen
 ``fakeregfile_128x64`` register-file macros and about 98,000 standard cells.
-The top module is ``sfe``. This document describes release 2.0 and is the plan
+The top module is ``sfe``. This document describes release 2.1 and is the plan
 that the RTL, the reference model, the testbench and the physical flow are
 built from. Release 2.0 has the function and the ports of release 1.1, so
 every port behaviour, feature word and cycle of timing described here is
 release 1.1's. Inside the block, the register files' clocks are gated while
 they are idle and spare cells are placed for metal-only fixes, in a layout made
-afresh within release 1.0's outline and pins. The port-level behaviour is
-repeated in the interface description, which is the reference for
-verification.
+afresh within release 1.0's outline and pins. Release 2.1 adds the
+``ZERO_SUPPRESS`` register, made from those spare cells on release 2.0's
+base layers (Changes from release 2.0). At its reset value the block equals
+release 2.0 in every cycle. The port-level behaviour is repeated in the
+interface description, which is the reference for verification.
 
 Normal operation
 ----------------
@@ -40,8 +42,9 @@ for the next event.
 
 The readout forms one feature word for every one of the 32 clusters, in
 cluster order 0 to 31, one word every 4 cycles, whether the cluster received
-cells or not. ``feature_valid`` is high for exactly one cycle with each word.
-The sorter has no back-pressure.
+cells or not. ``feature_valid`` is high for exactly one cycle with each word,
+unless ``ZERO_SUPPRESS`` applies to the event and the cluster is empty
+(Configuration registers). The sorter has no back-pressure.
 
 Configuration words carry a register address and a value. They are accepted
 like any other word while ``lane_ready`` is high, which is only while an event
@@ -173,6 +176,11 @@ Configuration registers
      - 5
      - 31
      - the last layer whose core energy enters the core fraction; value bits [4:0]
+   * - 34
+     - ``ZERO_SUPPRESS``
+     - 1
+     - 0
+     - at 1, ``feature_valid`` stays low with the word of an empty cluster; value bit [0]
 
 A write to any other address is dropped. Two configuration words to one register
 in one transfer cycle write the value of the higher-numbered lane. Words to
@@ -181,6 +189,15 @@ to every event whose end-of-event word is transferred in the same cycle or
 later. The shower length and the shower maximum of an event are therefore
 taken with one ``LENGTH_THRESHOLD``, the value written last in or before the
 transfer cycle of its end-of-event word.
+
+``ZERO_SUPPRESS`` follows the same rule. An empty cluster is one whose word
+reads 0 in every field but the cluster index (Readout). While the register
+applies to an event, the word of each empty cluster is still loaded into
+``feature_data`` at its cycle, but ``feature_valid`` stays low with it. Every
+other word and every other port behaviour are unchanged. Because the last
+words of an event leave after ``lane_ready`` has risen for the next event, a
+write for the next event can be transferred while those words are still in
+the feature pipeline. It never changes them.
 
 Per-cell products
 -----------------
@@ -626,6 +643,16 @@ stage), the products, the rounding, the squares and the square roots (2 root
 bits a stage). Its stage registers load only with a valid cluster and sit
 behind clock gates. Its last register drives ``feature_valid`` and
 ``feature_data``.
+
+The output stage keeps the event's ``ZERO_SUPPRESS`` value. In every cycle in
+which its sideband register holds cluster 0, it copies the configuration
+register into a register of its own (``event_zero_suppress``), and it reads
+that copy for clusters 1 to 31. Cluster 0's own word reads the configuration
+register. This is exact because no configuration word is accepted between the
+end-of-event transfer and cluster 0's word, and the next event's writes come
+only after ``lane_ready`` rises, 103 edges after cluster 0's word. The valid
+bit of the last stage is cleared with an empty cluster's word when the value
+is 1, so ``feature_valid`` stays one register and one gate from its port.
 
 Clocks and clock gates
 ----------------------
@@ -1111,6 +1138,28 @@ sign-off check reads the same Liberty view. A design whose register-file
 clocks were not gated at all would draw about 155 mW and fail the goal. Note
 that a single bank whose gates stay open adds only about 4.3 mW, which the goal
 does not catch.
+
+Changes from release 2.0
+------------------------
+
+Release 2.1 adds ``ZERO_SUPPRESS`` (Configuration registers). Most clusters of
+a sector are empty in a crossing of low occupancy, and the sorter otherwise
+spends its input slots on their words. At the reset value the block meets the
+requirement of one feature word per cluster every 4 cycles as release 2.0
+does, and every figure of this document is taken there. With the register at
+1 an empty cluster's word is still on ``feature_data`` at its cycle but is not
+qualified.
+
+The change is a metal-only ECO. Release 2.0's base layers stay as they are,
+and the new logic is built from its spare cells alone: the address-34 decode
+of the four lanes, taken from nets of the existing address decode, the
+register ``zero_suppress`` on a spare flip-flop, and the output stage's copy
+``event_zero_suppress`` on another. Both flip-flops were clock sinks of
+release 2.0's tree, so the tree is unchanged. In the RTL, ``zero_suppress``
+sits behind the configuration registers' clock gate, which the spare
+flip-flop replaces by a recirculating multiplexer on ``clk``. The function is
+the same. ``eco/change2/sources.sh`` copies release 2.0's sources under
+``build/change2/src`` and applies the patches of ``eco/change2/``.
 
 Changes from release 1.1
 ------------------------

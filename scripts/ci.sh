@@ -35,6 +35,12 @@ release2_sources() {
         signoff_verdict "$logs/r2.log" run signoff/sfe_r2.toml --only lock,design,bench -j 4 --out build/signoff/ci_r2
 }
 
+# Patch a copy of the sources for change 2 and check its bench
+change2_sources() {
+    eco/change2/sources.sh build/change2/src &&
+        signoff_verdict "$logs/change2.log" run signoff/sfe_change2.toml --only lock,design,bench -j 4 --out build/signoff/ci_change2
+}
+
 # Run one step in the background, its output to a log
 start_step() {
     local name="$1"
@@ -71,6 +77,9 @@ start_step xcheck scripts/reset_xcheck.sh
 start_step change1 change1_sources
 start_step r2 release2_sources
 start_step release1 scripts/release1_unchanged.sh da6759f
+start_step change2 change2_sources
+start_step release2 scripts/release2_unchanged.sh 9f13b50
+start_step pulse_cases tests/power/clock_pulses_cases.sh
 start_step extract_clean tests/extract_clean/run.sh
 
 # Checks of the placed design
@@ -80,7 +89,7 @@ if [ -f build/sfe/3_3_place.odb ]; then
 fi
 wait
 
-for name in function flow latency xcheck change1 r2 release1 extract_clean floorplan early; do
+for name in function flow latency xcheck change1 r2 release1 change2 release2 pulse_cases extract_clean floorplan early; do
     count_step "$name"
 done
 

@@ -9,7 +9,13 @@ fail() {
   exit 1
 }
 
-[ $# -eq 1 ] || fail "usage: scripts/power_estimate.sh OUTPUT_FILE"
+# The pulse mode stops after the run and judges the clock pulses alone
+mode=power
+if [ "${1:-}" = --pulses ]; then
+  mode=pulses
+  shift
+fi
+[ $# -eq 1 ] || fail "usage: scripts/power_estimate.sh [--pulses] OUTPUT_FILE"
 output=$1
 design=${DESIGN_JSON:-build/r2/src/design.json}
 build=${BUILD_DIR:-build/r2_power}
@@ -82,6 +88,14 @@ grep -q '^BENCH FAIL' "$build/run.log" && fail "the bench failed, see $build/run
 [ "$last" = "BENCH PASS" ] || fail "the bench's last line is '$last', not BENCH PASS"
 grep -E '^(FIGURE|workload:|BENCH)' "$build/run.log" | sed 's/^/  /'
 echo "power_estimate: $(grep -c '^ENABLE_COUNT ' "$build/run.log" || true) count lines"
+
+# Compare each macro clock pin's pulses with its enabled cycles
+if [ "$mode" = pulses ]; then
+  python3 -B tests/power/clock_pulses.py --counts "$build/run.log" --pins $((4 * banks)) --output "$output" ||
+    fail "clock pulses, see the messages above"
+  echo "power_estimate: PASS clock pulses, table in $output, $(( $(date +%s) - started )) s"
+  exit 0
+fi
 
 # Derive the power from the counts and the reference release
 echo "power_estimate: deriving from $reference"

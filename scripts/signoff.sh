@@ -53,6 +53,12 @@ if [ -n "${SPARE_CENSUS:-}" ]; then
         openroad -threads "$threads" -no_init -exit scripts/spare_census.tcl
 fi
 
+# Release 2.0's gated register-file clocks, on the workload run of the RTL
+if [ -n "${CLOCK_PULSES:-}" ]; then
+    check clock_pulses env DESIGN_JSON="$design" BUILD_DIR="$work/clock_pulses" \
+        scripts/power_estimate.sh --pulses "$work/clock_pulses/pulses.txt"
+fi
+
 echo "signoff: failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -79,6 +79,32 @@ foreach inst [$block getInsts] {
     lappend spares [list $inst $cluster $role]
 }
 say "spare_census: [llength $spares] spare cells in [dict size $clusters] clusters"
+
+# Read the spares that a metal-only change has taken, with the net of each
+# pin, from its assignment list
+set used {}
+if {[info exists ::env(SPARE_USED)]} {
+    if {![file readable $::env(SPARE_USED)]} {
+        verdict used [list "cannot read $::env(SPARE_USED)"] "no assignment"
+        finish
+    }
+    set channel [open $::env(SPARE_USED)]
+    while {[gets $channel line] >= 0} {
+        if {![string match spare_c* $line]} continue
+        set pins {}
+        foreach pair [lrange $line 6 end] {
+            lassign [split $pair =] pin net
+            dict set pins $pin $net
+        }
+        dict set used [lindex $line 0] [list [lindex $line 1] $pins]
+    }
+    close $channel
+    if {![dict size $used]} {
+        verdict used [list "no spare in $::env(SPARE_USED)"] "empty assignment"
+        finish
+    }
+    say "spare_census: [dict size $used] spares in use from $::env(SPARE_USED)"
+}
 if {![llength $spares]} {
     verdict census [list "no spare cell (spare_c<k>_<role>) in $database"] "nothing to count"
     foreach name {placement ties outputs scan clock reach} {
@@ -114,8 +140,12 @@ for {set id [lindex $ids 0]} {$id <= [lindex $ids end]} {incr id} {
 if {[info exists ::env(SPARE_CLUSTERS)] && [dict size $clusters] != $::env(SPARE_CLUSTERS)} {
     lappend misses "[dict size $clusters] clusters, not $::env(SPARE_CLUSTERS)"
 }
+set used_by_master {}
+dict for {name entry} $used { dict incr used_by_master [lindex $entry 0] }
 foreach master [lsort [dict keys $by_master]] {
-    say [format "  %-24s %5d" $master [dict get $by_master $master]]
+    set taken [expr {[dict exists $used_by_master $master] ? [dict get $used_by_master $master] : 0}]
+    say [format "  %-24s %5d  used %3d  free %5d" $master [dict get $by_master $master] $taken \
+        [expr {[dict get $by_master $master] - $taken}]]
 }
 set complete 0
 foreach id $ids {
@@ -128,7 +158,8 @@ foreach id $ids {
         set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $size}]
         set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $size}]
     }
-    lappend cluster_lines [format "  cluster %3d  %2d cells  centre (%.3f, %.3f) um" $id $size [um $x] [um $y]]
+    set taken [llength [lmap name [dict keys $used] { expr {[string match spare_c${id}_* $name] ? $name : [continue]} }]]
+    lappend cluster_lines [format "  cluster %3d  %2d cells  %2d used  centre (%.3f, %.3f) um" $id $size $taken [um $x] [um $y]]
 }
 verdict census $misses "[dict size $clusters] clusters (c[lindex $ids 0] to c[lindex $ids end]), $complete complete, [llength $spares] cells"
 
@@ -157,6 +188,26 @@ foreach entry $spares {
     }
 }
 verdict supply $misses "every supply pin of a spare is on its supply net"
+
+# Check that every used spare is connected as its assignment lists
+if {[dict size $used]} {
+    set misses {}
+    dict for {name entry} $used {
+        lassign $entry master pins
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend misses "$name is not in the layout"
+            continue
+        }
+        if {[[$inst getMaster] getName] ne $master} { lappend misses "$name is [[$inst getMaster] getName], not $master" }
+        dict for {pin net_name} $pins {
+            set iterm [$inst findITerm $pin]
+            set on [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "no net" : [[$iterm getNet] getName]}]
+            if {$on ne $net_name} { lappend misses "$name/$pin is on $on, not $net_name" }
+        }
+    }
+    verdict used $misses "[dict size $used] used spares connected as listed"
+}
 
 # Check the tie nets and data inputs
 set misses {}
@@ -187,19 +238,20 @@ foreach id $ids {
             set on [expr {$net eq "NULL" ? "no net" : [$net getName]}]
             if {$role eq "tie" && $pin eq "L" && $on ne $tie_name} {
                 lappend misses "[$inst getName]/L is on $on, not $tie_name"
-            } elseif {$role ne "tie" && [$iterm isInputSignal] && $on ne $tie_name} {
+            } elseif {$role ne "tie" && [$iterm isInputSignal] && $on ne $tie_name
+                      && ![dict exists $used [$inst getName] 1 $pin]} {
                 lappend misses "[$inst getName]/$pin is on $on, not $tie_name"
             }
         }
     }
 }
-verdict ties $misses "every data input is on its own cluster's tie net, and nothing else is"
+verdict ties $misses "every data input but the used ones is on its own cluster's tie net, and nothing else is"
 
 # Check that no spare output has a load
 set misses {}
 foreach entry $spares {
     lassign $entry inst cluster role
-    if {$role eq "tie"} continue
+    if {$role eq "tie" || [dict exists $used [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} continue
         set net [$iterm getNet]
@@ -216,7 +268,7 @@ foreach entry $spares {
         }
     }
 }
-verdict outputs $misses "no spare output drives a load"
+verdict outputs $misses "no unused spare output drives a load"
 
 # Collect the scan-chain nets
 # Walk back from every scan input and scan_out port through buffers and

@@ -42,12 +42,14 @@ module enable_count (
 
 endmodule
 
+// Take the pulses at the macro's own pins, so that a pin moved off its gate
+// is counted too
 bind sfe_regfile enable_count u_enable_count (
     .clk(clk),
     .read_enable(read_enable),
     .write_enable(write_enable),
-    .read_clk(read_clk),
-    .write_clk(write_clk)
+    .read_clk(u_macro.rclk),
+    .write_clk(u_macro.wclk)
 );
 
 `default_nettype wire

@@ -467,7 +467,7 @@ ECO2 := env SFE_BUILD=$(CHANGE2) ECO_OUT=$(CHANGE2) ECO_START=$(R2)/6_final.odb
 ECO2_PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui -no_splash -exit
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: change2-sources change2-synth change2-spares change2-assign change2-edit change2-route change2
+.PHONY: change2-sources change2-synth change2-spares change2-assign change2-edit change2-route change2-clean change2
 
 # Release 2.0's sources with change 2's patches, copied under build/
 change2-sources:
@@ -511,21 +511,41 @@ change2-route: change2-edit
 	    $(ECO2) ECO_ROUND=patch $(OPENROAD) eco/change1/route.tcl && \
 	    python3 eco/change1/splice.py $(CHANGE2)/patch_placed.def $(CHANGE2)/patch_routed.def \
 	        $(CHANGE2)/patch_rerouted_nets.txt $(CHANGE2)/patch_spliced.def && \
-	    $(ECO2) $(OPENROAD) eco/change2/finish.tcl'
+	    $(ECO2) ECO_ROUND=patch $(OPENROAD) eco/change2/finish.tcl'
+
+# Spacing clean-up with change 1's rule check: the nets of every marker
+# that release 2.0's layout does not have are routed again, with keep-outs
+# on the marked places above M2, and the markers left are listed
+change2-clean: change2-route
+	@STAGE_INPUTS="$(R2)/6_final.odb eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change2_start_check $(CHANGE2)/start_drc.rpt $(ECO2) ECO_ROUND=start $(OPENROAD) eco/change1/clean.tcl
+	@STAGE_INPUTS="$(CHANGE2)/patch_routed.odb $(CHANGE2)/start_drc.rpt $(CHANGE2)/patch_rerouted_nets.txt eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change2_clean1_check $(CHANGE2)/clean1_placed.def $(ECO2) ECO_ROUND=clean1 ECO_PREVIOUS=patch \
+	    ECO_EARLIER=patch $(OPENROAD) eco/change1/clean.tcl
+	@STAGE_INPUTS="$(CHANGE2)/clean1_placed.def $(CHANGE2)/clean1_changed_nets.txt $(CHANGE2)/clean1_keepouts.txt eco/change1/route.tcl eco/change1/patches.py eco/change1/splice.py eco/change2/finish.tcl $(SETTINGS)" \
+	$(STAGE) change2_clean1_route $(CHANGE2)/clean1_routed.odb sh -c '\
+	    python3 eco/change1/patches.py $(CHANGE2)/clean1_placed.def $(CHANGE2)/clean1_patches.txt && \
+	    $(ECO2) ECO_ROUND=clean1 $(OPENROAD) eco/change1/route.tcl && \
+	    python3 eco/change1/splice.py $(CHANGE2)/clean1_placed.def $(CHANGE2)/clean1_routed.def \
+	        $(CHANGE2)/clean1_rerouted_nets.txt $(CHANGE2)/clean1_spliced.def && \
+	    $(ECO2) ECO_ROUND=clean1 $(OPENROAD) eco/change2/finish.tcl'
+	@STAGE_INPUTS="$(CHANGE2)/clean1_routed.odb $(CHANGE2)/start_drc.rpt $(CHANGE2)/patch_rerouted_nets.txt $(CHANGE2)/clean1_rerouted_nets.txt eco/change1/clean.tcl $(SETTINGS)" \
+	$(STAGE) change2_clean_check $(CHANGE2)/clean_markers.txt $(ECO2) ECO_ROUND=last ECO_PREVIOUS=clean1 \
+	    ECO_EARLIER="patch clean1" $(OPENROAD) eco/change1/clean.tcl
 
 # Final views, extraction, the slack of the changed paths and of every
 # untouched net against release 2.0, the masks that change, and pictures
-change2: change2-route change2-synth
-	@STAGE_INPUTS="$(CHANGE2)/patch_routed.odb $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/reports/before.net_slack.txt $(R2)/6_final.gds flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change2/timing.tcl eco/change2/slack_moves.py eco/change2/masks.py eco/change2/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
+change2: change2-clean change2-synth
+	@STAGE_INPUTS="$(CHANGE2)/clean1_routed.odb $(CHANGE2)/clean_markers.txt $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/clean1_changed_nets.txt $(CHANGE2)/reports/before.net_slack.txt $(R2)/6_final.gds flow/final.tcl flow/extract.tcl flow/picture.tcl eco/change2/timing.tcl eco/change2/slack_moves.py eco/change2/masks.py eco/change2/picture.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) change2_final $(CHANGE2)/6_final.gds sh -c '\
-	    env SFE_BUILD=$(CHANGE2) FINAL_INPUT=$(CHANGE2)/patch_routed.odb $(OPENROAD) flow/final.tcl && \
+	    env SFE_BUILD=$(CHANGE2) FINAL_INPUT=$(CHANGE2)/clean1_routed.odb $(OPENROAD) flow/final.tcl && \
 	    env SFE_BUILD=$(CHANGE2) EXTRACT_INPUT=$(CHANGE2)/6_final.odb EXTRACT_SPEF=$(CHANGE2)/6_final.spef \
 	        EXTRACT_REPORT=6_final $(EXTRACT) && \
 	    $(ECO2) TIMING_DB=$(CHANGE2)/6_final.odb TIMING_SPEF=$(CHANGE2)/6_final.spef \
 	        TIMING_REPORT=$(CHANGE2)/reports/after $(OPENROAD) eco/change2/timing.tcl && \
 	    python3 eco/change2/slack_moves.py $(CHANGE2)/reports/before.net_slack.txt \
-	        $(CHANGE2)/reports/after.net_slack.txt $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/6_final.v \
-	        $(CHANGE2)/reports/slack_moves.txt && \
+	        $(CHANGE2)/reports/after.net_slack.txt $(CHANGE2)/6_final.v $(CHANGE2)/reports/slack_moves.txt \
+	        $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/clean1_changed_nets.txt && \
 	    python3 eco/change2/masks.py $(R2)/6_final.gds $(CHANGE2)/6_final.gds $(CHANGE2)/reports/masks.txt \
 	        $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp && \
 	    env SFE_BUILD=$(CHANGE2) PICTURE_STAGE=6_final $(PICTURE) && \

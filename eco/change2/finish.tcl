@@ -2,10 +2,11 @@
 
 source [file join [file dirname [info script]] .. .. flow settings.tcl]
 set out $::env(ECO_OUT)
+set round $::env(ECO_ROUND)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $macro_lef
-read_def $out/patch_spliced.def
+read_def $out/${round}_spliced.def
 set block [ord::get_db_block]
 
 # Every signal net with a driver and a load must have wires
@@ -23,5 +24,5 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 check_placement
 
-write_db $out/patch_routed.odb
-puts "change2: every signal net has wires, wrote $out/patch_routed.odb"
+write_db $out/${round}_routed.odb
+puts "change2: every signal net has wires, wrote $out/${round}_routed.odb"

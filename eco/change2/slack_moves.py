@@ -9,21 +9,22 @@ SEQUENTIAL = ("SDF", "DFF", "ICG", "fakeregfile")
 
 def read_slack(path):
     slack = {}
+    clocks = set()
     for line in open(path):
         words = line.split()
-        if len(words) != 3:
+        if len(words) != 4:
             sys.exit(f"slack_moves: FAIL unreadable line in {path}: {line.strip()}")
-        values = []
-        for word in words[1:]:
-            values.append(None if word.upper() == "INF" else float(word))
-        slack[words[0].replace("\\", "")] = values
+        name = words[0].replace("\\", "")
+        slack[name] = [None if word.upper() == "INF" else float(word) for word in words[1:3]]
+        if words[3] == "CLOCK":
+            clocks.add(name)
     if not slack:
         sys.exit(f"slack_moves: FAIL no slack in {path}")
-    return slack
+    return slack, clocks
 
 
 def read_graph(path):
-    """Each combinational cell's input nets and output nets."""
+    """Input and output nets of each combinational cell, both ways."""
     forward = {}
     backward = {}
     text = open(path).read()
@@ -33,11 +34,12 @@ def read_graph(path):
         pins = {pin: net.strip().lstrip("\\").replace("\\", "")
                 for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body) if net.strip()}
         outputs = [net for pin, net in pins.items() if pin in ("Y", "CON", "SN")]
-        inputs = [net for pin, net in pins.items() if pin not in ("Y", "CON", "SN")]
-        for net in inputs:
+        for net in (net for pin, net in pins.items() if pin not in ("Y", "CON", "SN")):
             forward.setdefault(net, []).extend(outputs)
-        for net in outputs:
-            backward.setdefault(net, []).extend(inputs)
+            for output in outputs:
+                backward.setdefault(output, []).append(net)
+    if not forward:
+        sys.exit(f"slack_moves: FAIL no cells read from {path}")
     return forward, backward
 
 
@@ -53,13 +55,19 @@ def reach(starts, edges):
 
 
 def main():
-    before_path, after_path, changed_path, netlist_path, report_path = sys.argv[1:6]
-    before = read_slack(before_path)
-    after = read_slack(after_path)
-    changed = {name.replace("\\", "") for name in open(changed_path).read().split()}
+    before_path, after_path, netlist_path, report_path = sys.argv[1:5]
+    changed_paths = sys.argv[5:]
+    if not changed_paths:
+        sys.exit("slack_moves: FAIL no list of changed nets given")
+    before, clocks = read_slack(before_path)
+    after, _ = read_slack(after_path)
+    changed = {name.replace("\\", "") for path in changed_paths for name in open(path).read().split()}
+
+    # Nets that share a combinational path with a changed net see its new
+    # delay or load; clock nets carry the slack of the paths they clock
     forward, backward = read_graph(netlist_path)
-    downstream = reach(changed, forward)
-    upstream = reach(changed, backward)
+    data_changed = changed - clocks
+    shared = reach(data_changed, forward) | reach(data_changed, backward)
 
     moves = []
     for net, old in before.items():
@@ -69,14 +77,12 @@ def main():
         deltas = [None if a is None or b is None else b - a for a, b in zip(old, new)]
         if not any(delta is not None and abs(delta) > LIMIT_PS for delta in deltas):
             continue
-        if net in upstream and net in downstream:
-            cause = "fan-in and fan-out of changed nets"
-        elif net in upstream:
-            cause = "fan-in of a changed net"
-        elif net in downstream:
-            cause = "fan-out of a changed net"
+        if net in clocks:
+            cause = "clock net: slack of a path that it clocks"
+        elif net in shared:
+            cause = "shares a combinational path with a changed net"
         else:
-            cause = "neither: coupling or a shared clock or reset path"
+            cause = "no path through a changed net: coupling to new or rerouted wires, its own or its registers' clock wires"
         moves.append((net, old, new, deltas, cause))
 
     def text(value):

@@ -30,7 +30,8 @@ foreach endpoint $endpoints {
         -format full_clock_expanded -digits 1]
 }
 
-# Write the worst setup and hold slack at the driver of every signal net
+# Write the worst setup and hold slack at the driver of every signal net,
+# with its signal type
 set channel [open $report.net_slack.txt w]
 set count 0
 foreach net [$block getNets] {
@@ -41,7 +42,7 @@ foreach net [$block getNets] {
     if {$pin eq "NULL"} continue
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
-    puts $channel "[$net getName] $setup $hold"
+    puts $channel "[$net getName] $setup $hold [$net getSigType]"
     incr count
 }
 close $channel

@@ -33,8 +33,9 @@ The release 1.1 run built release 1.0 first, then the change 1 ECO on that
 layout, and signed off both in one go. Its release 1.0 layout equals the
 release run's byte for byte, and release 1.0 stays as recorded from its own
 release run. Release 2.0 took 3 h 25 min from an empty folder. The commits
-after 9f13b50 change records only, and releases 1.0 and 1.1 still rebuild
-with `make signoff-1`.
+after 9f13b50 add change 2 (release 2.1, in preparation, below) and leave
+every input of release 2.0's stages as released (`make release2-unchanged`),
+and releases 1.0 and 1.1 still rebuild with `make signoff-1`.
 
 ## Targets and measured results
 
@@ -208,7 +209,44 @@ How release 2.0 was reached is recorded in these records:
 - [Release 2.0: release run](runs/r2_release.rst), with the earlier build at
   commit ff861d2 and the power against release 1.1 part by part
 
+### Release 2.1 (change 2), in preparation
+
+Release 2.1 adds the `ZERO_SUPPRESS` configuration register (address 34,
+default 0) as a metal-only ECO on release 2.0's layout: at 1, the word of an
+empty cluster goes out with `feature_valid` low, so the sorter does not
+spend an input slot on it (specification, Changes from release 2.0;
+interface, Feature output). At the default the block equals release 2.0 in
+every cycle. `make change2` maps a hand-made gate list onto 39 spare cells,
+rewires them on release 2.0's routed database and routes the changed nets
+beside held wiring. No cell is added, removed, moved or resized, no clock
+net is routed again, and the masks of M1 to M7 and V1 to V6 change
+([Change 2 ECO](runs/change2_eco.rst)). The bench's run
+`test=zero_suppress,seed=8` fails on release 2.0's RTL and passes on
+release 2.1's.
+
+On a development build of the ECO (not a release run) the flow's extraction
+reads setup +8.2 ps and hold +4.6 ps against release 2.0's +8.1 and +4.6 ps.
+Release 2.1 is recorded from one clean `make signoff`, which has not been
+run yet.
+
 ## Open items and weaknesses
+
+### Release 2.1
+
+- Release 2.1 is not released: the clean `make signoff` that builds release
+  2.0 and change 2 and signs off both has not been run.
+- The lane decode nets that the ECO taps lie on the decode paths into the
+  `THRESHOLD` registers. The worst of them lost 42.5 ps of setup slack
+  (55.1 to 12.6 ps on the development build). It stays above release 2.0's
+  worst path, but the margin of those paths is smaller than in release 2.0.
+- 5,771 untouched nets moved by more than 1 ps of setup or hold slack, 1,604
+  of them with no path through a changed net (coupling, up to 11.8 ps of
+  hold slack). The list is a report of `make change2`
+  (`build/change2/reports/slack_moves.txt`), and its causes are sorted by
+  connectivity, not by tracing each net's worst path.
+- The router of the held-wire session does not report end-of-line spacing
+  against held clock wires; sign-off found 4 such markers on M3 after the
+  first route, and change 1's clean-up round removed them.
 
 ### Release 2.0
 
@@ -239,10 +277,11 @@ weaknesses are these:
   not gated at all (about 155 mW), but it does not catch one bank whose
   gates stay open, which adds only about 4.3 mW. The locked bench cannot see
   a gate whose enable is stuck high, and no such mutant was drawn in the two
-  mutant runs. `scripts/power_estimate.sh`, which compares the clock pulses
-  of each macro with its enabled cycles in the workload run on the RTL,
-  fails on a copy whose read gates are held open while the bench passes. It
-  is not part of CI or of `make signoff`.
+  mutant runs. The project check `clock_pulses` of `make signoff`, added
+  after the release run, compares each macro clock pin's pulses with its
+  enabled cycles in the workload run on the RTL and fails on a copy whose
+  read gates are held open ([Register-file clock pulses](runs/clock_pulses.rst)).
+  It has not run in a release run of release 2.0.
 - The register-file hold-lead bounds of release 2.0 add the 5% variation of
   the gate from its Liberty delays (specification, Clocking). Like those of
   release 1.x, they rest on the register file's typical-only view.
@@ -319,7 +358,9 @@ weaknesses are these:
 | `make cts`, `cts_repair`, `grt`, `drt`, `eco`, `eco2`, `final` | clock tree, repair after the tree, global and detailed routing, clock balance and timing repair on the extracted routed layout, a second repair on its re-extracted result, final views and GDS |
 | `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
 | `make change1` | the change 1 ECO on the routed release 1.0 database, with its final views and GDS in `build/change1/` ([Change 1 ECO](runs/change1_eco.rst)) |
-| `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml`, the project's own checks on its layout, the spare census among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
+| `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml` and the project's own checks on its layout beside `make change2`, then `signoff run --record` for `signoff/sfe_change2.toml` and the checks on the change 2 layout, the spare census with the used spares among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
+| `make change2-sources`, `change2-assign`, `change2-route`, `change2` | release 2.1's sources (release 2.0's with the patches of eco/change2/ in `build/change2/src`), the spare assignment, the rewiring and held-wire route, and the change 2 ECO to its final views, GDS, slack report and mask list in `build/change2/` ([Change 2 ECO](runs/change2_eco.rst)) |
+| `make release2-unchanged` | compares everything that release 2.0's stages read, and the Makefile's rules for them, with commit 9f13b50 |
 | `make signoff-1` | releases 1.0 and 1.1, as `make signoff` did before release 2.0: the flow to GDS for release 1.0 and the change 1 ECO on it, `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts and the hand-off views of release 1.1 |
 | `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |
 | `make r2-sources`, `r2-place`, `r2-cts`, `r2-eco2`, `r2-slew`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the two ECO rounds, the slew stage and the final views and GDS (`make r2`) |
@@ -370,7 +411,9 @@ reset simulation, the floorplan and scan targets, the scan shift through
 every chain, the clock insertion, skew and register-file lead, the SLVT
 share, the hold-buffer census, the read-back of the hand-off views
 ([The project's own checks](runs/own_checks.rst)), and for release 2.0 the
-spare-cell census. `make signoff` runs them after the sign-off run
+spare-cell census and the count of each register-file clock pin's pulses
+against its enabled cycles ([Register-file clock pulses](runs/clock_pulses.rst)).
+`make signoff` runs them after the sign-off run
 (`scripts/signoff.sh`, beside `make views`). CI runs the register-file
 collision test of release 2.0 (`scripts/regfile_collision.sh`) and the cases
 of the closing check of the slew stage (`tests/extract_clean/run.sh`), and

@@ -542,7 +542,9 @@ change2: change2-clean change2-synth
 	    env SFE_BUILD=$(CHANGE2) EXTRACT_INPUT=$(CHANGE2)/6_final.odb EXTRACT_SPEF=$(CHANGE2)/6_final.spef \
 	        EXTRACT_REPORT=6_final $(EXTRACT) && \
 	    $(ECO2) TIMING_DB=$(CHANGE2)/6_final.odb TIMING_SPEF=$(CHANGE2)/6_final.spef \
-	        TIMING_REPORT=$(CHANGE2)/reports/after $(OPENROAD) eco/change2/timing.tcl && \
+	        TIMING_REPORT=$(CHANGE2)/reports/after \
+	        CHANGED_NETS="$(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/clean1_changed_nets.txt" \
+	        $(OPENROAD) eco/change2/timing.tcl && \
 	    python3 eco/change2/slack_moves.py $(CHANGE2)/reports/before.net_slack.txt \
 	        $(CHANGE2)/reports/after.net_slack.txt $(CHANGE2)/6_final.v $(CHANGE2)/reports/slack_moves.txt \
 	        $(CHANGE2)/patch_changed_nets.txt $(CHANGE2)/clean1_changed_nets.txt && \

@@ -180,11 +180,83 @@ Sign-off
 
 ``signoff run signoff/sfe_change2.toml`` on trial 2's layout, before the
 clean-up, passed 29 checks and failed two: routing (the 4 markers above) and
-record (no row of ``sfe_change2`` in runs/signoff.csv yet). Its frozen check
-passed 11 of 11 items, equiv passed with the spare flip-flops standing for
-the patched netlist's ``u_config.zero_suppress`` and
-``u_feature.event_zero_suppress``, the goals passed 11 of 11 and the
-workload power read 120.46 mW.
+record (no row of ``sfe_change2`` in runs/signoff.csv yet). Equiv passed with
+the spare flip-flops standing for the patched netlist's
+``u_config.zero_suppress`` and ``u_feature.event_zero_suppress``.
+
+On the final layout, after the clean-up, ``signoff run
+signoff/sfe_change2.toml --record -j 8`` wrote the ``sfe_change2`` rows of
+runs/signoff.csv:
+
+::
+
+    SIGNOFF PASS sfe_change2: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 2.0 (release run)
+     - change 2 (development build)
+   * - frozen: ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7, V8
+     - (ports, pins, pin order, outline against release 1.0)
+     - 0 changes each
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - no goal
+     - 0, 0, 0, 0 (goal 0)
+   * - ``nets_rerouted``
+     - no goal
+     - 181 (goal at most 220)
+   * - setup, func SS
+     - +8.1 ps
+     - +8.2 ps
+   * - hold, FF
+     - +4.6 ps
+     - +4.6 ps
+   * - worst slew, SS
+     - 311.0 ps (``place5604/A``)
+     - 308.8 ps (``place5604/A``)
+   * - clock-pin slew, TT
+     - 52.0 ps
+     - 58.8 ps (``spare_c43_dff0/CLK``)
+   * - workload power, TT
+     - 120.45 mW
+     - 120.46 mW (goal at most 125.4)
+   * - static IR drop, VDD and VSS
+     - 1.84%, 2.05%
+     - 1.835%, 2.054%
+
+The worst slew on the pins of the 184 changed nets is 289.9 ps
+(``place5484/A``), inside the 308 ps that keeps 12 ps below the limit;
+``eco/change2/timing.tcl`` fails the stage above that. The unused spare
+flip-flop ``spare_c43_dff0`` has the block's slowest clock pin at TT, 58.8 ps
+of the 60 ps limit: its cluster gave six gates to the change, and their new
+wires run beside the held clock wire of the cluster's two flip-flops.
+
+The project's checks on the final layout, run one by one as
+``scripts/signoff.sh`` runs them: clock report (insertion 341.1 ps, skew
+71.2 ps at SS, as in release 2.0; least register-file hold lead 1.9 ps at
+SS and 4.0 ps at FF, as in release 2.0), SLVT share 17.9%, floorplan 14 of
+14, scan shift through 16 chains, four-state reset, update latency (8 cycles
+for every bank) on the patched RTL and the final netlist, hold-buffer
+census, spare census 9 of 9 with the used spares taken from
+``eco/change2/assignment.txt``, and the clock-pulse count (32 pins, 48,224
+pulses for 48,224 enabled cycles): all passed. ``make views
+VIEWS_BUILD=build/change2``: ``check_views: PASS, 16 checks``.
+
+Checks seen failing
+-------------------
+
+The checks that change 2 adds were each run once on a bad input:
+
+- ``eco/change2/assign.py`` on a gate list whose last gate is a NAND2 in
+  place of a NOR2, and on one whose lane 2 decode cube reads ``~a1`` for
+  ``a1``: both stop with mismatches of the next-state functions.
+- The spare census with one net of the assignment renamed: ``FAIL used: 2
+  misses``. Without ``SPARE_USED`` on the change 2 layout, its tie and
+  output checks fail on the used spares.
+- ``eco/change2/timing.tcl`` with ``CHANGED_SLEW_MAX=250``: ``a changed
+  net's slew is over 250 ps``.
 
 .. image:: change2_area.png
    :width: 800
@@ -200,5 +272,6 @@ Not done here
 The ECO was not yet built by one clean ``make signoff``, so the figures
 above stand for development runs only. Make rebuilt the assignment, the
 rewiring and trial 2's route byte for byte in a second build folder at 4
-threads. The hand mapping was checked by the script's random states and by
+threads; the clean-up stages were added after that and ran by hand with the
+same commands as the Makefile's. The hand mapping was checked by the script's random states and by
 sign-off's equiv, not by a restricted synthesis of the cones.

@@ -319,3 +319,25 @@ release 1.0 closed the first pass's misses is summarized in
      - 104,208 placed
      - 59.8%
      - Release 2.0: release run
+   * - change 2 ECO, trial 1 (spares by distance alone) on a copy of the release 2.0 build
+     - 9a735a2 with eco/change1/, rev2/ and eco/change2/ patches
+     - spare rewiring, held-wire route, ``6_final``, flow extraction
+     - -28.4 (flow, SS)
+     - not read
+     - +4.6 (flow, FF)
+     - 0
+     - 0 router violations
+     - 104,208 placed, none added
+     - 59.8%
+     - Change 2 ECO
+   * - change 2 ECO, trial 2 and clean-up round on the same build
+     - 9a735a2 with eco/change1/, rev2/ and eco/change2/ patches
+     - spare rewiring, held-wire route, clean-up, ``6_final``, ``signoff run --record``, every project check, views
+     - +8.2 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 router violations, 0 new rule-check markers
+     - 104,208 placed, none added
+     - 59.8%
+     - Change 2 ECO

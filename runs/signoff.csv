@@ -31,6 +31,22 @@ sfe_change1,setup_slack_ns,0.009112
 sfe_change1,synth_cells,99289
 sfe_change1,timed_endpoints,69790
 sfe_change1,wire_length_um,644140
+sfe_change2,bench_cells_per_cycle,3.889
+sfe_change2,bench_last_feature_cycles,166
+sfe_change2,bench_slot_cycles,381
+sfe_change2,cell_area_um2,15127.8
+sfe_change2,core_area_um2,33081.7
+sfe_change2,die_area_um2,36057.6
+sfe_change2,excepted_endpoints,4
+sfe_change2,exceptions,3
+sfe_change2,hold_slack_ns,0.004643
+sfe_change2,max_delays_ns,0.4
+sfe_change2,period_ns,0.943
+sfe_change2,power_mw,120.46
+sfe_change2,setup_slack_ns,0.008242
+sfe_change2,synth_cells,99117
+sfe_change2,timed_endpoints,69858
+sfe_change2,wire_length_um,652682
 sfe_r2,bench_cells_per_cycle,3.889
 sfe_r2,bench_last_feature_cycles,166
 sfe_r2,bench_slot_cycles,381

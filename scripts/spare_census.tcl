@@ -239,7 +239,8 @@ foreach id $ids {
             if {$role eq "tie" && $pin eq "L" && $on ne $tie_name} {
                 lappend misses "[$inst getName]/L is on $on, not $tie_name"
             } elseif {$role ne "tie" && [$iterm isInputSignal] && $on ne $tie_name
-                      && ![dict exists $used [$inst getName] 1 $pin]} {
+                      && !([dict exists $used [$inst getName]]
+                           && [dict exists [lindex [dict get $used [$inst getName]] 1] $pin])} {
                 lappend misses "[$inst getName]/$pin is on $on, not $tie_name"
             }
         }

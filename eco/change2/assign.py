@@ -269,7 +269,7 @@ def main():
     slack = {}
     for line in open(args.slack):
         words = line.split()
-        if len(words) == 3 and words[1] not in ("INF", "inf"):
+        if len(words) == 4 and words[1] not in ("INF", "inf"):
             slack[plain(words[0])] = float(words[1])
     if not slack:
         fail(f"no slack read from {args.slack}")

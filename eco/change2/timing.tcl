@@ -47,3 +47,37 @@ foreach net [$block getNets] {
 }
 close $channel
 puts "timing: wrote the slack of $count nets to $report.net_slack.txt"
+
+# Report the worst slew on the pins of the changed nets, which must stay
+# 12 ps inside the limit like those of the slew stage
+if {[info exists ::env(CHANGED_NETS)]} {
+    set limit [expr {[info exists ::env(CHANGED_SLEW_MAX)] ? $::env(CHANGED_SLEW_MAX) : 308.0}]
+    set worst 0.0
+    set worst_pin ""
+    set names {}
+    foreach file $::env(CHANGED_NETS) {
+        set channel [open $file]
+        foreach name [split [read -nonewline $channel] \n] { dict set names $name 1 }
+        close $channel
+    }
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "timing: no changed net $name" }
+        foreach iterm [$net getITerms] {
+            set pin [sta::find_pin [$iterm getName /]]
+            if {$pin eq "NULL"} continue
+            set slew [get_property $pin slew_max]
+            if {$slew > $worst} {
+                set worst $slew
+                set worst_pin [$iterm getName /]
+            }
+        }
+    }
+    set line [format "timing: worst slew on the pins of %d changed nets %.1f ps at %s, limit %.1f ps" \
+        [dict size $names] $worst $worst_pin $limit]
+    puts $line
+    set channel [open $report.changed_slew.txt w]
+    puts $channel $line
+    close $channel
+    if {$worst > $limit} { error "timing: a changed net's slew is over $limit ps" }
+}

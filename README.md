@@ -224,10 +224,13 @@ net is routed again, and the masks of M1 to M7 and V1 to V6 change
 `test=zero_suppress,seed=8` fails on release 2.0's RTL and passes on
 release 2.1's.
 
-On a development build of the ECO (not a release run) the flow's extraction
-reads setup +8.2 ps and hold +4.6 ps against release 2.0's +8.1 and +4.6 ps.
-Release 2.1 is recorded from one clean `make signoff`, which has not been
-run yet.
+On a development build of the ECO on release 2.0's layout (not a release
+run), `signoff run signoff/sfe_change2.toml --record` gave `SIGNOFF PASS
+sfe_change2: 30 passed` with setup +8.2 ps, hold +4.6 ps, 0 cells added,
+removed, moved or resized, 181 nets routed again (goal at most 220) and
+120.46 mW, and every project check and the views' read-back passed. The
+`sfe_change2` rows of runs/signoff.csv come from that run. Release 2.1 is
+recorded from one clean `make signoff`, which has not been run yet.
 
 ## Open items and weaknesses
 
@@ -244,6 +247,10 @@ run yet.
   hold slack). The list is a report of `make change2`
   (`build/change2/reports/slack_moves.txt`), and its causes are sorted by
   connectivity, not by tracing each net's worst path.
+- The unused spare flip-flop `spare_c43_dff0` has the slowest clock pin at
+  the typical corner, 58.8 ps of the 60 ps limit (release 2.0: 52.0 ps
+  worst), because six gates of its cluster now carry wires beside the
+  cluster's clock wire.
 - The router of the held-wire session does not report end-of-line spacing
   against held clock wires; sign-off found 4 such markers on M3 after the
   first route, and change 1's clean-up round removed them.

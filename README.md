@@ -222,7 +222,7 @@ beside held wiring. No cell is added, removed, moved or resized, no clock
 net is routed again, and the masks of M1 to M7 and V1 to V6 change
 ([Change 2 ECO](runs/change2_eco.rst)). The bench's run
 `test=zero_suppress,seed=8` fails on release 2.0's RTL and passes on
-release 2.1's.
+release 2.1's ([Change 2 bench](runs/change2_bench.rst)).
 
 On a development build of the ECO on release 2.0's layout (not a release
 run), `signoff run signoff/sfe_change2.toml --record` gave `SIGNOFF PASS

@@ -479,8 +479,11 @@ change2-synth: change2-sources
 	$(MAKE) synth BUILD=$(CHANGE2) THREADS=$(THREADS) RTL="$$(echo $(CHANGE2)/src/rtl/*.sv)"
 
 # Release 2.0's slack on every net, and the nets whose M1 and M2 wiring lies
-# over each spare
-change2-spares: r2-final
+# over each spare. They read release 2.0's final layout, which make r2
+# builds, without depending on its targets: make signoff runs make change2
+# beside release 2.0's sign-off, and r2-sources would rewrite build/r2/src
+# under that sign-off.
+change2-spares:
 	@STAGE_INPUTS="$(R2)/6_final.odb $(R2)/6_final.spef eco/change2/timing.tcl $(SETTINGS) $(CONSTRAINTS)" \
 	$(STAGE) change2_before $(CHANGE2)/reports/before.net_slack.txt $(ECO2) TIMING_DB=$(R2)/6_final.odb \
 	    TIMING_SPEF=$(R2)/6_final.spef TIMING_REPORT=$(CHANGE2)/reports/before $(OPENROAD) eco/change2/timing.tcl

@@ -75,5 +75,7 @@ if __name__ == "__main__":
     try:
         main()
     except (Failure, OSError, ValueError) as error:
+        # Flush the table first, so that the verdict stays the last line
+        sys.stdout.flush()
         print(f"clock_pulses: FAIL {error}", file=sys.stderr)
         sys.exit(1)

@@ -366,7 +366,7 @@ weaknesses are these:
 | `make change1-sources` | the sources of release 1.1: a copy of the RTL, model, bench and design file in `build/change1/src` with the patches of eco/change1/ applied |
 | `make change1` | the change 1 ECO on the routed release 1.0 database, with its final views and GDS in `build/change1/` ([Change 1 ECO](runs/change1_eco.rst)) |
 | `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml` and the project's own checks on its layout beside `make change2`, then `signoff run --record` for `signoff/sfe_change2.toml` and the checks on the change 2 layout, the spare census with the used spares among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
-| `make change2-sources`, `change2-assign`, `change2-route`, `change2` | release 2.1's sources (release 2.0's with the patches of eco/change2/ in `build/change2/src`), the spare assignment, the rewiring and held-wire route, and the change 2 ECO to its final views, GDS, slack report and mask list in `build/change2/` ([Change 2 ECO](runs/change2_eco.rst)) |
+| `make change2-sources`, `change2-assign`, `change2-route`, `change2` | release 2.1's sources (release 2.0's with the patches of eco/change2/ in `build/change2/src`), the spare assignment, the rewiring and held-wire route, and the change 2 ECO to its final views, GDS, slack report and mask list in `build/change2/`, on release 2.0's layout from `make r2` ([Change 2 ECO](runs/change2_eco.rst)) |
 | `make release2-unchanged` | compares everything that release 2.0's stages read, and the Makefile's rules for them, with commit 9f13b50 |
 | `make signoff-1` | releases 1.0 and 1.1, as `make signoff` did before release 2.0: the flow to GDS for release 1.0 and the change 1 ECO on it, `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts and the hand-off views of release 1.1 |
 | `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |

@@ -272,6 +272,8 @@ Not done here
 The ECO was not yet built by one clean ``make signoff``, so the figures
 above stand for development runs only. Make rebuilt the assignment, the
 rewiring and trial 2's route byte for byte in a second build folder at 4
-threads; the clean-up stages were added after that and ran by hand with the
-same commands as the Makefile's. The hand mapping was checked by the script's random states and by
+threads, and a later ``make change2 THREADS=4`` in a third empty folder,
+clean-up stages included, gave a final database, DEF and netlist
+byte-identical to the development build's, with the same timing, slew,
+slack-move and mask reports. The hand mapping was checked by the script's random states and by
 sign-off's equiv, not by a restricted synthesis of the cones.

@@ -275,5 +275,9 @@ rewiring and trial 2's route byte for byte in a second build folder at 4
 threads, and a later ``make change2 THREADS=4`` in a third empty folder,
 clean-up stages included, gave a final database, DEF and netlist
 byte-identical to the development build's, with the same timing, slew,
-slack-move and mask reports. The hand mapping was checked by the script's random states and by
+slack-move and mask reports. Its stages took 2,641 s beside a CI run: 155 s
+for release 2.0's slack, 55 s for the spare list, the assignment and the
+rewiring, 826 s for the route, 662 s for the clean-up, 107 s for the
+synthesis of the patched copy and 836 s for the final views, extraction,
+timing, masks and pictures. The hand mapping was checked by the script's random states and by
 sign-off's equiv, not by a restricted synthesis of the cones.

@@ -391,11 +391,13 @@ release 1.x read, and the Makefile's rules for them, equal those of commit
 da6759f, so `make signoff-1` rebuilds releases 1.0 and 1.1.
 
 Before a long run, link `build/` to a folder under `/var/cache`. These are
-the times of the release runs at 8 threads from an empty folder:
+the times of the release runs at 8 threads from an empty folder, and of the
+change 2 ECO:
 
 | command | time | run |
 |---|---|---|
 | `make signoff THREADS=8` (release 2.0) | 3 h 25 min | [Release 2.0: release run](runs/r2_release.rst) |
+| `make change2 THREADS=4` on release 2.0's layout (development build, beside a CI run) | 44 min: route 826 s, clean-up 662 s, final views, timing and masks 836 s | [Change 2 ECO](runs/change2_eco.rst) |
 | `make signoff-1 THREADS=8` (releases 1.0 and 1.1, then named `make signoff`) | 4 h 07 min | [Release 1.1 run](runs/signoff_release_1_1.rst) |
 | `make signoff THREADS=8` at commit b4a9990 (release 1.0 only) | flow to GDS 2 h 42 min, sign-off run 24 min, project checks 30 min, views 12 min | [Release run](runs/signoff_release.rst) |
 

@@ -82,9 +82,11 @@ proc open_stage {odb {timing 0} {corners {}}} {
 }
 
 # Read the functional constraints with scan_en left free, so that repair also
-# sees the shift paths through the scan inputs at the tighter period. The scan
-# enable itself has eight nanoseconds in shift mode and is held in capture, so
-# its own setup is left to the shift-mode analysis.
+# sees the shift paths through the scan inputs at the tighter period, and the
+# hold of scan_en's own paths to the SE and clock-gate enable pins. Their setup
+# is cut here: scan_en changes only between shift and capture, with the
+# tester's budget, and the shift mode of sign-off, which leaves scan_en free,
+# times its setup and hold from the port at the slow and fast corners.
 proc read_flow_constraints {} {
     global flow_dir
     read_sdc $flow_dir/sfe_func.sdc

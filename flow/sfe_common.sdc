@@ -8,7 +8,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [get_clocks clk]
 }
 
-# Hold the scan enable to the mode
+# Hold the scan enable at the mode's value, which the shift mode releases again
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # Drivers and loads

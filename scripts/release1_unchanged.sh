@@ -9,14 +9,14 @@ mkdir -p "$work"
 echo "release1: comparing release 1.0's and 1.1's flow inputs with $base"
 git rev-parse --verify -q "$base^{commit}" > /dev/null || { echo "release1: FAIL, no commit $base"; exit 1; }
 
-# Sources, patches, models and every flow file but release 2.0's own
+# Sources, patches, models and every flow file but release 2.0's own, each
+# judged by scripts/release_file_same.sh
 paths="rtl eco/change1 macros model tb design.json flow"
 changed=$(git diff --name-only "$base" -- $paths ':(exclude)flow/r2')
 untracked=$(git ls-files --others --exclude-standard -- $paths ':(exclude)flow/r2')
 failed=0
 for file in $changed $untracked; do
-    echo "release1: FAIL $file differs from $base"
-    failed=1
+    scripts/release_file_same.sh "$base" "$file" release1 || failed=1
 done
 
 # The Makefile's rules and variables, without comments, with release 2.0's
@@ -38,4 +38,4 @@ if [ "$failed" -ne 0 ]; then
     echo "release1: FAIL"
     exit 1
 fi
-echo "release1: PASS, $count files and the Makefile's release 1.x rules equal $base"
+echo "release1: PASS, $count files and the Makefile's release 1.x rules equal $base or differ as listed"

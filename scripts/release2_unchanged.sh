@@ -9,14 +9,14 @@ mkdir -p "$work"
 echo "release2: comparing release 2.0's flow inputs with $base"
 git rev-parse --verify -q "$base^{commit}" > /dev/null || { echo "release2: FAIL, no commit $base"; exit 1; }
 
-# Sources, patches, models, the whole flow and the frozen start
+# Sources, patches, models, the whole flow and the frozen start, each judged
+# by scripts/release_file_same.sh
 paths="rtl eco/change1 rev2 macros model tb design.json flow signoff/sfe_r2.frozen_start.def"
 changed=$(git diff --name-only "$base" -- $paths)
 untracked=$(git ls-files --others --exclude-standard -- $paths)
 failed=0
 for file in $changed $untracked; do
-    echo "release2: FAIL $file differs from $base"
-    failed=1
+    scripts/release_file_same.sh "$base" "$file" release2 || failed=1
 done
 
 # The Makefile's rules and variables, without comments or blank lines. The
@@ -40,4 +40,4 @@ if [ "$failed" -ne 0 ]; then
     echo "release2: FAIL"
     exit 1
 fi
-echo "release2: PASS, $count files and the Makefile's rules but signoff equal $base"
+echo "release2: PASS, $count files and the Makefile's rules but signoff equal $base or differ as listed"

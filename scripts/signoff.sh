@@ -44,6 +44,10 @@ check xcheck env DESIGN_JSON="$design" XCHECK_WORK="$work/xcheck" scripts/reset_
 check latency env DESIGN_JSON="$design" BUILD_DIR="$work/latency" scripts/update_latency.sh
 check latency_netlist env DESIGN_JSON="$design" NETLIST="$build/6_final.v" BUILD_DIR="$work/latency_netlist" \
     scripts/update_latency.sh
+for corner in slow fast; do
+    check "scan_en_$corner" env SFE_DB="$final" SCAN_EN_CORNER=$corner \
+        openroad -threads "$threads" -no_init -exit scripts/scan_en_timing.tcl
+done
 check hold_buffers env SFE_DB="$final" HOLD_REPORT="$build/reports/6_final.hold_buffers.rpt" \
     openroad -threads "$threads" -no_init -exit scripts/hold_buffers.tcl
 

@@ -101,7 +101,7 @@ and feature registers; the skew over every clock pin, the spare flip-flops
 and the register-file pins behind their gates included, is 71.2 ps at SS,
 62.3 ps at TT and 60.2 ps at FF, and the insertion at most 341.1 ps. The
 register files' clock pins arrive at 269.8 to 292.8 ps at SS and 168.7 to
-184.9 ps at FF, 19.9 to 31.9 ps behind the mean of the registers that feed
+184.9 ps at FF, 19.9 to 31.9 ps ahead of the mean of the registers that feed
 them at SS (runs/r2_clock_final.txt); these rest on the register files'
 typical-only model and are estimates.
 
@@ -351,7 +351,7 @@ so the chip's reset control must tell it.
 
 A reset during a readout discards the feature words not yet sent. The sorter
 then holds fewer than 32 words of that event, and the next word that it
-receives is cluster 0 of the first event after the reset.
+receives belongs to the first event after the reset.
 
 Scan
 ----

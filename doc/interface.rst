@@ -7,7 +7,7 @@ cluster to the sorter. Every port is synchronous to ``clk`` except ``rst_n``.
 The lane and feature ports are registered at the edge of the die, and
 ``lane_ready`` and ``feature_valid`` each come from a register through one
 gate that holds them low in reset, so no output depends combinationally on an
-input. This description is of release 1.1.
+input. This description is of release 2.1.
 
 Ports
 -----
@@ -64,7 +64,8 @@ Ports
      - in
      - 16
      - south
-     - input delay 189 ps (20% of the period)
+     - input delay 189 ps (20% of the period), ignored while ``scan_en`` is
+       low
    * - ``scan_out``
      - out
      - 16
@@ -129,7 +130,8 @@ Words of types 0 and 4 to 7 are transferred like any other word and then
 dropped. They change no state and are counted nowhere.
 
 A configuration word holds the register address in bits [37:28] and the value
-in bits [27:13]. Its other bits are ignored.
+in bits [27:13]. Its other bits are ignored. An end-of-event word's bits
+[37:0] are ignored.
 
 Configuration registers
 -----------------------
@@ -182,9 +184,10 @@ word belong to the closing event.
 ``lane_ready`` falls in the cycle after the end-of-event word is transferred,
 so no later word enters. It stays low while the words in flight drain into the
 banks, while the banks are read out and cleared, and until the threshold stage
-has seen the last row of the event. It then rises for the next event, and is
-high from the 103rd rising edge after the edge that puts the event's first
-feature word on ``feature_data``.
+has seen the last row of the event. It then rises for the next event. The
+104th rising edge after the edge that puts the event's first feature word on
+``feature_data`` is the first that can transfer a word of the next event,
+with 8 or 10 banks.
 
 Configuration words are accepted only while ``lane_ready`` is high, which is
 only while an event is open. A configuration word applies to every event whose
@@ -255,7 +258,10 @@ word for that cluster. Every other word is sent with ``feature_valid`` high as
 before, and the timing of every word and of ``lane_ready`` is unchanged. An
 event may therefore yield fewer than 32 qualified words, and none at all when
 every cluster is empty. The sorter must not count words to find the end of an
-event, and must take a word's cluster from its index field. At the default
+event, and must take a word's cluster from its index field. A qualified word
+of cluster c lies 4c cycles after its event's cluster 0 cycle, and the 32
+word cycles of one event end before those of the next begin, so the sorter
+finds an event's end from the cycle and index of any of its words. At the default
 (0) every word is qualified, which is how the throughput and latency targets
 below are measured. The register is new in release 2.1 (Danville-SFE
 specification, Changes from release 2.0).
@@ -308,8 +314,9 @@ starts.
      - the initialization pass writes zero to every row of every macro, with
        ``lane_ready`` and ``feature_valid`` low
    * - end of the initialization pass
-     - ``lane_ready`` is high from the 136th rising edge after the first edge
-       that samples ``rst_n`` high, and that edge can transfer the first word
+     - the 137th rising edge after the first edge that samples ``rst_n``
+       high (the 138th with 10 banks) is the first that samples
+       ``lane_ready`` high, and it can transfer the first word
 
 A reset discards every word in flight, the partial sums of the open event and
 every feature word not yet sent. The configuration registers return to their

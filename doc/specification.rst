@@ -301,10 +301,9 @@ it reads that row in every bank (8 layers for 8 banks) and writes zero to it
 in the following cycle. Bank pair k (banks k and k + NUM_BANKS/2) reads a
 given address k cycles after pair 0.
 
-``lane_ready`` rises once the threshold stage has taken the last row. Counted
-from the edge that puts the first feature word of the event on
-``feature_data``, it is high from the 103rd rising edge on (with 8 banks), so
-the next event may start while the last feature words are still leaving.
+``lane_ready`` rises once the threshold stage has taken the last row, so the
+next event may start while the last feature words are still leaving
+(Danville-SFE interface, Events, gives the edge).
 
 For each row, the readout sums the six fields over the banks and keeps the
 per-layer energies. Over the four rows of a cluster it forms:
@@ -441,8 +440,8 @@ their reset values.
 After the reset ends, the initialization pass writes zero to every row of
 every macro (128 addresses, skewed by bank pair as in the sweep), because the
 macros power up with random contents. It reads nothing into the readout and
-sends no feature word. ``lane_ready`` rises when it ends: it is high from the
-136th rising edge after the first edge that samples ``rst_n`` high. ``feature_valid`` stays low until the first
+sends no feature word. ``lane_ready`` rises when it ends (Danville-SFE
+interface, Reset, gives the edge). ``feature_valid`` stays low until the first
 feature word of the first event transferred after the reset.
 
 The minimum reset is ``rst_n`` held low for 4 rising edges of ``clk``. That
@@ -459,7 +458,7 @@ Latency and throughput
 
 Latencies count cycles from the cycle in which a word is on the port, so that
 the edge that samples it is cycle 1. The end-of-event latency ends with the
-cycle in which the last feature word of the event is on the feature port.
+edge that loads the last feature word into ``feature_data``.
 
 .. list-table::
    :header-rows: 1
@@ -649,8 +648,9 @@ which its sideband register holds cluster 0, it copies the configuration
 register into a register of its own (``event_zero_suppress``), and it reads
 that copy for clusters 1 to 31. Cluster 0's own word reads the configuration
 register. This is exact because no configuration word is accepted between the
-end-of-event transfer and cluster 0's word, and the next event's writes come
-only after ``lane_ready`` rises, 103 edges after cluster 0's word. The valid
+end-of-event transfer and cluster 0's word, and the next event's first word
+is transferred no earlier than the 104th edge after the edge that loads
+cluster 0's word. The valid
 bit of the last stage is cleared with an empty cluster's word when the value
 is 1, so ``feature_valid`` stays one register and one gate from its port.
 

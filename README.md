@@ -175,7 +175,7 @@ Release notes, for the chip team (integration notes):
   of it in the register files' clocks. These are now gated per macro clock
   pin by 32 gates (`u_gate_read` and `u_gate_write`, enabled by the read and
   write enables, with `scan_en` as test enable).
-- The register-file clock pins stay 19.9 to 31.9 ps behind the mean of the
+- The register-file clock pins stay 19.9 to 31.9 ps ahead of the mean of the
   registers that feed them at SS, with the hold lead at FF at least 4.0 ps.
 - The mean register arrival for port timing is 287.1 ps at SS, 219.3 ps at
   TT and 184.6 ps at FF, and every lane and feature register lies within

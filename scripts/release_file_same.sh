@@ -12,7 +12,7 @@ tag=$3
 # and the views' constraint writer. Their changes leave every layout the same.
 case "$file" in
     flow/sfe_shift.sdc|flow/views_sdc.tcl)
-        echo "$tag: $file differs from $base; sign-off and the views read it, no layout stage"
+        echo "$tag: $file differs from $base; only sign-off or the hand-off views read it, no layout stage"
         exit 0 ;;
 esac
 

@@ -366,7 +366,10 @@ follow from the stitched netlist.
 
 The ``shift`` mode runs ``clk`` at 100 MHz with ``scan_en`` high. Every clock
 gate takes ``scan_en`` as its test enable, so every gated clock runs during
-shift, the register files' clocks included. Hold ``scan_en`` low in the
+shift, the register files' clocks included. The shift-mode constraints leave
+``scan_en`` free and time it from the port, with an input delay of up to 2 ns
+(a fifth of the period), to the ``SE`` pins of the 16,714 scan flip-flops and
+of the 147 clock gates, for setup, hold and the clock-gating checks. Hold ``scan_en`` low in the
 ``func`` mode. The two reset synchronizer flip-flops stay off the chains, so
 the internal reset follows ``rst_n`` through them in test as well. The 112
 spare flip-flops are plain flip-flops and stay off the chains too. Until
@@ -594,25 +597,16 @@ or ``make r2`` and then ``make views VIEWS_BUILD=build/r2``.
      - constraints of each mode as the block was timed, self-contained
      - OpenSTA, worst slack against the project's constraints
 
-In the ``shift`` mode, ``scan_en`` holds the ``SE`` pin of each of the 147
-clock gates (``ICGx1``, ``ICGx2`` and the register files' ``ICGx8DC``) at 1, so
-the gates are transparent and pass every clock pulse. With the installed ASAP7
-Liberty files, OpenSTA then times no rising edge through a gate: the
-condition ``(ENA) + (!ENA * SE)`` on the gate's falling CLK to GCLK arc is
-true, and OpenSTA drops the unconditional arc, which is the only one with a
-rising edge. In release 1.0 the shift files without a remedy left 29,126
-endpoints behind the gates unconstrained. Sign-off's timing reads a copy of
-the SEQ Liberty files without that condition, which is why it timed them.
-Each ``sfe_shift_<corner>.sdc`` therefore ends with a ``Clock gates`` block
-that holds ``SE`` at 0 on every gate with ``set_case_analysis 0`` and leaves
-``ENA`` unknown, so every endpoint is timed with the installed libraries.
-The rising edge that clocks the registers takes the same arc as with ``SE``
-at 1. Only the falling edge of the gated clocks may also take the
-disabled-gate arc (up to 10.5 ps earlier), and no register uses that edge.
-OpenSTA prints one warning 1521 per gate for the case value, and you can
-ignore these. If your tool times these gates with ``SE`` at 1, you can remove
-the block. The figures and the
-comparison of the two Liberty sets are in runs/views.rst.
+Each ``sfe_shift_<corner>.sdc`` sets no case analysis: ``scan_en`` is an
+input with the tester's budget, timed to the ``SE`` pin of each scan
+flip-flop and of each of the 147 clock gates (``ICGx1``, ``ICGx2`` and the
+register files' ``ICGx8DC``). With ``SE`` and ``ENA`` unknown, the gates'
+rising clock edge takes the unconditional CLK to GCLK arc, as in the ``func``
+mode, so every endpoint is timed with the installed ASAP7 Liberty files. Do
+not hold ``scan_en`` at 1 by case analysis in your own shift-mode timing:
+that starts no path from the port, and OpenSTA then drops the gates'
+unconditional arc (its condition ``(ENA) + (!ENA * SE)`` is true), so the
+registers behind the gates lose their clock (runs/views.rst).
 
 The port delays of the written constraints are referred to one register
 whose clock arrival is nearest the mean at that corner, so take the file of

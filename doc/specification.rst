@@ -658,9 +658,12 @@ Clocks and clock gates
 ----------------------
 
 There is one clock, ``clk``. The ``func`` mode runs it at 0.943 ns with
-``scan_en`` held low, and the ``shift`` mode at 10 ns with ``scan_en`` held
-high. The block has 147 clock gates, and every one takes ``scan_en`` as its
-test enable, so every gated clock runs during shift.
+``scan_en`` held low, and the ``shift`` mode at 10 ns. The ``shift`` mode
+times ``scan_en`` from its port, with the tester's fifth of the period, to the
+``SE`` pin of every scan flip-flop and the test enable of every clock gate
+(setup, hold and the clock-gating checks), since the tester changes it between
+shift and capture. The block has 147 clock gates, and every one takes
+``scan_en`` as its test enable, so every gated clock runs during shift.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ sfe_change2,period_ns,0.943
 sfe_change2,power_mw,120.46
 sfe_change2,setup_slack_ns,0.008242
 sfe_change2,synth_cells,99117
-sfe_change2,timed_endpoints,69858
+sfe_change2,timed_endpoints,86719
 sfe_change2,wire_length_um,652682
 sfe_r2,bench_cells_per_cycle,3.889
 sfe_r2,bench_last_feature_cycles,166
@@ -61,5 +61,5 @@ sfe_r2,period_ns,0.943
 sfe_r2,power_mw,120.451
 sfe_r2,setup_slack_ns,0.008101
 sfe_r2,synth_cells,97989
-sfe_r2,timed_endpoints,69854
+sfe_r2,timed_endpoints,86715
 sfe_r2,wire_length_um,650623

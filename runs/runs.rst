@@ -341,3 +341,14 @@ release 1.0 closed the first pass's misses is summarized in
      - 104,208 placed, none added
      - 59.8%
      - Change 2 ECO
+   * - release 2.1 run: release 2.0 and change 2 from an empty folder, ``scan_en`` timed in the shift mode
+     - 9a735a2 with eco/change1/, rev2/ and eco/change2/ patches
+     - ``6_final`` of both, ``signoff run --record`` for both, every project check on both, views of 2.1, ``--release`` of 2.1
+     - +8.2 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 router violations, 0 slew misses
+     - 104,208 placed, none added
+     - 59.8%
+     - Release 2.1: release run; Scan enable timing

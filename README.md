@@ -7,7 +7,7 @@ and layer in sixteen 128x64 register-file macros, and sends one 72-bit feature
 word per cluster to the sorter after each event. It is one flat ASAP7 block
 clocked at 1.06 GHz (0.943 ns), with 8 layer banks.
 
-![Release 2.0 final layout, filled (register files dark)](runs/sfe_r2_final.png)
+![Release 2.1 final layout, filled (register files dark); written by make change2's final stage, scaled to 960 x 600](runs/sfe_r2_1_final.png)
 
 The RTL is frozen at commit 9a735a2, and the outline is fixed with it. The
 die is 240.192 x 150.120 um (1.6:1) around a 230.310 x 143.640 um core,
@@ -18,66 +18,75 @@ sixteen register files fill 52% of the core (specification, Floorplan).
 count at its smallest accepted value
 ([Cell count and bank count](runs/cell_count.rst)).
 
-Three releases are signed off. Each was built from synthesis to GDS by one
-`make signoff THREADS=8` in a clean clone of its commit, with `build/`
-linked to an empty folder, and signed off on that build with
-`signoff run --record` and then `signoff run --release`.
+Four releases are signed off; release 2.1 is the design as delivered. Each
+was built from synthesis to GDS by `make signoff THREADS=8` in a clean clone
+of its commit, with `build/` linked to an empty folder, and signed off on
+that build with `signoff run --record` and then `signoff run --release`.
 
 | release | content | commit | release run | `--record` | `--release` | project checks | views |
 |---|---|---|---|---|---|---|---|
 | 1.0 | the first release | b4a9990 | [Release run](runs/signoff_release.rst) | `SIGNOFF PASS`, 29 checks | `SIGNOFF PASS`, 30 checks | 9 of 9 | 16 of 16 |
 | 1.1 | release 1.0 with change 1, a functional ECO on its routed layout | da6759f | [Release 1.1 run](runs/signoff_release_1_1.rst) | `SIGNOFF PASS`, 29 checks for 1.0 and 30 for 1.1 | `SIGNOFF PASS`, 31 checks | 9 of 9 on each layout | 16 of 16, every endpoint timed in both modes |
 | 2.0 | release 1.1's function with gated register-file clocks and spare cells, in release 1.0's outline and pins | 9f13b50 | [Release 2.0: release run](runs/r2_release.rst) | `SIGNOFF PASS`, 30 checks | `SIGNOFF PASS`, 31 checks | 10 of 10 | 16 of 16 |
+| 2.1 | release 2.0 with change 2 (`ZERO_SUPPRESS`), a metal-only ECO on its routed layout; `scan_en` timed in the shift mode | be61802 | [Release 2.1: release run](runs/r2_1_release.rst) | `SIGNOFF PASS`, 30 checks for 2.0 and 30 for 2.1 | `SIGNOFF PASS`, 31 checks | 13 of 13 on each layout | 16 of 16, `scan_en` timed in the shift files |
 
 The release 1.1 run built release 1.0 first, then the change 1 ECO on that
 layout, and signed off both in one go. Its release 1.0 layout equals the
 release run's byte for byte, and release 1.0 stays as recorded from its own
-release run. Release 2.0 took 3 h 25 min from an empty folder. The commits
-after 9f13b50 add change 2 (release 2.1, in preparation, below) and leave
-every input of release 2.0's stages as released (`make release2-unchanged`),
-and releases 1.0 and 1.1 still rebuild with `make signoff-1`.
+release run. Release 2.0 took 3 h 25 min from an empty folder. The release
+2.1 run rebuilt release 2.0, made the change 2 ECO on it and signed off both
+(4 h 08 min of run time); release 2.0's figures in it equal its release record but for
+the 16,861 `scan_en` loads that the shift mode now times. The commits after
+9f13b50 leave every input of release 2.0's layout stages as released, but for
+comments (`make release2-unchanged`), and releases 1.0 and 1.1 still
+rebuild with `make signoff-1`.
 
 ## Targets and measured results
 
 Each column comes from the release run of its release, named by its commit
 in the heading. That run made `signoff run --record` (for
-`signoff/sfe.toml`, `signoff/sfe_change1.toml` or `signoff/sfe_r2.toml`),
-the project's checks of `scripts/signoff.sh` and `make views` in one
-`make signoff THREADS=8`. Each run wrote the rows of its configuration
-(`sfe`, `sfe_change1`, `sfe_r2`) in runs/signoff.csv, equal to those
-committed.
+`signoff/sfe.toml`, `signoff/sfe_change1.toml`, `signoff/sfe_r2.toml` or
+`signoff/sfe_change2.toml`), the project's checks of `scripts/signoff.sh`
+and `make views` in one `make signoff THREADS=8`. Each run wrote the rows of
+its configuration (`sfe`, `sfe_change1`, `sfe_r2`, `sfe_change2`) in
+runs/signoff.csv, equal to those committed; the release 2.1 run rewrote the
+`timed_endpoints` row of `sfe_r2` (69,854 to 86,715, the `scan_en` loads)
+and left its other rows equal. The release 2.0 column is that of its own
+release run, with `scan_en` untimed.
 
-| target | limit | release 1.0 (b4a9990) | release 1.1 (da6759f) | release 2.0 (9f13b50) | from |
-|---|---|---|---|---|---|
-| sustained cells per cycle, random layers | at least 3.0 | 3.889 | 3.889 | 3.889 | bench `test=workload,seed=1`, sign-off runs |
-| slot for a 900-cell event | at most 477 cycles | 381 | 381 | 381 | same runs |
-| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | 179 (contention run) | 179 (contention run) | sign-off runs, all ten bench runs (1.0), all eleven (1.1, 2.0) |
-| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | 8 for every bank, on the patched RTL and on the ECO netlist | 8 for every bank, on the 2.0 RTL and on the final netlist | `scripts/update_latency.sh` in each run, [update latency report](runs/update_latency.txt) (1.0) |
-| same entry updated on consecutive cycles | every bank | passes | passes | passes | bench `test=forwarding` |
-| shower maximum over the layers above `LENGTH_THRESHOLD` | change 1 (specification, Changes from release 1.0) | not in 1.0 | passes; `test=shower_max,seed=7` fails on the 1.0 RTL | passes | bench, [Change 1 bench](runs/change1_bench.rst) |
-| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | +9.1 ps (func SS); shift SS +40.8, TT +130.6, FF +174.0 | +8.1 ps (func SS); shift SS +33.5, TT +124.7, FF +171.5 | sign-off runs |
-| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | +4.1 ps (FF, both modes); SS +10.7, TT +7.5 | +4.6 ps (FF, both modes); SS +17.2, TT +11.5 | same runs |
-| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | 53.3 ps | 52.0 ps | same runs |
-| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 317.8 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 311.0 ps of 320 at SS, worst load 17.0 fF of 23.0 at SS (18.7 fF at FF) | same runs |
-| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | 12.2 ps (SS) | 16.1 ps (SS) | same runs |
-| starting utilization | 52% | 52.0% | 52.0% (outline of 1.0; the patched copy synthesizes to 52.3%) | 52.0% with 2.0's synthesized cells, 52.2% with the spares (outline of 1.0) | `scripts/check_floorplan.tcl` on each final layout |
-| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | the same, unchanged (sign-off's frozen check) | the same, unchanged; ports, pins and pin order also unchanged (sign-off's frozen check against release 1.0) | same check; sign-off goal `die_area_um2` |
-| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | 59.7% (104,287 placed cells, 15,096 um2 of cells) | 59.8% (104,208 placed cells, 15,128 um2 of cells) | sign-off runs (placement) |
-| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | 17.3% (18,004 of 104,287) | 17.9% (18,648 of 104,208) | `scripts/vt_share.tcl` on each final layout |
-| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | 338.5 ps (SS) | 341.1 ps (SS) | `scripts/clock_report.tcl` on each final layout, [clock report](runs/clock_final.txt) (1.0) |
-| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | 75.5 ps SS, 67.6 TT, 63.4 FF (flops alone 56.8 at SS) | 71.2 ps SS, 62.3 TT, 60.2 FF (flops alone 54.6 at SS), spares included | same runs |
-| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | lead 19.9 to 31.9 ps at SS; least hold lead 4.0 ps at FF against +2.5 (bank 7 macro b); every figure met | same runs |
-| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | 2,080 (2.0%), 374 scan, none at a register file, 170 port, 1,536 functional | 1,655 (1.6%), 400 scan, none at a register file, 169 port, 1,086 functional | `scripts/hold_buffers.tcl` |
-| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | VSS 2.80%, VDD 2.51% (estimate) | VSS 2.05%, VDD 1.84% (estimate) | sign-off runs |
-| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | 0 router violations, no open or short, 644,140 um of wire; DRC deck clean on 80 of 400 windows (40,333 markers in the 15 rules that stock blocks break too); LVS by tracing | 0 router violations, no open or short, 650,623 um of wire; DRC deck clean on 80 of 400 windows (39,946 markers in the 15 rules that stock blocks break too); LVS by tracing | sign-off runs; 1.0's other draws in [Release run](runs/signoff_release.rst) (Sampled DRC) |
-| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | the same chains, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, spares off the chains, shift passes | `scripts/scan_shift.sh` on each final netlist |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off runs |
-| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | 99.6% lines, 97.6% branches | 99.6% lines, 97.6% branches | same runs (1.0's also in CI) |
-| no control output unknown after reset | four-state simulation | passes | passes | passes | `scripts/reset_xcheck.sh` |
-| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | 22 of 22 runs (11 on each netlist); the ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL | 22 of 22 runs; the final netlist equal to the synthesized netlist and to the 2.0 RTL | sign-off runs |
-| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | 154.7 mW at TT | 120.5 mW at TT (91.1 mW register files, 8.8 mW clock, 2.4 mW leakage), goal at most 125.4 | same runs |
-| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; late and early Liberty models within 0.33 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; models within 0.46 ps of flat timing | `make views` in each run, [Hand-off views](runs/views.rst) |
-| spare cells (release 2.0) | every standard-cell point within about 20 um of a cluster | none | none | 56 clusters of 12, 672 cells, farthest row point 17.16 um; census 8 of 8 | `scripts/spare_census.tcl` on the final layout |
+| target | limit | release 1.0 (b4a9990) | release 1.1 (da6759f) | release 2.0 (9f13b50) | release 2.1 (be61802) | from |
+|---|---|---|---|---|---|---|
+| sustained cells per cycle, random layers | at least 3.0 | 3.889 | 3.889 | 3.889 | 3.889 | bench `test=workload,seed=1`, sign-off runs |
+| slot for a 900-cell event | at most 477 cycles | 381 | 381 | 381 | 381 | same runs |
+| end of event to last feature word, every run | at most 192 cycles | 179 (contention run) | 179 (contention run) | 179 (contention run) | 179 (contention run) | sign-off runs, all ten bench runs (1.0), all eleven (1.1, 2.0) |
+| update latency, port to farthest bank write | at most 10 cycles | 8 for every bank, on the RTL and on the final netlist | 8 for every bank, on the patched RTL and on the ECO netlist | 8 for every bank, on the 2.0 RTL and on the final netlist | 8 for every bank, on the 2.1 RTL and on the final netlist | `scripts/update_latency.sh` in each run, [update latency report](runs/update_latency.txt) (1.0) |
+| same entry updated on consecutive cycles | every bank | passes | passes | passes | passes | bench `test=forwarding` |
+| shower maximum over the layers above `LENGTH_THRESHOLD` | change 1 (specification, Changes from release 1.0) | not in 1.0 | passes; `test=shower_max,seed=7` fails on the 1.0 RTL | passes | passes | bench, [Change 1 bench](runs/change1_bench.rst) |
+| setup, every mode and corner, extracted, 5% OCV | no negative slack | +10.4 ps (func SS); shift SS +40.6, TT +130.7, FF +173.3 | +9.1 ps (func SS); shift SS +40.8, TT +130.6, FF +174.0 | +8.1 ps (func SS); shift SS +33.5, TT +124.7, FF +171.5 | +8.2 ps (func SS); shift SS +34.0, TT +124.9, FF +171.9, `scan_en` timed | sign-off runs |
+| hold, every mode and corner | no negative slack | +4.3 ps (FF, both modes); SS +11.0, TT +8.0 | +4.1 ps (FF, both modes); SS +10.7, TT +7.5 | +4.6 ps (FF, both modes); SS +17.2, TT +11.5 | +4.6 ps (FF, both modes); SS +17.6, TT +11.5 | same runs |
+| clock-pin slew at the typical corner | at most 60 ps | 53.3 ps | 53.3 ps | 52.0 ps | 58.8 ps (unused spare flip-flop `spare_c43_dff0`) | same runs |
+| slew and capacitance | Liberty and SDC limits | no pin over; worst slew 318.4 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 317.8 ps of 320 at SS, worst load 20.4 fF of 23.0 | no pin over; worst slew 311.0 ps of 320 at SS, worst load 17.0 fF of 23.0 at SS (18.7 fF at FF) | no pin over; worst slew 308.8 ps of 320 at SS, worst load 17.0 fF of 23.0 at SS (18.75 fF at FF) | same runs |
+| port registers from the mean clock arrival | within 47.2 ps | 12.0 ps (SS) | 12.2 ps (SS) | 16.1 ps (SS) | 16.1 ps (SS) | same runs |
+| starting utilization | 52% | 52.0% | 52.0% (outline of 1.0; the patched copy synthesizes to 52.3%) | 52.0% with 2.0's synthesized cells, 52.2% with the spares (outline of 1.0) | release 2.0's floorplan (the patched copy synthesizes to 52.2%) | `scripts/check_floorplan.tcl` on each final layout |
+| outline, frozen with the RTL | 1.6:1, 36,057.0 to 36,058.2 um2 | 240.192 x 150.120 um die (36,057.6 um2), 230.310 x 143.640 um core | the same, unchanged (sign-off's frozen check) | the same, unchanged; ports, pins and pin order also unchanged (sign-off's frozen check against release 1.0) | the same; ports, pins, pin order, outline, placement, base layers, clock tree, M8, M9, V7 and V8 unchanged against release 2.0's final database (sign-off's frozen check, 0 changes) | same check; sign-off goal `die_area_um2` |
+| utilization after the flow | reported | 59.7% (104,262 placed cells, 15,093 um2 of cells and 4,494 um2 of macros over 33,082 um2 of core) | 59.7% (104,287 placed cells, 15,096 um2 of cells) | 59.8% (104,208 placed cells, 15,128 um2 of cells) | 59.8% (104,208 placed cells, 15,128 um2 of cells) | sign-off runs (placement) |
+| SLVT share | at most 35% of cells | 17.3% (17,986 of 104,262) | 17.3% (18,004 of 104,287) | 17.9% (18,648 of 104,208) | 17.9% (18,648 of 104,208) | `scripts/vt_share.tcl` on each final layout |
+| clock insertion, every flop and macro clock pin | at most 350 ps | 335.6 ps (SS) | 338.5 ps (SS) | 341.1 ps (SS) | 341.1 ps (SS) | `scripts/clock_report.tcl` on each final layout, [clock report](runs/clock_final.txt) (1.0) |
+| clock skew over every clock pin | within 80 ps | 72.0 ps SS, 64.3 TT, 60.2 FF (flops alone 54.6 at SS) | 75.5 ps SS, 67.6 TT, 63.4 FF (flops alone 56.8 at SS) | 71.2 ps SS, 62.3 TT, 60.2 FF (flops alone 54.6 at SS), spares included | 71.2 ps SS, 62.2 TT, 60.2 FF (flops alone 54.5 at SS), spares included | same runs |
+| register-file clock lead | hold lead at least -50, -17, +2 ps at SS, TT, FF (specification, Clocking) | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | least hold lead 5.0 ps at FF (bank 7 macro a); every figure met | lead 19.9 to 31.9 ps at SS; least hold lead 4.0 ps at FF against +2.5 (bank 7 macro b); every figure met | lead 19.9 to 31.9 ps at SS; least hold lead 4.0 ps at FF against +2.5 (bank 7 macro b); every figure met | same runs |
+| hold buffers | reported | 2,094 (2.0% of the cells), 374 on scan links, none at a register-file input, 170 on port paths, 1,550 functional | 2,080 (2.0%), 374 scan, none at a register file, 170 port, 1,536 functional | 1,655 (1.6%), 400 scan, none at a register file, 169 port, 1,086 functional | 1,655 (1.6%), 400 scan, none at a register file, 169 port, 1,086 functional | `scripts/hold_buffers.tcl` |
+| static IR drop per rail, feed points at a 10.8 um M9 pitch | within 3% | VSS 2.80%, VDD 2.51% (estimate: the register files have a fake model) | VSS 2.80%, VDD 2.51% (estimate) | VSS 2.05%, VDD 1.84% (estimate) | VSS 2.05%, VDD 1.84% (estimate) | sign-off runs |
+| DRC, LVS, routing | clean | 0 router violations, no open or short, 641,923 um of wire; DRC deck clean on 80 of 400 windows (39,566 markers in 15 rules that stock blocks break too), and on at least 286 windows over twelve draws; LVS by tracing, register files as black boxes | 0 router violations, no open or short, 644,140 um of wire; DRC deck clean on 80 of 400 windows (40,333 markers in the 15 rules that stock blocks break too); LVS by tracing | 0 router violations, no open or short, 650,623 um of wire; DRC deck clean on 80 of 400 windows (39,946 markers in the 15 rules that stock blocks break too); LVS by tracing | 0 router violations, no open or short, 652,682 um of wire; DRC deck clean on 80 of 400 windows (40,047 markers in the 15 rules that stock blocks break too); LVS by tracing | sign-off runs; 1.0's other draws in [Release run](runs/signoff_release.rst) (Sampled DRC) |
+| scan chains | 16, every scan flop, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, shift passes | the same chains, shift passes | 16 chains, 16,714 of 16,714 flops, 1,044 to 1,045 long, spares off the chains, shift passes | the same chains, shift passes | `scripts/scan_shift.sh` on each final netlist |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off runs |
+| coverage | 90% lines and branches | 99.6% lines, 97.5% branches | 99.6% lines, 97.6% branches | 99.6% lines, 97.6% branches | 99.6% lines, 97.7% branches | same runs (1.0's also in CI) |
+| no control output unknown after reset | four-state simulation | passes | passes | passes | passes | `scripts/reset_xcheck.sh` |
+| gate-level simulation, equivalence | every bench run; proved | 20 of 20 runs; equal to the synthesized netlist and the RTL | 22 of 22 runs (11 on each netlist); the ECO netlist equal to the patched copy's synthesized netlist and to the patched RTL | 22 of 22 runs; the final netlist equal to the synthesized netlist and to the 2.0 RTL | 24 of 24 runs (12 on each netlist, `test=zero_suppress` among them); the final netlist equal to the patched copy's synthesized netlist | sign-off runs |
+| power, workload run | reported | 154.7 mW at TT (125.7 mW register files, 8.6 mW clock, 2.4 mW leakage) | 154.7 mW at TT | 120.5 mW at TT (91.1 mW register files, 8.8 mW clock, 2.4 mW leakage), goal at most 125.4 | 120.5 mW at TT (91.1 mW register files, 8.8 mW clock, 2.4 mW leakage), goal at most 125.4 | same runs |
+| hand-off views | each read back | 16 of 16 read-back checks pass; late and early Liberty models within 0.48 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; late and early Liberty models within 0.33 ps of flat timing at every port, setup and hold, at SS, TT and FF | 16 of 16, every endpoint timed in both modes; models within 0.46 ps of flat timing | 16 of 16, every endpoint timed in both modes, `scan_en` free in the shift files; models within 0.36 ps of flat timing | `make views` in each run, [Hand-off views](runs/views.rst) |
+| spare cells (release 2.0) | every standard-cell point within about 20 um of a cluster | none | none | 56 clusters of 12, 672 cells, farthest row point 17.16 um; census 8 of 8 | 39 used as assigned, the rest tied; farthest row point 17.16 um; census 9 of 9 | `scripts/spare_census.tcl` on the final layout |
+| `scan_en` timed to every `SE` and clock-gate test-enable pin, shift mode | no negative slack, setup and hold, SS and FF | not timed (case analysis) | not timed | not timed | 16,861 of 16,861 loads timed; setup at least +4,406.0 ps (SS), hold at least +8.0 ps (FF) and +32.6 ps (SS); clock gates' hold at least +193.8 ps | `scripts/scan_en_timing.tcl` in the run, [Scan enable timing](runs/scan_en_timing.rst) |
+| metal-only ECO (change 2) | 0 cells added, removed, moved or resized; at most 220 nets routed again | not applicable | change 1 (its own record) | not applicable | 0, 0, 0, 0; 181 nets routed again, no clock net; masks M1 to M7 and V1 to V6 change (13 of 40 layers) | sign-off's frozen check and goals, [Change 2 ECO](runs/change2_eco.rst) |
 
 The [update latency report](runs/update_latency.txt) gives the per-bank
 tables of release 1.0 on the RTL and on the final netlist. The clock
@@ -209,38 +218,72 @@ How release 2.0 was reached is recorded in these records:
 - [Release 2.0: release run](runs/r2_release.rst), with the earlier build at
   commit ff861d2 and the power against release 1.1 part by part
 
-### Release 2.1 (change 2), in preparation
+### Release 2.1 (change 2)
 
-Release 2.1 adds the `ZERO_SUPPRESS` configuration register (address 34,
-default 0) as a metal-only ECO on release 2.0's layout: at 1, the word of an
-empty cluster goes out with `feature_valid` low, so the sorter does not
-spend an input slot on it (specification, Changes from release 2.0;
-interface, Feature output). At the default the block equals release 2.0 in
-every cycle. `make change2` maps a hand-made gate list onto 39 spare cells,
-rewires them on release 2.0's routed database and routes the changed nets
-beside held wiring. No cell is added, removed, moved or resized, no clock
-net is routed again, and the masks of M1 to M7 and V1 to V6 change
-([Change 2 ECO](runs/change2_eco.rst)). The bench's run
-`test=zero_suppress,seed=8` fails on release 2.0's RTL and passes on
-release 2.1's ([Change 2 bench](runs/change2_bench.rst)).
+Release 2.1 is commit be61802, built and signed off in the run of
+[Release 2.1: release run](runs/r2_1_release.rst). It is release 2.0's
+layout with change 2, a metal-only ECO, and it is the design as delivered.
 
-On a development build of the ECO on release 2.0's layout (not a release
-run), `signoff run signoff/sfe_change2.toml --record` gave `SIGNOFF PASS
-sfe_change2: 30 passed` with setup +8.2 ps, hold +4.6 ps, 0 cells added,
-removed, moved or resized, 181 nets routed again (goal at most 220) and
-120.46 mW, and every project check and the views' read-back passed. The
-`sfe_change2` rows of runs/signoff.csv come from that run. Release 2.1 is
-recorded from one clean `make signoff`, which has not been run yet.
+What changed and why:
+
+- `ZERO_SUPPRESS` (address 34, value bit [0], default 0): most clusters of
+  a sector are empty in a low-occupancy crossing, and the sorter spent its
+  input slots on their words. At 1, the word of an empty cluster is still
+  driven on `feature_data` at its cycle, with `feature_valid` low
+  (specification, Changes from release 2.0; interface, Feature output). At
+  the default the block equals release 2.0 in every cycle. The bench run
+  `test=zero_suppress,seed=8` fails on release 2.0's RTL and passes on
+  release 2.1's ([Change 2 bench](runs/change2_bench.rst)).
+- The ECO (`make change2`) maps a hand-made gate list onto 39 spare cells
+  (11 `INVx2`, 6 `NAND2x1`, 10 `NOR2x1`, 5 `AOI22x1`, 2 `OAI22x1`, 3
+  `BUFx4`, 2 `DFFHQNx1`, in 15 clusters; `eco/change2/assignment.txt`),
+  rewires them on release 2.0's routed database and routes the changed nets
+  beside held wiring: 0 cells added, removed, moved or resized, 181 nets
+  routed again (goal at most 220), no clock net among them, and the masks
+  of M1 to M7 and V1 to V6 change (13 of 40 layers;
+  [Change 2 ECO](runs/change2_eco.rst)). The changed nets' worst slew is
+  289.9 ps (the stage fails above 308 ps). Setup on the changed paths: the
+  worst tapped lane-decode path is +12.6 ps at SS, and the block's worst
+  path stays +8.2 ps. Spares left per region: west 108 of 132, middle 349
+  of 352, east 120 of 132 (integration notes, Release 2.1).
+- Sign-off times `scan_en`: the shared constraints held it by case
+  analysis in both modes, so no sign-off up to release 2.0 timed its paths.
+  The shift mode now leaves it free, and the project check
+  `scripts/scan_en_timing.tcl` times all 16,861 loads at SS and FF: hold at
+  least +8.0 ps (FF), setup at least +4,406.0 ps (SS). It needed no ECO
+  ([Scan enable timing](runs/scan_en_timing.rst)). The hand-off views'
+  shift files set no case analysis.
+
+Release notes, for the chip team (integration notes, Release 2.1):
+
+- Same outline, pins, pin order, placement, base layers and clock tree as
+  release 2.0 (sign-off's frozen check, 0 changes); new masks for M1 to M7
+  and V1 to V6 only.
+- One new configuration register, `ZERO_SUPPRESS`. With it at 1 the sorter
+  must take each word's cluster from its index field and find an event's
+  end from the cycle and index of its words, not by counting words
+  (interface, Feature output).
+- The timing of every port and the power (120.5 mW at TT in the workload
+  run) are those of release 2.0.
+- In the shift mode, `scan_en` may change with an input delay of up to 2 ns
+  after the clock; its setup and hold to every `SE` and clock-gate test
+  enable are signed off. Do not hold it by case analysis in shift-mode
+  timing (integration notes, Hand-off views).
+- The documents of release 2.1 state the `lane_ready` edges after a reset
+  (the 137th edge, the 138th with 10 banks) and after a readout (the 104th
+  edge after cluster 0's word) as the first edges that can transfer a word.
 
 ## Open items and weaknesses
 
 ### Release 2.1
 
-- Release 2.1 is not released: the clean `make signoff` that builds release
-  2.0 and change 2 and signs off both has not been run.
+- The hand-off Liberty models are of the `func` mode, in which `scan_en` is
+  held low, so they carry no arc from `scan_en`. Its shift-mode timing is
+  handed off in the shift SDC with the netlist and SPEF
+  ([Scan enable timing](runs/scan_en_timing.rst)).
 - The lane decode nets that the ECO taps lie on the decode paths into the
   `THRESHOLD` registers. The worst of them lost 42.5 ps of setup slack
-  (55.1 to 12.6 ps on the development build). It stays above release 2.0's
+  (55.1 to 12.6 ps). It stays above release 2.0's
   worst path, but the margin of those paths is smaller than in release 2.0.
 - 5,771 untouched nets moved by more than 1 ps of setup or hold slack, 1,604
   of them with no path through a changed net (coupling, up to 11.8 ps of
@@ -260,6 +303,13 @@ recorded from one clean `make signoff`, which has not been run yet.
 Nothing of release 2.0 is open. Every check of its sign-off, project checks
 and views passed in the release run, and signoff/pending is empty. Its
 weaknesses are these:
+
+- Its sign-off did not time `scan_en`: the shared constraints held the port
+  by case analysis in both modes, so no path started from it. Release 2.0's
+  layout, rebuilt in the release 2.1 run, passes the shift-mode check that
+  now times it (hold +7.95 ps at FF, setup +4,406.3 ps at SS; [Scan enable
+  timing](runs/scan_en_timing.rst)). Releases 1.0 and 1.1 were not timed
+  again.
 
 - The worst slew of the release layout is 311.0 ps at SS on `place5604/A`
   (net `gen_bank[0].u_queue.lane_word[268]`), 9 ps inside the limit, on a
@@ -318,7 +368,9 @@ weaknesses are these:
   slack at 60 fF (probe in [Hand-off views](runs/views.rst)). In the
   shift-mode constraints of the release 1.0 views, OpenSTA on the installed
   Liberty leaves 29,126 endpoints untimed behind the clock gates. The views
-  of release 1.1 hold SE at 0 on the 115 gates and leave none.
+  of release 1.1 hold SE at 0 on the 115 gates and leave none. Views
+  written from the current flow leave `scan_en` free instead, so no gate's
+  SE is constant ([Scan enable timing](runs/scan_en_timing.rst)).
 - Figures through the register files rest on their typical-only model and
   are estimates (integration notes, Estimates).
 - Commit b4a9990 rebuilds the layout of release 1.0 only when its clock tree
@@ -367,9 +419,9 @@ weaknesses are these:
 | `make change1` | the change 1 ECO on the routed release 1.0 database, with its final views and GDS in `build/change1/` ([Change 1 ECO](runs/change1_eco.rst)) |
 | `make signoff` | release 2.0 from synthesis to GDS in `build/r2/`, then `signoff run --record` for `signoff/sfe_r2.toml` and the project's own checks on its layout beside `make change2`, then `signoff run --record` for `signoff/sfe_change2.toml` and the checks on the change 2 layout, the spare census with the used spares among them, beside its hand-off views, each at `THREADS` threads (logs in `build/signoff_logs/`) |
 | `make change2-sources`, `change2-assign`, `change2-route`, `change2` | release 2.1's sources (release 2.0's with the patches of eco/change2/ in `build/change2/src`), the spare assignment, the rewiring and held-wire route, and the change 2 ECO to its final views, GDS, slack report and mask list in `build/change2/`, on release 2.0's layout from `make r2` ([Change 2 ECO](runs/change2_eco.rst)) |
-| `make release2-unchanged` | compares everything that release 2.0's stages read, and the Makefile's rules for them, with commit 9f13b50 |
+| `make release2-unchanged` | compares everything that release 2.0's stages read, and the Makefile's rules for them, with commit 9f13b50; a script or constraints file may differ in whole-line comments, and the shift constraints and the views' constraint writer, which no layout stage reads, are listed (`scripts/release_file_same.sh`) |
 | `make signoff-1` | releases 1.0 and 1.1, as `make signoff` did before release 2.0: the flow to GDS for release 1.0 and the change 1 ECO on it, `signoff run --record` for `signoff/sfe.toml` and `signoff/sfe_change1.toml`, the project's own checks on both layouts and the hand-off views of release 1.1 |
-| `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit |
+| `make release1-unchanged` | compares everything that release 1.0's and 1.1's stages read (sources, patches, models, every flow file but flow/r2/, the Makefile's release 1.x rules) with commit da6759f, the release 1.1 commit, judged as for release 2.0 |
 | `make r2-sources`, `r2-place`, `r2-cts`, `r2-eco2`, `r2-slew`, `r2` | release 2.0's sources (release 1.1's with the patches of rev2/ in `build/r2/src`) and its flow stages in `build/r2/`, through the two ECO rounds, the slew stage and the final views and GDS (`make r2`) |
 | `make views` | the hand-off views of the change 1 layout (GDS, LEF, late and early Liberty per corner, netlists, SPEF, SDC per mode and corner) into `build/change1/views`, each read back and checked; `VIEWS_BUILD=build/sfe` gives those of release 1.0, `VIEWS_BUILD=build/r2` those of release 2.0 |
 | `make r2-views` | the hand-off views of release 2.0 in `build/r2/views`, as `make signoff` builds them (`make views VIEWS_BUILD=build/r2`) |
@@ -388,7 +440,9 @@ release 2.0 as those and the patches in rev2/, applied to a copy under
 where flow/r2/ holds its own (floorplan, spare cells, clock tree, ECO, slew
 stage). `make release1-unchanged` shows that every file the stages of
 release 1.x read, and the Makefile's rules for them, equal those of commit
-da6759f, so `make signoff-1` rebuilds releases 1.0 and 1.1.
+da6759f but for comments, so `make signoff-1` rebuilds releases 1.0 and
+1.1. The sign-off and views of every release now read the shift constraints
+that time `scan_en`.
 
 Before a long run, link `build/` to a folder under `/var/cache`. These are
 the times of the release runs at 8 threads from an empty folder, and of the
@@ -396,15 +450,17 @@ change 2 ECO:
 
 | command | time | run |
 |---|---|---|
-| `make signoff THREADS=8` (release 2.0) | 3 h 25 min | [Release 2.0: release run](runs/r2_release.rst) |
+| `make signoff THREADS=8` (release 2.0 and 2.1) | 4 h 08 min of run time: `make r2-final` 2 h 36 min, then `make signoff` 1 h 32 min (release 2.0's sign-off and checks beside `make change2` 42 min, change 2's sign-off and checks beside its views 50 min) | [Release 2.1: release run](runs/r2_1_release.rst) |
+| `make signoff THREADS=8` (release 2.0 only, at 9f13b50) | 3 h 25 min | [Release 2.0: release run](runs/r2_release.rst) |
 | `make change2 THREADS=4` on release 2.0's layout (development build, beside a CI run) | 44 min: route 826 s, clean-up 662 s, final views, timing and masks 836 s | [Change 2 ECO](runs/change2_eco.rst) |
 | `make signoff-1 THREADS=8` (releases 1.0 and 1.1, then named `make signoff`) | 4 h 07 min | [Release 1.1 run](runs/signoff_release_1_1.rst) |
 | `make signoff THREADS=8` at commit b4a9990 (release 1.0 only) | flow to GDS 2 h 42 min, sign-off run 24 min, project checks 30 min, views 12 min | [Release run](runs/signoff_release.rst) |
 
 A release is signed off on that build with signoff/pending empty, under an
 output folder of its own so that the folder of the recorded run is kept.
-For release 2.0 you run
-`signoff run signoff/sfe_r2.toml --release -j 8 --out build/signoff/sfe_r2_release`.
+For release 2.1 you run
+`signoff run signoff/sfe_change2.toml --release -j 8 --out build/signoff/sfe_change2_release`,
+and for release 2.0 `signoff/sfe_r2.toml` with `build/signoff/sfe_r2_release`.
 For release 1.1 the configuration is `signoff/sfe_change1.toml` and the
 folder `build/signoff/sfe_change1_release`.
 

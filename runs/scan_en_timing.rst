@@ -64,7 +64,9 @@ clock gates' rising clock edge takes their unconditional arc, as in the
 ``func`` mode. Commit e5dfb0c writes the hand-off views' shift constraints
 without holding any clock gate's ``SE`` (``flow/views_sdc.tcl`` stops if the
 shift mode holds one constant), which their former remedy for gates held at
-1 needed.
+1 needed. ``scripts/views_shift_gates.tcl``, the probe of that remedy,
+stays in the tree for views written at commit c274ac4 and fails on the
+current ones.
 
 No layout stage reads ``flow/sfe_shift.sdc`` or ``flow/views_sdc.tcl``, and
 the flow settings and the shared constraints changed in comments only.

@@ -1,4 +1,9 @@
 # Shift-mode timing of the views with and without the clock gate case
+#
+# A probe of hand-off views whose shift constraints hold the clock gates' SE
+# at 0, as flow/views_sdc.tcl wrote them up to commit c274ac4; run it on views
+# of that commit. The views written now set no case analysis in the shift
+# mode, and this probe fails on them at its count of held gates.
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 set corner [expr {[info exists ::env(VIEWS_CORNER)] ? $::env(VIEWS_CORNER) : "slow"}]
